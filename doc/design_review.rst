@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements
+alone, by working concrete cases through it. Each row gives the failing case,
+its severity, the change made to the plan and the test or run that covers
+it. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The correlator was centred on the interpolator window, so its last
+       product of frame f formed one to eight cycles before output (0, 0) of
+       frame f+1, and the fit needs about nine. Frame f+1 started with the
+       offset of frame f-1.
+     - serious
+     - The correlator works on the input raster, so its sums are complete at
+       the last input pixel and the fit has at least 2W + h + 2 steps.
+     - bench run ``offsets`` (W = 16, offset changes every frame)
+   * - R2
+     - The front end held while the pixel FIFO was empty, so the last two rows
+       of a scan never left, and padding rows sent as a frame took map entries
+       of the next scan.
+     - serious
+     - Geometry registers and a flush command that pads and steps the pending
+       rows out, taking map entries only for real pixels.
+     - bench run ``flush``
+   * - R3
+     - A W = 256 frame followed by a W = 16 frame overwrote line-buffer
+       columns that the last two rows still needed.
+     - serious
+     - The geometry is shadowed only while registration is idle, after reset
+       or a flush.
+     - bench run ``geometry``
+   * - R4
+     - Products of the top 8 bits reach 65,025, so a 32-bit sum wraps after
+       258 full-scale lines of 256.
+     - serious
+     - 40-bit sums and a height of at most 65,535.
+     - bench run ``bright`` (256 x 300 near full scale)
+   * - R5
+     - A 26-bit reciprocal gave a mean of 1022.996 for three pixels of 1023
+       and a variance of 34.7 for 3,000 equal pixels.
+     - serious
+     - r = ceil(2^K / n) with K = 40 + ceil(log2 n), proved exact for every
+       n below 4,096 and every sum below 2^32.
+     - ``model/prove_reciprocal.py``, bench run ``directed`` (constant
+       contacts of 1, 3, 255 and 4,095 pixels)
+   * - R6
+     - A held copy of the last class entry hid a register write between two
+       contacts of that class, and its update overwrote the new words.
+     - serious
+     - No held copy. Each contact reads its class after the previous write,
+       and read, update and write are atomic against register access.
+     - bench run ``registers``
+   * - R7
+     - A class with a zero variance has det = 0, and the rule that det <= 0
+       is never a candidate dropped real deviations.
+     - serious
+     - Compare whenever det >= 0; det < 0 is counted as unscored. See also
+       S5 below.
+     - bench run ``classes``
+   * - R8
+     - lb0 and lb1 faced each other across 90 um, too little for the
+       600-flop window.
+     - serious
+     - lb0 on the south edge and lb1 on the north edge of the west band, with
+       the registration logic between them.
+     - trial placement, channel densities in ``runs/``
+   * - R9
+     - The east band was narrower than the 784 um class memory, and lane
+       channels of 60 to 80 um held up to twice their row area.
+     - serious
+     - East band at least 806 um wide, channels sized from their cell counts
+       at no more than 60% row density, drain registers with statistics.
+     - trial placement and global route, channel densities in ``runs/``
+   * - R10
+     - The locked cell limit is twice the planned size, so a runaway netlist
+       passes the size check.
+     - serious (as reported)
+     - None. The limit is a ceiling, and the planned size is held by the
+       cell count at the first synthesis and the LAGS setting.
+     - trial synthesis cell count in ``runs/``
+   * - R11
+     - SRAM input hold was given as 0.85 ns, but DIN needs 0.98 to 1.20 ns and
+       the address up to 1.38 ns with slow edges.
+     - minor
+     - SRAM clocks taken about 0.5 ns early and one delay cell budgeted per
+       DIN and address pin.
+     - hold on SRAM pins at both corners, reported in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One lost pixel in row 100 of a 256 x 256 frame set the error flag and
+       skipped to the next start of frame after about 98 rows of map entries.
+       The map has no frame marker, so every later contact was built from
+       the wrong pixels, and slots left open kept partial sums.
+     - serious
+     - A broken frame is completed with padding pairs, so it takes exactly
+       W x H map entries and closes every contact that it opened. Records of
+       pixels after the break carry a frame error bit.
+     - bench run ``geometry`` (marker error mid-frame, then a clean frame)
+   * - S2
+     - Products outside the frame were left out, so lag k had 256 - abs(k)
+       terms a row. A sparse stripe 3 columns off scored lag 0 above lag 3.
+     - serious
+     - Every lag sums over the same region of SE pixels, whose partners all
+       lie inside the frame. An empty region (H = 4) keeps the old offset.
+     - bench run ``moments`` (the stripe case), ``model/test_model.py``
+   * - S3
+     - Central moments formed from means already cut to 8 fraction bits gave
+       a variance of 2.83 for a true 0.22 (n = 3), and a negative det.
+     - serious
+     - Means and second moments stay at 22 fraction bits until after the
+       subtraction, and only the central moments are truncated to 8 bits.
+     - bench run ``moments``, ``model/test_model.py``
+   * - S4
+     - A configuration reset during a write cleared the held address and data
+       while the compute side still took the request, and a compute reset
+       moved the class index under a waiting write.
+     - serious
+     - Held address and data are not reset, the compute side captures them
+       once, each reset reaches both halves of the crossing, and a request
+       waiting across a compute reset ends unexecuted. Both outcomes and the
+       minimum reset lengths are specified.
+     - bench run ``resets``
+   * - S5
+     - With a singular covariance the division-free distance weighted the
+       axis that has no variance, so a 150-sigma deviation in SE passed and a
+       1/256 deviation in BSE was flagged. An all-zero covariance flagged
+       nothing.
+     - serious
+     - One unit (1/256) is added to both variances before det and the
+       distance are formed.
+     - bench run ``classes``, ``model/test_model.py``

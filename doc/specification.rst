@@ -1,0 +1,371 @@
+Dubbo-DCA specification
+=======================
+
+Dubbo-DCA is a dual-detector contrast analyzer for an e-beam inspection ASIC.
+It registers the backscatter (BSE) image to the secondary-electron (SE) image,
+accumulates exact pixel statistics for every contact that the layout renderer
+marks, scores each finished contact against a model of its class, and sends
+one record per contact. It is one flat hard macro, ``dubbo_dca``, in IHP
+SG13G2, closed at 140 MHz. The chip places four copies.
+
+The ports, registers, record format and resets are in ``interface.rst``. This
+note gives the function bit by bit, the pipeline, the memories, the floorplan
+and the clocking. The reference model in ``model/`` implements the function
+below, and the testbench compares the RTL with it record by record.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function
+     - shift
+     - drives
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - 40 ns
+     - all data paths, registers, memories
+   * - ``cfg_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - the requester half of the register port
+
+The two clocks are asynchronous. In ``func`` ``scan_mode`` and ``scan_en`` are
+low. In ``shift`` both are high, and both clocks run at 25 MHz. Timing
+targets are at the slow corner (1.08 V, 125 C) with 0.21 ns setup and 50 ps
+hold uncertainty and 5% on-chip variation, and hold is also met at the fast
+corner.
+
+The only signals that cross between the clocks are the register request and
+acknowledge levels (two-flop synchronizers), the held address, data and read
+data (qualified by those levels), and the resets (reset synchronizers).
+
+Size
+----
+
+``LAGS`` (odd, 5 to 15) sets the number of horizontal correlator lags, and
+h = (LAGS - 1) / 2 is the horizontal search range in pixels. The trial
+synthesis sets it to come nearest 32,000 cells. The chosen value and the cell
+counts that justify it are recorded in the run records.
+
+Data flow
+---------
+
+Registration
+~~~~~~~~~~~~
+
+Registration advances in steps. Each step takes one pixel pair from the input
+FIFO, or inserts a padding pair (SE = BSE = 0) while a broken frame is filled
+or a flush runs. The input position (x, y) of a step runs over the frame in
+raster order. Steps are counted from the start of a scan, so step s of a scan
+belongs to input frame floor(s / (W H)).
+
+Step s produces output pixel o = s - D of the scan, where D = 2W + h + 1,
+whenever o >= 0. Output pixel o is pixel (x, r) of output frame
+floor(o / (W H)), with the same raster order. A flush ends a scan with D
+padding steps after the last frame is complete, so every input pixel leaves
+exactly once and every output pixel takes exactly one map entry.
+
+For output pixel (x, r) of frame f:
+
+* a = SE(x, r) of input frame f.
+* b is BSE of input frame f resampled at (x + dx/16, r + dy/16), where
+  (dx, dy) is the offset that registration loaded when output pixel (0, 0) of
+  frame f left. The load takes ``OFFSET`` as it stands then.
+
+Resampling writes dx = 16 ix + fx and dy = 16 iy + fy with 0 <= fx, fy <= 15,
+and clamps columns to [0, W-1] and rows to [0, H-1]:
+
+* c0 = clamp(x + ix), c1 = clamp(x + ix + 1), r0 = clamp(r + iy),
+  r1 = clamp(r + iy + 1)
+* v = (16-fx)(16-fy) B(c0,r0) + fx(16-fy) B(c1,r0) + (16-fx) fy B(c0,r1)
+  + fx fy B(c1,r1)
+* b = (v + 128) >> 8, which rounds to nearest with ties up.
+
+A term whose weight is zero contributes nothing, whatever sample is selected.
+
+Correlator
+~~~~~~~~~~
+
+Over each input frame the correlator sums products of the top 8 bits of the
+samples, se8 = SE[9:2] and bse8 = BSE[9:2], over one region R of SE pixels for
+every lag, so that every lag has the same number of terms:
+
+* R = { (x, y) : h <= x <= W-1-h, 2 <= y <= H-3 }
+* Ch[k] = sum over R of se8(x, y) bse8(x + k, y), for k = -h .. h
+* Cv[j] = sum over R of se8(x, y) bse8(x, y + j), for j = -2 .. 2
+  (Cv[0] equals Ch[0])
+
+Each sum is an unsigned 40-bit integer. A product is at most 65,025, and R has
+at most 256 x 65,531 pixels, so a sum stays below 1.091e12 < 2^40. Every
+partner of a pixel in R lies inside the frame, so no product is left out.
+
+Subpixel fit
+~~~~~~~~~~~~
+
+At the end of input frame f each axis is fitted alone, from sums c[k] for
+k = -m .. m (m = h horizontally, 2 vertically):
+
+1. k* is the lag with the largest sum. Among equal sums the one with the
+   smaller |k| wins, and then the negative one.
+2. If |k*| = m the fraction is 0. Otherwise num = c[k*+1] - c[k*-1] and
+   den = 2 (2 c[k*] - c[k*-1] - c[k*+1]). If den = 0 the fraction is 0, else it
+   is sign(num) floor(16 |num| / den), which lies in -8 .. 8.
+3. The axis offset is 16 k* + fraction, in 1/16 pixel.
+
+The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or has
+H < 5 (R is then empty). Output frame f+1 starts D + 1 steps after the last
+input step of frame f, so at least 2W + h + 2 cycles are available and the fit
+needs fewer than 32. The offset found on frame f is therefore used for all of
+frame f+1. Frame 0 of the first scan after reset uses ``OFFSET`` as reset or
+as software wrote it.
+
+Moment bank
+~~~~~~~~~~~
+
+A slot holds exact sums of its contact's pixels since the slot was last
+closed: n, Sa = sum a, Sb = sum b, Saa = sum a^2, Sbb = sum b^2, Sab = sum ab.
+An output pixel whose map entry has ``in contact`` set adds 1, a, b, a^2, b^2
+and ab. If ``last pixel`` is set too, the sums including that pixel are
+handed to statistics and the slot is cleared. A slot also carries a frame
+error bit, the OR over its pixels of "this pixel left registration in a
+broken frame after the break was seen" (step s >= the step of the error, or
+of the flush padding).
+
+With n < 4096 and samples below 1024 every sum fits: n in 12 bits, Sa and Sb
+in 22, and Saa, Sbb and Sab in 32 (at most 4,095 x 1,023^2 =
+4,285,536,255).
+
+Statistics
+~~~~~~~~~~
+
+For each drained contact (all values are integers, >> is an arithmetic shift
+that truncates toward minus infinity):
+
+* K = 40 + ceil(log2 n), r = ceil(2^K / n), which has 41 bits
+  (2^40 <= r < 2^41 for n >= 2, and r = 2^40 for n = 1).
+* sh = K - 22
+* Ma = (Sa r) >> sh, Mb = (Sb r) >> sh (means, 22 fraction bits)
+* Eaa = (Saa r) >> sh, Ebb = (Sbb r) >> sh, Eab = (Sab r) >> sh (second
+  moments, 22 fraction bits)
+* mean_a = Ma >> 14, mean_b = Mb >> 14 (8 fraction bits)
+* Caa = (Eaa - ((Ma Ma) >> 22)) >> 14
+* Cbb = (Ebb - ((Mb Mb) >> 22)) >> 14
+* Cab = (Eab - ((Ma Mb) >> 22)) >> 14 (signed)
+
+For every n from 1 to 4,095 and every S below 2^32,
+(256 S r) >> K = floor(256 S / n), so mean_a and mean_b are exact. The model
+proves this (``model/prove_reciprocal.py``). The central moments are kept at
+22 fraction bits until after the subtraction and are truncated only then.
+They are within one unit of 1/256 of the exact population moments, and are
+exactly 0 for a contact of constant samples.
+
+Scoring
+~~~~~~~
+
+The class entry gives the class means ua and ub, variances Vaa and Vbb,
+covariance Vab and threshold T (see ``interface.rst``). With 8 fraction bits
+throughout:
+
+* dx = mean_a - ua, dy = mean_b - ub
+* A = Vaa + 1, B = Vbb + 1, C = Vab. The added unit (1/256) keeps a class
+  with a zero variance from scoring on the wrong axis.
+* det = A B - C^2
+* Q = dx^2 B - 2 dx dy C + dy^2 A
+* The contact is scored when det >= 0, and is then a candidate when
+  Q > 16 T det. Q / (256 det) is the squared Mahalanobis distance, so this
+  compares d^2 > T / 16 without a division.
+* When det < 0 the contact is unscored, is no candidate, and leaves its class
+  unchanged.
+
+Class update
+~~~~~~~~~~~~
+
+A scored contact updates its class with factor 2^-k (``FORGET``), rounding to
+nearest with ties up. For each of the five fields, with p the stored value
+and q the contact's value (mean_a, mean_b, Caa, Cbb, Cab):
+
+* k = 0: p' = q
+* k > 0: p' = p + ((q - p + 2^(k-1)) >> k)
+
+The result lies between p and q, so it fits its field. Vab is stored in 27
+bits signed and the variances in 26 bits.
+
+Contacts are scored in the order of their last pixels. Each contact reads its
+class only after the previous contact's class write has completed, and the
+read, update and write of one contact are atomic against register access.
+
+Pipeline
+--------
+
+Front end
+~~~~~~~~~
+
+The front end (input FIFOs, registration, join) advances under one enable.
+It holds when
+
+* the pixel FIFO is empty, unless padding steps are due,
+* an output pixel is due and the map FIFO is empty,
+* fewer than four candidate FIFO entries are free,
+* the moment bank is clearing after reset.
+
+Everything after the join is a valid-tagged pipeline that never stalls.
+
+Line buffer
+~~~~~~~~~~~
+
+Two 2P 256x32 SRAMs hold one word per column. ``lb0`` holds BSE rows y-1,
+y-2 and y-3 (30 bits), ``lb1`` holds BSE row y-4 and SE rows y-1 and y-2
+(30 bits). Port A reads column x of the incoming step, and port B writes the
+shifted stack for that column a few steps later, so no address is read and
+written in one cycle for W >= 16. A 5-row window of BSE samples, wide enough
+for columns x - h - 1 to x + h + 1 around each output pixel, and a short SE
+delay follow the read registers.
+
+Moment bank
+~~~~~~~~~~~
+
+Each pixel of slot s passes four stages in every lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - action
+   * - R
+     - the address flop presents s to port A, and the SRAM samples it
+   * - C
+     - the capture register takes DOUT, with nothing between the pin and the flop
+   * - A
+     - sum = sel(capture, f1, f2, f3) + increment; f1 takes ``last ? 0 : sum``; on the last pixel the drain register takes sum
+   * - W
+     - f1 drives port B, which writes slot s; f2 and f3 are f1 one and two cycles later
+
+The SRAM has no read-during-write bypass, so a read sees a write only four or
+more cycles later. Forwarding covers distances 1 to 3, and the youngest match
+wins. The one-hot selects are flops computed a stage earlier from slot
+compares with valid bits. Each sum passes one 4:1 AND-OR select, one adder and
+the clear gate in a cycle, with no timing exception. The drain never reads the
+SRAMs. After reset the bank writes zero to all 256 slots before the front end
+accepts data.
+
+.. list-table:: Moment SRAMs
+   :header-rows: 1
+
+   * - instance
+     - word
+   * - ``mom0``
+     - Saa[31:0]
+   * - ``mom1``
+     - Sbb[31:0]
+   * - ``mom2``
+     - Sab[31:0]
+   * - ``mom3``
+     - n[9:0], Sa[21:0]
+   * - ``mom4``
+     - frame error, n[11:10], Sb[21:0]
+
+Statistics and scoring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reciprocal is a radix-4 restoring divider of 21 cycles. One shared,
+pipelined multiplier (56 x 33 bits, signed) forms the 17 products of a
+contact: 8 for statistics and 9 for scoring (dx^2, dx dy, dy^2, A B, C^2,
+dx^2 B, dx dy C, dy^2 A, det T). The scorer issues the products that the
+candidate decision needs first, so the record is written before the class
+update completes.
+
+.. list-table:: Latency from the last accumulated pixel
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - accumulate and drain register
+     - 2
+   * - reciprocal
+     - 21
+   * - means (2 products)
+     - 6
+   * - distance and det T (7 products, two levels)
+     - 12
+   * - compare and record write
+     - 2
+   * - FIFO and port
+     - 2
+   * - total
+     - 45
+
+The map transfer of the last entry comes a few cycles before the pixel is
+accumulated (FIFO and join, about 10 cycles), so the measured latency from
+that transfer is about 55 of the 64 allowed. Contact ends are at least 32
+cycles apart, so the multiplier issues at most 17 products in 32 cycles, and
+the divider (21 cycles) is free when the next contact drains.
+
+Memories and their timing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+   * - lb0, lb1, mom0 to mom4
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+   * - model
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+
+All macros sit behind ``dca_sram_2p`` and ``dca_sram_1p``. The DLY pins are
+tied high, BIST is tied off and the bit masks are all ones. ``scan_en``
+forces every MEN low in shift mode. The kit's slow-corner clock-to-DOUT is
+5.25 to 5.40 ns, which leaves about 1.0 ns for the DOUT wire into a capture
+flop at the pins. The input hold at the slow corner is 0.85 to 1.38 ns on
+the address and 0.98 to 1.20 ns on DIN. The SRAM clock pins are therefore
+taken from a higher level of the clock tree, about 0.5 ns early, and the
+remaining hold is fixed with delay cells in the channels.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4 to 1 at 56% starting utilization, counting
+cells and macros over the core, and is fixed at RTL freeze from the
+synthesized area. Macro area is 724,355 um2. At the planned 580,000 um2 of
+cells the core is about 2.33 mm2 (1,806 x 1,290 um).
+
+* West band: ``lb0`` on the south edge with its pins facing up, ``lb1`` on the
+  north edge with its pins facing down, and the registration logic between
+  them. The pixel and map FIFOs sit at their pins at mid-height.
+* Centre band: the join, the squares and product, statistics, the register
+  file and its synchronizers (north, under the register pins) and a vertical
+  routing corridor.
+* East band, at least 806 um wide: the moment column in face-to-face pairs
+  (``mom3`` with ``mom4``, ``mom0`` with ``mom1``), and ``mom2`` facing the
+  class memory, which sits on the north edge with its pins down. The scorer
+  lies in that last channel and the candidate FIFO at the east pins.
+
+Channels are sized from their cell counts at no more than 60% row density
+after 20 um halos. Pins sit on their edges: pixels and map west, candidates
+east, register port, clocks, resets and scan north. Signals use Metal1 to
+Metal5, and the power grid uses Metal1 rails, Metal5 straps over the SRAMs and
+TopMetal1 straps, which are the block's supply pins. TopMetal2 belongs to the
+chip.
+
+Clock, reset and test
+---------------------
+
+* The ``clk`` tree root is at the middle of the north edge, leaves are
+  clustered at most 8 (the kit's fanout limit), and the SRAM clock pins are
+  taken early.
+* Clock gates use ``sg13g2_slgcp_1`` through ``dca_clock_gate``, with the test
+  enable on ``scan_en``. They gate the correlator sums, the window, the
+  statistics and scorer registers, the candidate FIFO and the register file.
+* ``rst_n`` and ``cfg_rst_n`` each pass a reset synchronizer in every domain
+  that they reach: ``rst_n`` in ``clk`` and ``cfg_clk``, ``cfg_rst_n`` in
+  ``cfg_clk`` and ``clk``. ``scan_mode`` bypasses the synchronizers.
+* Full scan with sg13g2 scan flops in eight chains. Chains 0 to 6 hold ``clk``
+  flops and chain 7 holds ``cfg_clk`` flops, so no chain mixes clocks, and no
+  chain ends on a synchronizer's first stage.

@@ -1,0 +1,81 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.142
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 20.0
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "map_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_record_latency_max"
+max = 64
