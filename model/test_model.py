@@ -1,0 +1,342 @@
+import filecmp
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+import dca_model as dca
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def run_script(name, *arguments, **options):
+    return subprocess.run([sys.executable, os.path.join(HERE, name), *arguments],
+                          capture_output=True, text=True, **options)
+
+
+# RECIPROCAL PROOF
+
+def test_proof_passes():
+    result = run_script('prove_reciprocal.py')
+    assert result.returncode == 0
+    assert result.stdout.splitlines()[-1] == 'PROOF PASS'
+
+
+@pytest.mark.parametrize('variant', ['one-bit-short', 'plain-26'])
+def test_proof_fails_with_short_reciprocal(variant):
+    result = run_script('prove_reciprocal.py', '--variant', variant)
+    assert result.returncode != 0
+    assert result.stdout.splitlines()[-1] == 'PROOF FAIL'
+    assert 'S = ' in result.stdout
+
+
+def test_reciprocal_width():
+    assert dca.reciprocal(1) == (1 << 40, 40)
+    for n in (2, 3, 4095):
+        r, shift = dca.reciprocal(n)
+        assert 1 << 40 <= r < 1 << 41
+        assert n * r >= 1 << shift
+
+
+# STATISTICS
+
+def test_three_full_scale_pixels():
+    moments = dca.moments_of([1023] * 3, [1023] * 3)
+    assert moments.mean_a == 1023 * 256
+    assert moments.caa == moments.cbb == moments.cab == 0
+
+    r = (1 << 26) // 3
+    assert (256 * 3069 * r) >> 26 == 1023 * 256 - 1
+
+
+def test_three_pixel_variance():
+    moments = dca.moments_of([1000, 1000, 1001], [500] * 3)
+    assert moments.mean_a == 256 * 3001 // 3
+    assert moments.mean_b == 500 * 256
+    assert moments.caa == 256 * 2 // 9 == 56
+    assert abs(moments.caa - 256 * 2 / 9) < 1
+    assert moments.cbb == 0
+    assert moments.cab == 0
+
+
+@pytest.mark.parametrize('value', [0, 1, 2, 511, 512, 777, 1000, 1022, 1023])
+def test_constant_contacts(value):
+    sizes = [1, 2, 3, 5, 7, 255, 256, 1000, 2047, 2048, 4095]
+    if value in (1023, 777):
+        sizes = range(1, dca.CONTACT_PIXELS_MAX + 1)
+    for n in sizes:
+        moments = dca.contact_moments(n, n * value, n * value, n * value * value,
+                                      n * value * value, n * value * value)
+        assert moments.mean_a == moments.mean_b == 256 * value
+        assert moments.caa == moments.cbb == moments.cab == 0
+
+
+def test_moments_within_one_unit():
+    rng = random.Random(7)
+    for _ in range(300):
+        n = rng.choice((2, 3, 5, 17, 100, 4095))
+        samples_a = [rng.randint(0, 1023) for _ in range(n)]
+        samples_b = [rng.randint(0, 1023) for _ in range(n)]
+        moments = dca.moments_of(samples_a, samples_b)
+        mean_a = sum(samples_a) / n
+        mean_b = sum(samples_b) / n
+        caa = sum((a - mean_a) ** 2 for a in samples_a) / n * 256
+        cab = sum((a - mean_a) * (b - mean_b) for a, b in zip(samples_a, samples_b)) / n * 256
+        assert moments.mean_a == 256 * sum(samples_a) // n
+        assert abs(moments.caa - caa) <= 1.0 + 1e-6
+        assert abs(moments.cab - cab) <= 1.0 + 1e-6
+
+
+# SCORING
+
+def contact(mean_a, mean_b):
+    return dca.Moments(mean_a, mean_b, 0, 0, 0)
+
+
+def test_singular_class():
+    entry = dca.class_fields(dca.pack_class(400 * 256, 300 * 256, 1024, 0, 0, 144))
+    assert dca.score(contact(700 * 256, 300 * 256), entry) == (True, True)
+    assert dca.score(contact(400 * 256, 300 * 256 + 1), entry) == (True, False)
+    assert dca.score(contact(400 * 256, 302 * 256), entry) == (True, True)
+
+
+def test_zero_covariance_class():
+    entry = dca.class_fields(dca.pack_class(500 * 256, 200 * 256, 0, 0, 0, 144))
+    assert dca.score(contact(510 * 256, 200 * 256), entry) == (True, True)
+    assert dca.score(contact(500 * 256, 200 * 256), entry) == (True, False)
+    assert dca.score(contact(500 * 256 + 48, 200 * 256), entry) == (True, False)
+    assert dca.score(contact(500 * 256 + 49, 200 * 256), entry) == (True, True)
+
+
+def test_negative_determinant():
+    entry = dca.class_fields(dca.pack_class(500 * 256, 500 * 256, 0, 0, 512, 144))
+    assert dca.score(contact(900 * 256, 100 * 256), entry) == (False, False)
+    words = dca.pack_class(500 * 256, 500 * 256, 0, 0, 512, 144)
+    block = dca.Block()
+    block.class_memory[0:4] = words
+    block._score(3, 0, [4, 4000, 400, 4000000, 40000, 400000, False])
+    assert block.class_memory[0:4] == words
+    assert dca.unpack_record(block.records[0])['unscored'] == 1
+    assert block.reg_read(dca.REG_UNSCORED) == 1
+
+
+def test_zero_determinant_is_scored():
+    entry = dca.class_fields(dca.pack_class(300 * 256, 200 * 256, 3, 0, 2, 144))
+    assert dca.score(contact(302 * 256, 201 * 256), entry) == (True, False)
+    assert dca.score(contact(301 * 256, 200 * 256), entry) == (True, True)
+
+
+def test_class_update_rounding():
+    assert dca.blend(0, 8, 4) == 1
+    assert dca.blend(0, 7, 4) == 0
+    assert dca.blend(0, -8, 4) == 0
+    assert dca.blend(0, -9, 4) == -1
+    assert dca.blend(100, 37, 0) == 37
+    words = dca.pack_class(1000, 2000, 3000, 4000, -5000, 77)
+    words[3] |= 0xABC << 40
+    updated = dca.update_class(words, dca.Moments(1016, 1984, 3000, 0, 5000), 4)
+    entry = dca.class_fields(updated)
+    assert entry == dca.ClassEntry(1001, 1999, 3000, 3750, -4375, 77)
+    assert updated[3] == words[3]
+
+
+# REGISTRATION
+
+def test_resample_rounds_half_up():
+    plane = [0, 1] * 2
+    assert dca.resample(plane, 2, 2, 0, 0, 8, 0) == 1
+    assert dca.resample(plane, 2, 2, 0, 0, 7, 0) == 0
+    assert dca.resample([5, None, None, None], 2, 2, 0, 0, 0, 0) == 5
+    assert dca.resample([5, 6, 7, 8], 2, 2, 1, 1, 16, 16) == 8
+
+
+def test_fit_tie_rule():
+    assert dca.fit_axis([5, 9, 9, 9, 5]) == 0
+    assert dca.fit_axis([5, 9, 1, 9, 5]) == -16 - 64 // 24
+    assert dca.fit_axis([9, 1, 1, 1, 9]) == -32
+    assert dca.fit_axis([0, 0, 0, 10, 10]) == 16 + 8
+
+
+def stripe_frame():
+    width, height = 64, 16
+    se = [140 if 20 <= x < 24 else 100 for y in range(height) for x in range(width)]
+    bse = [140 if 23 <= x < 27 else 100 for y in range(height) for x in range(width)]
+    return se, bse, width, height
+
+
+def test_stripe_offset():
+    se, bse, width, height = stripe_frame()
+    assert dca.fit_offset(se, bse, width, height) == (48, 0)
+
+
+def test_correlator_needs_40_bits():
+    width, height = 256, 300
+    se = [1023] * (width * height)
+    horizontal, vertical = dca.correlate(se, se, width, height)
+    assert horizontal[4] == 248 * 296 * 255 * 255
+    assert horizontal[4] >= 1 << 32
+    assert max(horizontal + vertical) < 1 << dca.CORRELATOR_BITS
+
+
+# BLOCK
+
+def frame_pairs(se, bse, width):
+    pairs = []
+    for index in range(len(se)):
+        tuser = (1 if index % width == 0 else 0) | (2 if index == 0 else 0)
+        pairs.append((dca.pack_pixel(se[index], bse[index]), tuser))
+    return pairs
+
+
+def run_scan(block, pairs, entries):
+    for tdata, tuser in pairs:
+        block.push_pixel(tdata, tuser)
+    for entry in entries:
+        block.push_entry(entry)
+    block.flush()
+    assert block.idle
+    assert not block.entries
+
+
+def frame_view(frames, width, height, entries, offset, lags=dca.LAGS_DEFAULT):
+    records = []
+    sums = {}
+    for number, (se, bse) in enumerate(frames):
+        for index in range(width * height):
+            entry = entries[number * width * height + index]
+            if not entry & (1 << 12):
+                continue
+            a = se[index]
+            b = dca.resample(bse, width, height, index % width, index // width, *offset)
+            slot = entry & 0xFF
+            total = sums.setdefault(slot, [0] * 6)
+            for position, value in enumerate((1, a, b, a * a, b * b, a * b)):
+                total[position] += value
+            if entry & (1 << 13):
+                moments = dca.contact_moments(*sums.pop(slot))
+                records.append((total[0], moments.mean_a, moments.mean_b, slot))
+        if height >= dca.FIT_HEIGHT_MIN:
+            offset = dca.fit_offset(se, bse, width, height, lags)
+    return records, offset
+
+
+def test_block_matches_frame_view():
+    rng = random.Random(11)
+    width, height = 24, 9
+    size = width * height
+    frames = []
+    for _ in range(3):
+        se = [rng.randint(0, 1023) for _ in range(size)]
+        bse = [se[(i - 1) if i % width else i] for i in range(size)]
+        frames.append((se, bse))
+    entries = []
+    for number in range(3):
+        for index in range(size):
+            slot = index // 40 + 8 * number
+            entries.append(dca.pack_entry(slot, 0, index < 200, index % 40 == 39))
+
+    block = dca.Block()
+    block.class_memory[0:4] = dca.pack_class(0, 0, 100, 100, 0, 4095)
+    block.reg_write(dca.REG_GEOMETRY, (height << 16) | width)
+    block.reg_write(dca.REG_OFFSET, 0x00F0_0013)
+    pairs = sum((frame_pairs(se, bse, width) for se, bse in frames), [])
+    run_scan(block, pairs, entries)
+
+    expected, offset = frame_view(frames, width, height, entries, (0x13, -16))
+    got = [dca.unpack_record(word) for word in block.records]
+    assert [(r['n'], r['mean_a'], r['mean_b'], r['slot']) for r in got] == expected
+    assert block.reg_read(dca.REG_OFFSET) == ((offset[1] & 0xFF) << 16) | (offset[0] & 0xFF)
+    assert block.reg_read(dca.REG_FRAMES) == 3
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+
+def test_marker_errors_keep_map_paired():
+    width, height = 16, 4
+    size = width * height
+    se = list(range(size))
+    pairs = frame_pairs(se, se, width)
+    broken = list(pairs)
+    broken[20] = (broken[20][0], dca.TUSER_SOL)
+    stream = [(0, 0)] + broken + pairs[:30] + pairs
+    entries = [dca.pack_entry(1, 0, 1, i == size - 1) for i in range(size)] * 3
+
+    block = dca.Block()
+    block.reg_write(dca.REG_GEOMETRY, (height << 16) | width)
+    run_scan(block, stream, entries)
+    records = [dca.unpack_record(word) for word in block.records]
+    assert [r['n'] for r in records] == [size] * 3
+    assert [r['frame_error'] for r in records] == [1, 1, 0]
+    assert block.reg_read(dca.REG_FRAMES) == 3
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE | dca.STATUS_MARKER
+    block.reg_write(dca.REG_STATUS, dca.STATUS_MARKER)
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+
+@pytest.mark.parametrize('place, error', [(-1, 0), (0, 1)])
+def test_flush_taints_from_the_first_padding_step(place, error):
+    width, height = 16, 4
+    size = width * height
+    pairs = frame_pairs([7] * size, [7] * size, width)
+    boundary = size + 40 - dca.delay_steps(width)
+    entries = [0] * (2 * size)
+    entries[boundary + place] = dca.pack_entry(3, 0, 1, 1)
+
+    block = dca.Block()
+    block.reg_write(dca.REG_GEOMETRY, (height << 16) | width)
+    run_scan(block, pairs + pairs[:40], entries)
+    records = [dca.unpack_record(word) for word in block.records]
+    assert [(r['n'], r['frame_error']) for r in records] == [(1, error)]
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+
+def test_contact_spacing_is_checked():
+    block = dca.Block()
+    block.reg_write(dca.REG_GEOMETRY, (4 << 16) | 16)
+    pairs = frame_pairs([1] * 64, [1] * 64, 16)
+    entries = [dca.pack_entry(i % 2, 0, 1, i in (10, 20)) for i in range(64)]
+    with pytest.raises(dca.ModelError):
+        run_scan(block, pairs, entries)
+
+
+def test_registers():
+    block = dca.Block(lags=11)
+    assert block.reg_read(dca.REG_ID) == 0x0DCA010B
+    for address, value in dca.reset_values(11).items():
+        if address != dca.REG_CLASS_LO:
+            assert block.reg_read(address) == value
+    block.reg_write(dca.REG_OFFSET, (0xE0 << 16) | 80)
+    assert block.reg_read(dca.REG_OFFSET) == (0xE0 << 16) | 80
+    block.reg_write(dca.REG_OFFSET, 81)
+    block.reg_write(dca.REG_OFFSET, 33 << 16)
+    assert block.reg_read(dca.REG_OFFSET) == (0xE0 << 16) | 80
+    block.reg_write(dca.REG_GEOMETRY, (3 << 16) | 64)
+    block.reg_write(dca.REG_GEOMETRY, (8 << 16) | 257)
+    assert block.reg_read(dca.REG_GEOMETRY) == dca.GEOMETRY_RESET
+    block.reg_write(dca.REG_CLASS_INDEX, 0x47)
+    block.reg_write(dca.REG_CLASS_LO, 0x11223344)
+    block.reg_write(dca.REG_CLASS_HI, 0x55667788)
+    assert block.class_memory[7] == 0x5566778811223344
+    assert block.reg_read(dca.REG_CLASS_HI) == 0
+    assert block.reg_read(dca.REG_CLASS_LO) == 0x11223344
+    assert block.reg_read(dca.REG_CLASS_HI) == 0x55667788
+    block.class_memory[0] = 1
+    block.reset()
+    assert block.class_memory[0] == 1
+
+
+# GENERATOR
+
+def test_generator_is_reproducible(tmp_path):
+    for folder in ('first', 'second'):
+        result = run_script('gen_cases.py', '--case', 'moments', '--case', 'flush',
+                            '--out', str(tmp_path / folder))
+        assert result.returncode == 0, result.stderr
+    for name in ('moments.hex', 'flush.hex'):
+        assert filecmp.cmp(tmp_path / 'first' / name, tmp_path / 'second' / name, shallow=False)
+        with open(tmp_path / 'first' / name) as handle:
+            lines = handle.read().splitlines()
+        assert lines[0].startswith('// ')
+        assert lines[-1].startswith('09')
+        assert all(len(line) == 24 for line in lines if not line.startswith('//'))

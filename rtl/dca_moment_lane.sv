@@ -1,0 +1,69 @@
+// One moment sum of the bank, from its capture register to its write register.
+module dca_moment_lane #(
+  parameter int WIDTH           = 32,
+  parameter int INCREMENT_WIDTH = 20
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [WIDTH-1:0]           read_data,       // SRAM port A DOUT
+  input  logic [3:0]                 select_next,     // one-hot: capture, f1, f2, f3
+  input  logic [INCREMENT_WIDTH-1:0] increment_next,
+  input  logic                       keep_next,       // valid and not last
+  output logic [WIDTH-1:0]           sum,
+  output logic [WIDTH-1:0]           write_data       // SRAM port B DIN
+);
+
+  logic [WIDTH-1:0]           captured;
+  logic [3:0]                 select;
+  logic [INCREMENT_WIDTH-1:0] increment;
+  logic                       keep;
+  logic [WIDTH-1:0]           f1;
+  logic [WIDTH-1:0]           f2;
+  logic [WIDTH-1:0]           f3;
+  logic [WIDTH-1:0]           selected;
+
+  // CAPTURE STAGE
+
+  // DOUT lands here with no gate in front, because the macro leaves about 1 ns of the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured  <= '0;
+      select    <= '0;
+      increment <= '0;
+      keep      <= 1'b0;
+    end else begin
+      captured  <= read_data;
+      select    <= select_next;
+      increment <= increment_next;
+      keep      <= keep_next;
+    end
+  end
+
+  // ADD STAGE
+
+  // This loop closes in one cycle with no exception. Keep it to the select, the adder and the clear gate.
+  assign selected = ({WIDTH{select[0]}} & captured)
+                  | ({WIDTH{select[1]}} & f1)
+                  | ({WIDTH{select[2]}} & f2)
+                  | ({WIDTH{select[3]}} & f3);
+
+  assign sum = selected + WIDTH'(increment);
+
+  // WRITE STAGE AND FORWARDING
+
+  // The clear gate also zeroes f1 in idle cycles, which the sweep after reset writes out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1 <= '0;
+      f2 <= '0;
+      f3 <= '0;
+    end else begin
+      f1 <= sum & {WIDTH{keep}};
+      f2 <= f1;
+      f3 <= f2;
+    end
+  end
+
+  assign write_data = f1;
+
+endmodule
