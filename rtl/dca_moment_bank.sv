@@ -237,13 +237,20 @@ module dca_moment_bank (
     if (!rst_n) begin
       count_captured <= '0;
       taint_captured <= 1'b0;
-      count_select   <= '0;
-      count_keep     <= 1'b0;
     end else begin
       count_captured <= {mom4_read[23:22], mom3_read[31:22]};
       taint_captured <= mom4_read[24];
-      count_select   <= select_next;
-      count_keep     <= keep_next;
+    end
+  end
+
+  // Kept apart from the lanes' copies, like theirs.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_select <= '0;
+      count_keep   <= 1'b0;
+    end else begin
+      count_select <= select_next;
+      count_keep   <= keep_next;
     end
   end
 

@@ -28,14 +28,23 @@ module dca_moment_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured  <= '0;
-      select    <= '0;
       increment <= '0;
-      keep      <= 1'b0;
     end else begin
       captured  <= read_data;
-      select    <= select_next;
       increment <= increment_next;
-      keep      <= keep_next;
+    end
+  end
+
+  // Every lane keeps its own select and clear flops next to its adder.
+  // Without keep, synthesis merges the equal copies of all lanes into one
+  // flop whose loads span the whole moment column, and the loop misses.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+      keep   <= 1'b0;
+    end else begin
+      select <= select_next;
+      keep   <= keep_next;
     end
   end
 

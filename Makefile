@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/dubbo_dca.toml
+
+.PHONY: all ci model proof cases bench mutants early check-floorplan signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# MODEL AND CASES
+model: proof
+	$(PYTHON) -m pytest -q model/test_model.py
+
+proof:
+	$(PYTHON) model/prove_reciprocal.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# CONTINUOUS INTEGRATION
+ci: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# SIGN-OFF
+signoff: route
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,31 @@
+# LAYOUT FLOW
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dubbo_dca/base
+FLOW_CONFIG = $(CURDIR)/flow/config.mk
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
+
+.PHONY: synth floorplan place early check-floorplan
+
+# ORFS copies the SDC only when it synthesizes, so a newer SDC is copied here.
+synth:
+	$(ORFS) synth
+	if [ flow/sdc/func.sdc -nt $(FLOW_RESULTS)/1_synth.sdc ]; then cp flow/sdc/func.sdc $(FLOW_RESULTS)/1_synth.sdc; fi
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
+
+# The outline and the macro and pin sites come from the synthesized area.
+floorplan: synth
+	mkdir -p $(FLOW_WORK)/floorplan
+	cd $(FLOW_WORK)/floorplan && openroad -exit -no_init -threads 4 -python \
+		$(CURDIR)/flow/scripts/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan
+	$(ORFS) floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
+
+place: floorplan
+	$(ORFS) 3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
+
+early:
+	signoff run signoff/dubbo_dca.toml --early $(FLOW_WORK)/placed.odb
+
+check-floorplan:
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_WORK)/placed.odb flow/config.mk

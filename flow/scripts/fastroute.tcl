@@ -1,0 +1,7 @@
+# Metal2 carries most pin access, so it is derated most to keep the
+# detailed router out of crowded tiles.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set_routing_layers -signal Metal2-Metal5

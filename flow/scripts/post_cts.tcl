@@ -1,0 +1,7 @@
+# Port budgets count from the built tree's mean arrival, so the SDC is read
+# again now that clock latencies exist.
+set ::clock_tree_built 1
+source $::env(DCA_FUNC_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
