@@ -3,7 +3,7 @@ import operator
 
 # FIXED NUMBERS
 
-LAGS_DEFAULT = 9
+LAGS_DEFAULT = 5
 LAGS_ALLOWED = (5, 7, 9, 11, 13, 15)
 
 CLK_PERIOD_NS = 7.142

@@ -663,7 +663,7 @@ def case_offsets(lags):
     write_specs(case, specs)
     case.regw(dca.REG_FORGET, 4)
     case.geometry(width, height)
-    case.offset(-37, 19)
+    case.offset(-27, 19)
     case.regr(dca.REG_OFFSET)
 
     layout = Layout(width, height, frames)
@@ -674,12 +674,20 @@ def case_offsets(lags):
         layout.add(layout.rect(frame, 2, 11, 12, 3), 3)
     layout.assign_slots(rng)
 
+    # Shifts stay far enough inside the search range for the fit to see both
+    # neighbours of the peak, except one frame placed exactly on the range end,
+    # where the fraction must be 0. Above LAGS 7 the 16 columns leave too few
+    # correlated pixels for the end lag to win, so that frame is left out.
+    reach = dca.reach_of(lags)
+    edge = 7 if reach <= 3 else None
     texture = blob_field(rng, 9)
     pairs = []
     fits = []
     for frame in range(frames):
-        sx = rng.uniform(-3.6, 3.6)
+        sx = rng.uniform(-1, 1) * (reach - 0.6)
         sy = rng.uniform(-1.6, 1.6)
+        if frame == edge:
+            sx = reach
         se = [texture(x, y, 1.0) for y in range(height) for x in range(width)]
         bse = [texture(x - sx, y - sy, 0.8) for y in range(height) for x in range(width)]
         pairs += raster(se, bse, width)
@@ -687,9 +695,13 @@ def case_offsets(lags):
     changes = sum(1 for before, after in zip(fits, fits[1:]) if before != after)
     if changes < frames - 3:
         raise dca.ModelError('offsets: the offset changes on %d frames only' % changes)
+    if edge is not None and fits[edge][0] != 16 * reach:
+        raise dca.ModelError('offsets: range end fitted as %s' % (fits[edge],))
 
     case.note('%d frames of %d x %d back to back, offset changes %d times' % (
         frames, width, height, changes))
+    if edge is not None:
+        case.note('frame %d lies on the range end and fits dx = %d' % (edge, 16 * reach))
     case.scan(layout.entries())
     case.send(pairs)
     case.finish()
@@ -852,8 +864,30 @@ def wrapped_fit(se, bse, width, height, lags):
             dca.fit_axis([value & dca.MASK32 for value in vertical])), horizontal
 
 
+def bright_dip_rate(width, height, lags, full_scale):
+    dips = [value >> 2 for value in range(740, 791)]
+    dip_mean = sum(dips) / len(dips)
+    dip_square = sum(value * value for value in dips) / len(dips)
+    columns = width - 2 * dca.reach_of(lags)
+    fixed = full_scale * columns // width
+    terms = columns * (height - 4) - fixed
+
+    # Bisect for the rate that puts 2^32 halfway between the expected aligned
+    # and unaligned sums, which leaves the most room for the random dips.
+    low, high = 0.0, 1.0
+    for _ in range(40):
+        rate = (low + high) / 2
+        mean = 255 * (1 - rate) + dip_mean * rate
+        square = 255 * 255 * (1 - rate) + dip_square * rate
+        if terms * (mean * mean + square) / 2 + fixed * 255 * 255 > 1 << 32:
+            low = rate
+        else:
+            high = rate
+    return round(low, 3)
+
+
 def case_bright(lags):
-    width, height, shift = 256, 300, 2
+    width, height, shift = 256, 300, 1
     case = Case('bright', lags)
     specs = [ClassSpec(1000, 1000, 20, 20, 0.5, 9), ClassSpec(900, 900, 60, 60, 0.9, 16)]
     write_specs(case, specs)
@@ -866,15 +900,18 @@ def case_bright(lags):
     layout.scatter(rng, 40, (2, 30), (2, 20), (0, 1))
     layout.assign_slots(rng)
 
-    # Pick the dip rate so that the best lag passes 2^32 and its neighbours do
-    # not, which a 32-bit sum would get wrong.
-    for step in range(40):
-        dip_rate = 0.19 + 0.001 * step
+    # The best lag must pass 2^32 and every other lag stay below it, so that a
+    # 32-bit sum loses the peak and the fit moves.
+    # estimate first, then 0.001 either side in turn
+    estimate = bright_dip_rate(width, height, lags, len(full.pixels))
+    for step in range(61):
+        dip_rate = round(estimate + 0.001 * ((step + 1) // 2) * (-1) ** step, 3)
         se, bse = bright_frame(random.Random(910), width, height, dip_rate, shift,
                                [(full.pixels, 1023)])
         wrapped, horizontal = wrapped_fit(se, bse, width, height, lags)
         exact = dca.fit_offset(se, bse, width, height, lags)
-        if exact[0] == 16 * shift and wrapped != exact and max(horizontal) >= 1 << 32:
+        ranked = sorted(horizontal, reverse=True)
+        if exact[0] == 16 * shift and ranked[0] >= 1 << 32 > ranked[1] and wrapped[0] != exact[0]:
             break
     else:
         raise dca.ModelError('bright: no dip rate makes a 32-bit sum wrap')
@@ -902,6 +939,18 @@ def stripe_frame(width, height, columns, shift, background=100, level=140):
     return se, bse
 
 
+def unequal_term_lag(se, bse, width, height, lags):
+    reach = dca.reach_of(lags)
+    sums = []
+    for k in range(-reach, reach + 1):
+        total = 0
+        for y in range(2, height - 2):
+            for x in range(max(0, -k), min(width, width - k)):
+                total += (se[y * width + x] >> 2) * (bse[y * width + x + k] >> 2)
+        sums.append(total)
+    return max(range(-reach, reach + 1), key=lambda k: (sums[k + reach], -abs(k), -k))
+
+
 def case_moments(lags):
     rng = random.Random(1010)
     width, height = 64, 16
@@ -913,20 +962,21 @@ def case_moments(lags):
     case.geometry(width, height)
     case.offset(0, 0)
 
+    shift = min(dca.reach_of(lags), 3)
     stripe = range(20, 24)
-    se, bse = stripe_frame(width, height, stripe, 3)
+    se, bse = stripe_frame(width, height, stripe, shift)
     layout = Layout(width, height, 2)
     planes = [(list(se), list(bse)), (list(se), list(bse))]
 
-    # the n = 3 case, in columns the correlator never reads
-    three = layout.add(layout.rect(0, 0, 0, 3, 1), 0)
+    # the n = 3 case, in corner pixels the correlator never reads
+    three = layout.add(layout.rect(0, 62, 0, 2, 1) + layout.rect(0, 63, 1, 1, 1), 0)
     for p, a in zip(three.pixels, (1000, 1000, 1001)):
         planes[0][0][p] = a
         planes[0][1][p] = 500
 
     # constant contacts in rows outside the correlated region
-    for (x0, y0, columns, rows), value in (((40, 0, 1, 1), 1023), ((8, 1, 2, 1), 0),
-                                           ((40, 1, 7, 1), 511), ((0, 14, 16, 2), 777),
+    for (x0, y0, columns, rows), value in (((40, 0, 1, 1), 1023), ((2, 0, 2, 1), 0),
+                                           ((8, 1, 7, 1), 511), ((0, 14, 16, 2), 777),
                                            ((40, 14, 20, 2), 1023)):
         contact = layout.add(layout.rect(0, x0, y0, columns, rows), 1)
         for p in contact.pixels:
@@ -941,10 +991,14 @@ def case_moments(lags):
     layout.add(layout.rect(1, 0, 14, 40, 2), 3)
     layout.assign_slots(rng)
 
+    # A correlator that drops the products outside the frame, and so gives the
+    # lags unequal term counts, must prefer lag 0 here.
     first_fit = dca.fit_offset(*planes[0], width, height, lags)
-    if first_fit != (48, 0):
+    if first_fit != (16 * shift, 0):
         raise dca.ModelError('moments: stripe fit %s' % (first_fit,))
-    case.note('n = 3, constant contacts, stripe 3 columns to the right in BSE')
+    if unequal_term_lag(*planes[0], width, height, lags) != 0:
+        raise dca.ModelError('moments: the stripe does not catch unequal term counts')
+    case.note('n = 3, constant contacts, stripe %d columns to the right in BSE' % shift)
     case.scan(layout.entries())
     case.send(raster(*planes[0], width) + raster(*planes[1], width))
     case.finish()

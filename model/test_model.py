@@ -159,24 +159,41 @@ def test_fit_tie_rule():
     assert dca.fit_axis([0, 0, 0, 10, 10]) == 16 + 8
 
 
-def stripe_frame():
+def stripe_frame(shift):
     width, height = 64, 16
     se = [140 if 20 <= x < 24 else 100 for y in range(height) for x in range(width)]
-    bse = [140 if 23 <= x < 27 else 100 for y in range(height) for x in range(width)]
+    bse = [140 if 20 + shift <= x < 24 + shift else 100 for y in range(height) for x in range(width)]
     return se, bse, width, height
 
 
-def test_stripe_offset():
-    se, bse, width, height = stripe_frame()
-    assert dca.fit_offset(se, bse, width, height) == (48, 0)
+def unequal_term_sums(se, bse, width, height, lags):
+    reach = dca.reach_of(lags)
+    sums = []
+    for k in range(-reach, reach + 1):
+        columns = range(max(0, -k), width - max(0, k))
+        sums.append(sum((se[y * width + x] >> 2) * (bse[y * width + x + k] >> 2)
+                        for y in range(2, height - 2) for x in columns))
+    return sums
 
 
-def test_correlator_needs_40_bits():
+@pytest.mark.parametrize('lags, shift', [(9, 3), (5, 2)])
+def test_stripe_offset(lags, shift):
+    se, bse, width, height = stripe_frame(shift)
+    assert dca.fit_offset(se, bse, width, height, lags) == (16 * shift, 0)
+
+    # products outside the frame left out, as before the equal-term rule
+    old = unequal_term_sums(se, bse, width, height, lags)
+    assert max(old) == old[dca.reach_of(lags)] > old[dca.reach_of(lags) + shift]
+
+
+@pytest.mark.parametrize('lags', [5, 9])
+def test_correlator_needs_40_bits(lags):
     width, height = 256, 300
+    reach = dca.reach_of(lags)
     se = [1023] * (width * height)
-    horizontal, vertical = dca.correlate(se, se, width, height)
-    assert horizontal[4] == 248 * 296 * 255 * 255
-    assert horizontal[4] >= 1 << 32
+    horizontal, vertical = dca.correlate(se, se, width, height, lags)
+    assert horizontal[reach] == (width - 2 * reach) * (height - 4) * 255 * 255
+    assert horizontal[reach] >= 1 << 32
     assert max(horizontal + vertical) < 1 << dca.CORRELATOR_BITS
 
 
@@ -298,6 +315,17 @@ def test_contact_spacing_is_checked():
     entries = [dca.pack_entry(i % 2, 0, 1, i in (10, 20)) for i in range(64)]
     with pytest.raises(dca.ModelError):
         run_scan(block, pairs, entries)
+
+
+def test_default_lags():
+    block = dca.Block()
+    assert block.reg_read(dca.REG_ID) == 0x0DCA0105
+    block.reg_write(dca.REG_OFFSET, (0xE0 << 16) | 32)
+    block.reg_write(dca.REG_OFFSET, 33)
+    block.reg_write(dca.REG_OFFSET, 0xDF)
+    assert block.reg_read(dca.REG_OFFSET) == (0xE0 << 16) | 32
+    block.reg_write(dca.REG_OFFSET, 0xE0)
+    assert block.reg_read(dca.REG_OFFSET) == 0xE0
 
 
 def test_registers():

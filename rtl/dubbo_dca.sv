@@ -1,6 +1,6 @@
 // Dual-detector contrast analyzer, one flat hard macro.
 module dubbo_dca #(
-  parameter int LAGS = 9
+  parameter int LAGS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -20,3 +20,30 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops in the layout flow, and the chains are stitched there"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the two byte-select bits of the address are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request", "u_reg_cdc.acknowledge"]
+reason = "register request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.held_we", "u_reg_cdc.held_addr", "u_reg_cdc.held_wdata", "u_reg_cdc.held_rdata"]
+reason = "held request and read data, sampled only after the synchronized request or acknowledge level has risen"
