@@ -10,6 +10,7 @@ export SDC_FILE = $(PROJECT_DIR)/flow/sdc/func.sdc
 # Hooks read the SDCs by these names, because SDC_FILE is unset after the tree.
 export DCA_FUNC_SDC = $(PROJECT_DIR)/flow/sdc/func.sdc
 export DCA_SHIFT_SDC = $(PROJECT_DIR)/flow/sdc/shift.sdc
+export DCA_SCRIPTS = $(FLOW_SCRIPTS)
 
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export NUM_CORES = 8
@@ -67,6 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the flow's own flags, so the cluster size and buffer
+# distance are repeated here. Balancing levels keeps the gated branches of the
+# register file, statistics and scorer near the ungated ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
@@ -76,6 +81,7 @@ export HOLD_SLACK_MARGIN = 0.06
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 17
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -87,23 +87,18 @@ module dca_cand_out (
   end
 
   // OUTPUT REGISTER
-  logic        head_clk;
+  // cand_tready arrives late in the cycle, so it only selects and enables the
+  // head register here. A clock gate would need it earlier still.
   logic [62:0] head;
+  logic [62:0] queue_out;
 
-  dca_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (load_head),
-    .scan_en (scan_en),
-    .gclk    (head_clk)
-  );
+  assign queue_out = entries[read_index];
 
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
-    end else if (pull_queue) begin
-      head <= entries[read_index];
-    end else begin
-      head <= record;
+    end else if (load_head) begin
+      head <= pull_queue ? queue_out : record;
     end
   end
 

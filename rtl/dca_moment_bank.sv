@@ -285,7 +285,49 @@ module dca_moment_bank (
     end
   end
 
+  logic        ended_valid;
+  logic [7:0]  ended_slot;
+  logic [3:0]  ended_class;
+  logic        ended_taint;
+  logic [11:0] ended_n;
+  logic [21:0] ended_sa;
+  logic [21:0] ended_sb;
+  logic [31:0] ended_saa;
+  logic [31:0] ended_sbb;
+  logic [31:0] ended_sab;
+
   // Drain registers
+  // The sums are taken twice: once beside their lanes, in the cycle of the
+  // add, and once more on the way to statistics, because the lanes lie up to
+  // a millimetre apart and the adder leaves no time for the wire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_valid <= 1'b0;
+      ended_slot  <= '0;
+      ended_class <= '0;
+      ended_taint <= 1'b0;
+      ended_n     <= '0;
+      ended_sa    <= '0;
+      ended_sb    <= '0;
+      ended_saa   <= '0;
+      ended_sbb   <= '0;
+      ended_sab   <= '0;
+    end else begin
+      ended_valid <= add_drain;
+      if (add_drain) begin
+        ended_slot  <= add_slot;
+        ended_class <= add_class;
+        ended_taint <= taint_sum;
+        ended_n     <= count_sum;
+        ended_sa    <= sa_sum;
+        ended_sb    <= sb_sum;
+        ended_saa   <= saa_sum;
+        ended_sbb   <= sbb_sum;
+        ended_sab   <= sab_sum;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
@@ -299,17 +341,17 @@ module dca_moment_bank (
       drain_sbb   <= '0;
       drain_sab   <= '0;
     end else begin
-      drain_valid <= add_drain;
-      if (add_drain) begin
-        drain_slot  <= add_slot;
-        drain_class <= add_class;
-        drain_taint <= taint_sum;
-        drain_n     <= count_sum;
-        drain_sa    <= sa_sum;
-        drain_sb    <= sb_sum;
-        drain_saa   <= saa_sum;
-        drain_sbb   <= sbb_sum;
-        drain_sab   <= sab_sum;
+      drain_valid <= ended_valid;
+      if (ended_valid) begin
+        drain_slot  <= ended_slot;
+        drain_class <= ended_class;
+        drain_taint <= ended_taint;
+        drain_n     <= ended_n;
+        drain_sa    <= ended_sa;
+        drain_sb    <= ended_sb;
+        drain_saa   <= ended_saa;
+        drain_sbb   <= ended_sbb;
+        drain_sab   <= ended_sab;
       end
     end
   end

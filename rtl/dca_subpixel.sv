@@ -101,6 +101,9 @@ module dca_subpixel #(
   logic signed [3:0] neighbour_lag [2];
   logic signed [3:0] read_lag [2];
   logic [39:0]       candidate [2];
+  logic              search_valid;
+  logic signed [3:0] search_lag;
+  logic [39:0]       search_sum [2];
   logic [3:0]        magnitude;
 
   for (genvar a = 0; a < 2; a++) begin : g_neighbour
@@ -116,11 +119,30 @@ module dca_subpixel #(
     end
   end
 
-  assign read_lag[0]  = searching ? lag : neighbour_lag[0];
-  assign read_lag[1]  = (searching & ~vertical_found) ? lag : neighbour_lag[1];
+  assign read_lag[0]  = neighbour_lag[0];
+  assign read_lag[1]  = neighbour_lag[1];
   assign candidate[0] = horizontal[INDEX_BITS'($unsigned(read_lag[0] + 4'(SPAN)))];
   assign candidate[1] = vertical[3'($unsigned(read_lag[1] + 4'sd2))];
-  assign magnitude    = (lag < 4'sd0) ? 4'(-lag) : 4'(lag);
+
+  // The sum of each visited lag is registered before its compare, because the
+  // wide read mux and the 40-bit compare do not fit one cycle together. The
+  // best lag of an axis is then final one cycle after its found flag rises,
+  // which is when the fit first reads it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_valid  <= 1'b0;
+      search_lag    <= 4'sd0;
+      search_sum[0] <= 40'd0;
+      search_sum[1] <= 40'd0;
+    end else begin
+      search_valid  <= searching & ~start;
+      search_lag    <= lag;
+      search_sum[0] <= horizontal[INDEX_BITS'($unsigned(lag + 4'(SPAN)))];
+      search_sum[1] <= vertical[3'($unsigned(((lag < -4'sd2) | (lag > 4'sd2)) ? 4'sd2 : lag + 4'sd2))];
+    end
+  end
+
+  assign magnitude = (search_lag < 4'sd0) ? 4'(-search_lag) : 4'(search_lag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,14 +150,14 @@ module dca_subpixel #(
         best[a]     <= 40'd0;
         best_lag[a] <= 4'sd0;
       end
-    end else if (searching) begin
-      if ((lag == 4'sd0) | (candidate[0] > best[0])) begin
-        best[0]     <= candidate[0];
-        best_lag[0] <= lag;
+    end else if (search_valid) begin
+      if ((search_lag == 4'sd0) | (search_sum[0] > best[0])) begin
+        best[0]     <= search_sum[0];
+        best_lag[0] <= search_lag;
       end
-      if ((magnitude <= 4'd2) & ((lag == 4'sd0) | (candidate[1] > best[1]))) begin
-        best[1]     <= candidate[1];
-        best_lag[1] <= lag;
+      if ((magnitude <= 4'd2) & ((search_lag == 4'sd0) | (search_sum[1] > best[1]))) begin
+        best[1]     <= search_sum[1];
+        best_lag[1] <= search_lag;
       end
     end
   end

@@ -4,4 +4,9 @@ set ::clock_tree_built 1
 source $::env(DCA_FUNC_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+source $::env(DCA_SCRIPTS)/delay_chains.tcl
+::dca_remove_delay_chains
+estimate_parasitics -placement
+::dca_repair_hold
 detailed_placement
