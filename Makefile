@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/dubbo_dca.toml
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODEL AND CASES
 model: proof
@@ -33,8 +34,12 @@ ci: model
 	$(MAKE) check-floorplan
 
 # SIGN-OFF
-signoff: route
-	signoff run $(SIGNOFF_CONFIG)
+# Every level is rebuilt from the RTL, then the sign-off command and the
+# project's own checks run. Both sets run to the end before the target fails.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -47,8 +47,36 @@ Size
 
 ``LAGS`` (odd, 5 to 15) sets the number of horizontal correlator lags, and
 h = (LAGS - 1) / 2 is the horizontal search range in pixels. The trial
-synthesis sets it to come nearest 32,000 cells. The chosen value and the cell
-counts that justify it are recorded in the run records.
+synthesis set it to come nearest the planned 32,000 cells. Counting logic
+cells without the buffers that synthesis inserts and the flow removes, it
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - logic cells
+     - flops
+     - logic area (um2)
+   * - 5
+     - 40,856
+     - 4,942
+     - 568,000
+   * - 9
+     - 45,370
+     - 5,395
+     - 638,000
+   * - 15
+     - 51,412
+     - 6,070
+     - 714,000
+
+``LAGS`` is therefore 5 (h = 2), and even so the count is 28% over the
+planned figure. The planned size is corrected to about 41,000 logic cells.
+The shared 56 x 33 multiplier and the scorer's wide compares (70 bits) are
+most of the difference, and neither can be cut without cutting function.
+The horizontal search range of +-2 pixels bounds the offset that
+registration can find, and ``OFFSET`` writes are limited to it.
 
 Data flow
 ---------
@@ -333,8 +361,10 @@ Floorplan
 
 The outline is a rectangle of 1.4 to 1 at 56% starting utilization, counting
 cells and macros over the core, and is fixed at RTL freeze from the
-synthesized area. Macro area is 724,355 um2. At the planned 580,000 um2 of
-cells the core is about 2.33 mm2 (1,806 x 1,290 um).
+synthesized area. Macro area is 724,355 um2. The plan's 580,000 um2 of cells
+gave a core of about 2.33 mm2 (1,806 x 1,290 um). The trial synthesis at
+LAGS 5, with scan flops and the tie cells that they need, gives a core of
+1,872.96 x 1,326.78 um inside a die of 1,893.12 x 1,349.46 um (2.555 mm2).
 
 * West band: ``lb0`` on the south edge with its pins facing up, ``lb1`` on the
   north edge with its pins facing down, and the registration logic between

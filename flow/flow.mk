@@ -4,7 +4,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dubbo_dca/base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place early check-floorplan
+.PHONY: synth floorplan place cts grt route final early check-floorplan
 
 # ORFS copies the SDC only when it synthesizes, so a newer SDC is copied here.
 synth:
@@ -24,8 +24,35 @@ place: floorplan
 	$(ORFS) 3_3_place_gp
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
 
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
+
 early:
 	signoff run signoff/dubbo_dca.toml --early $(FLOW_WORK)/placed.odb
 
 check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_WORK)/placed.odb flow/config.mk
+
+# PICTURE
+PICTURE_ODB ?= $(FLOW_WORK)/placed.odb
+PICTURE_PNG ?= $(FLOW_WORK)/layout.png
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+.PHONY: picture
+picture:
+	echo 'read_db $(PICTURE_ODB); write_def $(FLOW_WORK)/picture.def' > $(FLOW_WORK)/picture.tcl
+	openroad -exit -no_init $(FLOW_WORK)/picture.tcl
+	klayout -b -r scripts/layout_picture.py -rd def=$(FLOW_WORK)/picture.def -rd png=$(PICTURE_PNG) -rd lefs="$(PICTURE_LEFS)"

@@ -87,18 +87,22 @@ module dca_cand_out (
   end
 
   // OUTPUT REGISTER
-  // cand_tready arrives late in the cycle, so it only selects and enables the
-  // head register here. A clock gate would need it earlier still.
+  // cand_tready arrives late in the cycle, so both possible next heads are
+  // formed without it and it only selects between them.
   logic [62:0] head;
   logic [62:0] queue_out;
+  logic [62:0] head_taken;
+  logic [62:0] head_kept;
 
-  assign queue_out = entries[read_index];
+  assign queue_out  = entries[read_index];
+  assign head_taken = (cand_tvalid & ~queue_empty) ? queue_out : record;
+  assign head_kept  = cand_tvalid ? head : record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
-    end else if (load_head) begin
-      head <= pull_queue ? queue_out : record;
+    end else begin
+      head <= cand_tready ? head_taken : head_kept;
     end
   end
 

@@ -46,8 +46,8 @@ module dca_correlator #(
   logic [15:0] product_h [LAGS];
   logic [15:0] product_v [4];
   logic        product_valid;
-  logic        product_first;
   logic        product_last;
+  logic [LAGS+3:0] restart;   // one copy of the first-product flag for each sum
 
   assign sample = fresh & center_region;
 
@@ -66,7 +66,6 @@ module dca_correlator #(
       for (int j = 0; j < 4; j++) begin
         product_v[j] <= 16'd0;
       end
-      product_first <= 1'b0;
       product_last  <= 1'b0;
     end else begin
       for (int k = 0; k < LAGS; k++) begin
@@ -75,8 +74,17 @@ module dca_correlator #(
       for (int j = 0; j < 4; j++) begin
         product_v[j] <= se_top * column_top[j];
       end
-      product_first <= center_first;
       product_last  <= center_last;
+    end
+  end
+
+  // A single flag would load all 560 sum bits and cost a fanout tree in front
+  // of the 40-bit adders, so each sum has its own copy next to it.
+  (* keep *) always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '0;
+    end else begin
+      restart <= {(LAGS+4){center_first}};
     end
   end
 
@@ -110,10 +118,10 @@ module dca_correlator #(
       end
     end else begin
       for (int k = 0; k < LAGS; k++) begin
-        sum_h[k] <= (product_first ? 40'd0 : sum_h[k]) + 40'(product_h[k]);
+        sum_h[k] <= (restart[k] ? 40'd0 : sum_h[k]) + 40'(product_h[k]);
       end
       for (int j = 0; j < 4; j++) begin
-        sum_v[j] <= (product_first ? 40'd0 : sum_v[j]) + 40'(product_v[j]);
+        sum_v[j] <= (restart[LAGS+j] ? 40'd0 : sum_v[j]) + 40'(product_v[j]);
       end
     end
   end

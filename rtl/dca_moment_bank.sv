@@ -52,6 +52,9 @@ module dca_moment_bank (
   // A stage
   logic        add_valid;
   logic        add_drain;
+  logic        ended_valid;
+  logic [7:0]  ended_slot;
+  logic [3:0]  ended_class;
   logic [7:0]  add_slot;
   logic [3:0]  add_class;
   logic        add_taint;
@@ -77,6 +80,9 @@ module dca_moment_bank (
   logic        taint_selected;
   logic [11:0] count_sum;
   logic        taint_sum;
+  logic        count_keep_write;
+  logic [11:0] count_write;
+  logic        taint_write;
 
   // SRAM words and lane sums
   logic [31:0] saa_read;
@@ -90,11 +96,11 @@ module dca_moment_bank (
   logic [31:0] sab_write;
   logic [21:0] sa_write;
   logic [21:0] sb_write;
-  logic [31:0] saa_sum;
-  logic [31:0] sbb_sum;
-  logic [31:0] sab_sum;
-  logic [21:0] sa_sum;
-  logic [21:0] sb_sum;
+  logic [31:0] saa_total;
+  logic [31:0] sbb_total;
+  logic [31:0] sab_total;
+  logic [21:0] sa_total;
+  logic [21:0] sb_total;
 
   // R STAGE
 
@@ -146,13 +152,14 @@ module dca_moment_bank (
   assign product_ab = 20'(capture_a) * 20'(capture_b);
 
   // The macros have no write-through, so the next A stage takes a slot written in the last
-  // three cycles from f1, f2 or f3 instead of the read data, the youngest first.
+  // three cycles from f1, f2 or f3 instead of the read data, the youngest first. f1 still
+  // holds the sum of a last pixel, so a match on it selects nothing and the slot restarts.
   assign match_1 = add_valid & (capture_slot == add_slot);
   assign match_2 = write_valid & (capture_slot == write_slot);
   assign match_3 = f2_valid & (capture_slot == f2_slot);
 
   assign select_next[0] = ~match_1 & ~match_2 & ~match_3;
-  assign select_next[1] = match_1;
+  assign select_next[1] = match_1 & ~add_drain;
   assign select_next[2] = ~match_1 & match_2;
   assign select_next[3] = ~match_1 & ~match_2 & match_3;
 
@@ -184,7 +191,7 @@ module dca_moment_bank (
     .select_next    (select_next),
     .increment_next (square_a),
     .keep_next      (keep_next),
-    .sum            (saa_sum),
+    .total          (saa_total),
     .write_data     (saa_write)
   );
 
@@ -195,7 +202,7 @@ module dca_moment_bank (
     .select_next    (select_next),
     .increment_next (square_b),
     .keep_next      (keep_next),
-    .sum            (sbb_sum),
+    .total          (sbb_total),
     .write_data     (sbb_write)
   );
 
@@ -206,7 +213,7 @@ module dca_moment_bank (
     .select_next    (select_next),
     .increment_next (product_ab),
     .keep_next      (keep_next),
-    .sum            (sab_sum),
+    .total          (sab_total),
     .write_data     (sab_write)
   );
 
@@ -217,7 +224,7 @@ module dca_moment_bank (
     .select_next    (select_next),
     .increment_next (capture_a),
     .keep_next      (keep_next),
-    .sum            (sa_sum),
+    .total          (sa_total),
     .write_data     (sa_write)
   );
 
@@ -228,7 +235,7 @@ module dca_moment_bank (
     .select_next    (select_next),
     .increment_next (capture_b),
     .keep_next      (keep_next),
-    .sum            (sb_sum),
+    .total          (sb_total),
     .write_data     (sb_write)
   );
 
@@ -246,11 +253,13 @@ module dca_moment_bank (
   // Kept apart from the lanes' copies, like theirs.
   (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_select <= '0;
-      count_keep   <= 1'b0;
+      count_select     <= '0;
+      count_keep       <= 1'b0;
+      count_keep_write <= 1'b0;
     end else begin
-      count_select <= select_next;
-      count_keep   <= keep_next;
+      count_select     <= select_next;
+      count_keep       <= keep_next;
+      count_keep_write <= count_keep;
     end
   end
 
@@ -276,55 +285,31 @@ module dca_moment_bank (
       taint_f2 <= 1'b0;
       taint_f3 <= 1'b0;
     end else begin
-      count_f1 <= count_sum & {12{count_keep}};
-      count_f2 <= count_f1;
+      count_f1 <= count_sum;
+      count_f2 <= count_write;
       count_f3 <= count_f2;
-      taint_f1 <= taint_sum & count_keep;
-      taint_f2 <= taint_f1;
+      taint_f1 <= taint_sum;
+      taint_f2 <= taint_write;
       taint_f3 <= taint_f2;
     end
   end
 
-  logic        ended_valid;
-  logic [7:0]  ended_slot;
-  logic [3:0]  ended_class;
-  logic        ended_taint;
-  logic [11:0] ended_n;
-  logic [21:0] ended_sa;
-  logic [21:0] ended_sb;
-  logic [31:0] ended_saa;
-  logic [31:0] ended_sbb;
-  logic [31:0] ended_sab;
+  assign count_write = count_f1 & {12{count_keep_write}};
+  assign taint_write = taint_f1 & count_keep_write;
 
   // Drain registers
-  // The sums are taken twice: once beside their lanes, in the cycle of the
-  // add, and once more on the way to statistics, because the lanes lie up to
-  // a millimetre apart and the adder leaves no time for the wire.
+  // f1 holds the sums of a last pixel for one cycle, beside its lane, so the
+  // drain registers take them from there with a full cycle for the wire to
+  // statistics.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ended_valid <= 1'b0;
       ended_slot  <= '0;
       ended_class <= '0;
-      ended_taint <= 1'b0;
-      ended_n     <= '0;
-      ended_sa    <= '0;
-      ended_sb    <= '0;
-      ended_saa   <= '0;
-      ended_sbb   <= '0;
-      ended_sab   <= '0;
     end else begin
       ended_valid <= add_drain;
-      if (add_drain) begin
-        ended_slot  <= add_slot;
-        ended_class <= add_class;
-        ended_taint <= taint_sum;
-        ended_n     <= count_sum;
-        ended_sa    <= sa_sum;
-        ended_sb    <= sb_sum;
-        ended_saa   <= saa_sum;
-        ended_sbb   <= sbb_sum;
-        ended_sab   <= sab_sum;
-      end
+      ended_slot  <= add_slot;
+      ended_class <= add_class;
     end
   end
 
@@ -345,13 +330,13 @@ module dca_moment_bank (
       if (ended_valid) begin
         drain_slot  <= ended_slot;
         drain_class <= ended_class;
-        drain_taint <= ended_taint;
-        drain_n     <= ended_n;
-        drain_sa    <= ended_sa;
-        drain_sb    <= ended_sb;
-        drain_saa   <= ended_saa;
-        drain_sbb   <= ended_sbb;
-        drain_sab   <= ended_sab;
+        drain_taint <= taint_f1;
+        drain_n     <= count_f1;
+        drain_sa    <= sa_total;
+        drain_sb    <= sb_total;
+        drain_saa   <= saa_total;
+        drain_sbb   <= sbb_total;
+        drain_sab   <= sab_total;
       end
     end
   end
@@ -427,7 +412,7 @@ module dca_moment_bank (
     .rd_data (mom3_read),
     .wr_en   (write_valid),
     .wr_addr (write_slot),
-    .wr_data ({count_f1[9:0], sa_write})
+    .wr_data ({count_write[9:0], sa_write})
   );
 
   dca_sram_2p mom4 (
@@ -438,7 +423,7 @@ module dca_moment_bank (
     .rd_data (mom4_read),
     .wr_en   (write_valid),
     .wr_addr (write_slot),
-    .wr_data ({7'd0, taint_f1, count_f1[11:10], sb_write})
+    .wr_data ({7'd0, taint_write, count_write[11:10], sb_write})
   );
 
   assign mom4_unused = mom4_read[31:25];

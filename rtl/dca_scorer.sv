@@ -77,23 +77,33 @@ module dca_scorer (
   localparam int LAST          = 42;
 
   logic [5:0] step;
+  logic [5:0] step_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else if (score_start) begin
-      step <= 6'(FIRST);
+  always_comb begin
+    step_next = step;
+    if (score_start) begin
+      step_next = 6'(FIRST);
     end else if (step == 6'(LAST)) begin
-      step <= '0;
+      step_next = '0;
     end else if (step != '0) begin
-      step <= step + 6'd1;
+      step_next = step + 6'd1;
     end
   end
 
+  // The steps are decoded into flops a cycle ahead, because the update and
+  // scoring selects hang wide muxes on them.
   logic [LAST:FIRST] at_step;
 
-  for (genvar i = FIRST; i <= LAST; i++) begin : g_decode
-    assign at_step[i] = step == 6'(i);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step    <= '0;
+      at_step <= '0;
+    end else begin
+      step <= step_next;
+      for (int i = FIRST; i <= LAST; i++) begin
+        at_step[i] <= step_next == 6'(i);
+      end
+    end
   end
 
   // CONTACT

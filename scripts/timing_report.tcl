@@ -1,28 +1,6 @@
 # Usage: openroad -exit -no_init scripts/timing_report.tcl, with DCA_ODB set
 # to a database and DCA_PARASITICS to placement, global_routing or a SPEF.
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram RM_IHPSG13_2P_256x32_c2_bm_bist
-set model RM_IHPSG13_1P_64x64_c2_bm_bist
-
-# LIBRARIES
-define_corners slow fast
-read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner slow $pdk/sg13g2_sram/lib/${model}_slow_1p08V_125C.lib
-read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
-read_liberty -corner fast $pdk/sg13g2_sram/lib/${model}_fast_1p32V_m55C.lib
-
-# DESIGN
-read_db $::env(DCA_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
-read_sdc $::env(DCA_SDC)
-switch $::env(DCA_PARASITICS) {
-  placement      { estimate_parasitics -placement }
-  global_routing { estimate_parasitics -global_routing }
-  default        { read_spef $::env(DCA_PARASITICS) }
-}
+source [file join [file dirname [info script]] load_design.tcl]
 
 # SUMMARY
 report_worst_slack -max -digits 3

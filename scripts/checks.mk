@@ -1,0 +1,44 @@
+# OWN CHECKS
+CHECK_LOGS ?= $(FLOW_WORK)/checks
+CHECK_FLOORPLAN ?= $(FLOW_WORK)/floorplan.odb
+CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
+CHECK_SKEW_LIMIT ?=
+FUNC_SDC = flow/sdc/func.sdc
+SHIFT_SDC = flow/sdc/shift.sdc
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_TIMING = DCA_ODB=$(CHECK_ODB) DCA_PARASITICS=$(CHECK_PARASITICS) openroad -exit -no_init -threads 4
+
+# A check passes only when its script exits 0 and prints its PASS line, so a
+# crash that leaves no verdict fails.
+define run_check
+	@mkdir -p $(CHECK_LOGS)
+	@$(1) > $(CHECK_LOGS)/$(2).log 2>&1; status=$$?; \
+	grep -v -e '^\[INFO' -e '^OpenROAD ' -e '^Features included' -e '^This program is licensed' -e '^Components of this program' $(CHECK_LOGS)/$(2).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECK_LOGS)/$(2).log
+endef
+
+.PHONY: own-checks xcheck utilization clock-report clock-slew loop-slack no-topmetal2
+
+own-checks: xcheck utilization clock-report clock-slew loop-slack no-topmetal2
+
+xcheck:
+	$(call run_check,$(PYTHON) scripts/xcheck.py tests/xcheck_tb.sv $(CHECK_LOGS)/xcheck,xcheck)
+
+utilization:
+	$(call run_check,$(PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN),utilization)
+
+clock-report:
+	$(call run_check,DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
+
+clock-slew:
+	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_func)
+	$(call run_check,DCA_SDC=$(SHIFT_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_shift)
+
+loop-slack:
+	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/loop_slack.tcl,loop_slack_func)
+	$(call run_check,DCA_SDC=$(SHIFT_SDC) DCA_EXCEPTIONS_ONLY=1 $(CHECK_TIMING) scripts/loop_slack.tcl,loop_slack_shift)
+
+no-topmetal2:
+	$(call run_check,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECK_GDS),no_topmetal2)
