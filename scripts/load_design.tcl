@@ -21,3 +21,9 @@ switch $::env(DCA_PARASITICS) {
   global_routing { estimate_parasitics -global_routing }
   default        { read_spef $::env(DCA_PARASITICS) }
 }
+
+# ACCUMULATE LOOP
+# f1 of every lane (named after its output, total), of the count and of the
+# frame error bit: three 32-bit sums, two 22-bit sums, 12 bits of n and 1.
+set ::dca_loop_endpoints {u_moment_bank.*_lane.total*/D u_moment_bank.*_lane.f1*/D u_moment_bank.count_f1*/D u_moment_bank.taint_f1*/D}
+set ::dca_loop_bits 153

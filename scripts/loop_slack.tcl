@@ -25,9 +25,9 @@ if {[catch {source [file join [file dirname [info script]] load_design.tcl]} mes
 }
 
 # ENDPOINTS AND FAN-IN
-set loop [get_pins -quiet {u_moment_bank.*_lane.write_data*/D u_moment_bank.count_f1*/D u_moment_bank.taint_f1*/D}]
-if {![llength $loop]} {
-  verdict 0 "no accumulate loop endpoint found in $::env(DCA_ODB)"
+set loop [get_pins -quiet $::dca_loop_endpoints]
+if {[llength $loop] != $::dca_loop_bits} {
+  verdict 0 "[llength $loop] accumulate loop endpoints found in $::env(DCA_ODB), expected $::dca_loop_bits"
 }
 
 proc add_pins {set_name pins} {

@@ -12,9 +12,7 @@ foreach corner {slow fast} {
 }
 
 # ACCUMULATE LOOP
-# The f1 registers of every lane (named after the write data that they drive)
-# and of the count and frame error bit are the loop's endpoints.
-set loop [get_pins -quiet {u_moment_bank.*_lane.write_data*/D u_moment_bank.count_f1*/D u_moment_bank.taint_f1*/D}]
+set loop [get_pins -quiet $::dca_loop_endpoints]
 if {[llength $loop] == 0} {
   puts "accumulate loop: no endpoint found"
   exit 1

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one build of the full design from the RTL. Slack is setup at the
+slow corner and hold at both corners, from the flow's metrics at the stage
+reached. Area is standard-cell area at that stage. DRC counts the router's
+markers, and is blank before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - 076a8e8
+     - synthesis, LAGS 5, 9, 15
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 568,000 / 638,000 / 714,000
+     - ``trial-synthesis.rst``
+   * - trial 1
+     - 076a8e8
+     - global route
+     - -0.829
+     - -72.31
+     - -0.034
+     - 0
+     - --
+     - 799,116
+     - ``trial-1.rst``
+   * - trial 2
+     - 31aca30
+     - global route
+     - -0.724
+     - -3.87
+     - +0.005
+     - 0
+     - --
+     - 823,206
+     - ``trial-2.rst``
+   * - trial 3
+     - bae90e6
+     - global route
+     - -0.081
+     - -0.23
+     - -0.017
+     - 0
+     - --
+     - 806,905
+     - ``trial-3.rst``
