@@ -36,7 +36,7 @@ ci: model
 # SIGN-OFF
 # Every level is rebuilt from the RTL, then the sign-off command and the
 # project's own checks run. Both sets run to the end before the target fails.
-signoff: final
+signoff: views
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dubbo_dca/base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place cts grt route final early check-floorplan
+.PHONY: synth floorplan place cts grt route final views power-sources early check-floorplan
 
 # ORFS copies the SDC only when it synthesizes, so a newer SDC is copied here.
 synth:
@@ -37,11 +37,36 @@ final: route
 	$(ORFS) finish
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output delays.
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	test -s $(FLOW_RESULTS)/dubbo_dca_slow.lib
+	test -s $(FLOW_RESULTS)/dubbo_dca_fast.lib
+	test -s $(FLOW_RESULTS)/dubbo_dca.lef
+
+power-sources: final
+	openroad -exit -no_init -python scripts/power_sources.py $(FLOW_WORK)/final.odb signoff/dubbo_dca.sources.toml
+
 early:
 	signoff run signoff/dubbo_dca.toml --early $(FLOW_WORK)/placed.odb
 
 check-floorplan:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOW_WORK)/placed.odb flow/config.mk
+
+# SCAN
+SCAN_NETLIST ?= $(FLOW_WORK)/scan/placed.v
+
+$(FLOW_WORK)/scan/placed.v: $(FLOW_WORK)/placed.odb
+	mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' > $(@D)/write_netlist.tcl
+	openroad -exit -no_init $(@D)/write_netlist.tcl
+
+.PHONY: scan-check
+scan-check: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(FLOW_RESULTS)/3_3_scan_chains.txt --work $(FLOW_WORK)/scan
 
 # PICTURE
 PICTURE_ODB ?= $(FLOW_WORK)/placed.odb
