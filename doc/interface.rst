@@ -160,13 +160,13 @@ from a flop.
      - 8
      - clk, cfg_clk
      - north
-     - chain inputs (chain 7 on ``cfg_clk``)
+     - chain inputs, chains 0 to 6 on ``clk`` and chain 7 on ``cfg_clk``; in shift mode both resets are held high
    * - ``scan_out``
      - out
      - 8
      - clk, cfg_clk
      - north
-     - chain outputs, tied low until the chains are stitched
+     - chain outputs
 
 Pixel and map streams
 ---------------------

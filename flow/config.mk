@@ -63,7 +63,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Sizing during global placement stays virtual, so the placed netlist still
 # has the floorplan's area. Repair comes after placement.
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+# Scan chains are stitched on the placed flops, and the placement checks run
+# at the end of the stitch script.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -32,11 +32,27 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words, so the two byte-select bits of the address are ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["pix_tdata[10]", "pix_tdata[11]", "pix_tdata[12]", "pix_tdata[13]", "pix_tdata[14]", "pix_tdata[15]", "pix_tdata[26]", "pix_tdata[27]", "pix_tdata[28]", "pix_tdata[29]", "pix_tdata[30]", "pix_tdata[31]", "map_tdata[14]", "map_tdata[15]"]
+reason = "the interface ignores these bits: each 16-bit half of a pixel beat carries a 10-bit sample, and the map entry uses 14 of its 16 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["cand_tdata[63]"]
+reason = "bit 63 of the record is 0 by the record format"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a reset synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while shifting, and scan_mode bypasses the reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

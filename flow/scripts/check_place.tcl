@@ -22,23 +22,12 @@ if {$::dca_unmatched > 0} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# Scan data and enable pins stay open until the chains are stitched, so an
-# open one is not counted. Every other item of check_setup is.
-set open_scan_pins [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin in {SCD SCE} && [$iterm getNet] eq "NULL"} {
-      dict set open_scan_pins [string map {\\ {}} [$inst getName]]/$pin 1
-    }
-  }
-}
 set report $::env(REPORTS_DIR)/3_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
 set stream [open $report]
 set findings 0
 foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s+(\S+)$} $line -> item] && ![dict exists $open_scan_pins $item]} {
+  if {[regexp {^\s+\S+$} $line]} {
     incr findings
   }
 }
