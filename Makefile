@@ -32,6 +32,7 @@ ci: model
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) scan-check
 
 # SIGN-OFF
 # Every level is rebuilt from the RTL, then the sign-off command and the

@@ -1,11 +1,14 @@
-include = "signoff/dubbo_dca.limits.toml"
+include = ["signoff/dubbo_dca.limits.toml", "signoff/dubbo_dca.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dubbo_dca/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dubbo_dca/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dubbo_dca/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/dubbo_dca/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/dubbo_dca/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/dubbo_dca/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
