@@ -12,7 +12,10 @@ synth:
 	if [ flow/sdc/func.sdc -nt $(FLOW_RESULTS)/1_synth.sdc ]; then cp flow/sdc/func.sdc $(FLOW_RESULTS)/1_synth.sdc; fi
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
 
-# The outline and the macro and pin sites come from the synthesized area.
+# The outline and the macro and pin sites come from the synthesized area. The
+# core was frozen at RTL freeze from the first full run (core 1876.80 x
+# 1330.56 um, die 1896.96 x 1353.24 um), so only utilization is measured now.
+export DCA_FROZEN_CORE = 1876.80 1330.56
 floorplan: synth
 	mkdir -p $(FLOW_WORK)/floorplan
 	cd $(FLOW_WORK)/floorplan && openroad -exit -no_init -threads 4 -python \

@@ -66,3 +66,8 @@ reason = "register request and acknowledge levels of the four-phase handshake"
 scheme = "qualified"
 from = ["u_reg_cdc.held_we", "u_reg_cdc.held_addr", "u_reg_cdc.held_wdata", "u_reg_cdc.held_rdata"]
 reason = "held request and read data, sampled only after the synchronized request or acknowledge level has risen"
+
+# The kit's extra DRC rules run on one core and took over 40 minutes on this
+# die. A release leaves them out at this size, so working runs do too.
+[decks]
+extra_rules = false

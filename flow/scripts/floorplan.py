@@ -1,4 +1,5 @@
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -98,6 +99,10 @@ die_height = (linear + math.sqrt(linear * linear - 4.0 * ASPECT * constant)) / (
 rows = round((die_height - 2.0 * margin_y) / row_height)
 core_height = rows * row_height
 core_width = snap(core_target / core_height, site_width)
+# From RTL freeze on, the core is the frozen one and only the utilization is
+# measured against it.
+if os.environ.get("DCA_FROZEN_CORE"):
+    core_width, core_height = (float(value) for value in os.environ["DCA_FROZEN_CORE"].split())
 die_width = core_width + 2.0 * margin_x
 die_height = core_height + 2.0 * margin_y
 core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
