@@ -59,3 +59,13 @@ markers, and is blank before detailed routing.
      - --
      - 806,905
      - ``trial-3.rst``
+   * - final 1
+     - b7e664c
+     - GDS and full sign-off
+     - -2.896 (sign-off)
+     - -28.93 (sign-off)
+     - -0.082 (sign-off)
+     - 0
+     - 0
+     - 817,946
+     - ``final-1.rst``
