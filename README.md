@@ -8,32 +8,42 @@ of its class, and sends one 64-bit record per contact. It is one flat hard
 macro, `dubbo_dca`, in IHP SG13G2 at 140 MHz, with eight SRAM macros and
 about 41,000 logic cells.
 
-![Layout after global routing, trial 3](runs/layout-small.png)
+![Layout of run final 1](runs/layout-small.png)
 
-The block is **not signed off**. The design has been built through global
-routing with timing within 5% of the period. Detailed routing, the full
-`signoff` run and scan stitching are the next work (see Status).
+The block is **not signed off**. Run final 1 built it from the RTL to GDS and
+ran `signoff` in full: 26 checks pass, DRC, LVS, gate simulation,
+equivalence and IR drop among them, and setup timing, clock slew and the
+electrical limits fail after routing (`signoff/pending` lists each miss).
+
+## RTL freeze and outline
+
+The RTL is frozen as it stands since commit `bae90e6`. Later RTL changes need a reason from a
+report, a review or a failing test. The frozen netlist (673,897 um2 of cells
+with scan flops, 724,356 um2 of macros, run final 1) gives at 56% a core of
+1,876.80 x 1,330.56 um and a die of **1,896.96 x 1,353.24 um (1.402:1),
+2,567,042 um2**. The flow now takes this core as fixed.
 
 ## Targets
 
-Figures are from commit `bae90e6` unless a run names another. Runs are
-recorded in `runs/`.
+Figures are from run final 1 (commit `b7e664c`, sign-off with the extracted
+layout) unless a run is named. Runs are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | worst setup slack -0.081 ns (flow), -0.352 ns (own report), global-route parasitics | trial 3 |
-| hold, both corners | 0.05 ns uncertainty | -0.017 ns (flow), SRAM address pins -0.052 ns at the fast corner | trial 3 |
-| configuration clock | 20 ns | met | trial 3 |
-| accumulate loop, no exception | slack >= 0 at the slow corner | -0.240 ns (`scripts/loop_slack.tcl`) | trial 3 |
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack -2.896 ns, 109 endpoints (-0.042 ns at global route) | final 1 |
+| hold, both corners | 0.05 ns uncertainty | -0.082 ns at the fast corner, SRAM inputs | final 1 |
+| configuration clock | 20 ns | met | final 1 |
+| accumulate loop, no exception | slack >= 0 at the slow corner | -0.354 ns (`make loop-slack`) | final 1 |
 | throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles | bench `workload` |
 | record latency | at most 64 cycles | 50 cycles | bench `workload` |
-| directed run against the model | bit for bit, no dropped pixel | passes | bench `directed` |
-| outline | 1.4 to 1, 56% starting utilization | 1,893.12 x 1,349.46 um (1.403:1), 56.04% | trial 3 |
-| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` | trial 3 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | set in the flow; GDS not yet checked | -- |
-| static IR drop | 3% per rail | not measured yet | -- |
-| size | about 32,000 cells planned | 40,856 logic cells at LAGS 5 (plan corrected) | trial synthesis |
-| global-route overflow | none | 0 | trial 3 |
+| directed run against the model | bit for bit, no dropped pixel | passes, RTL and both netlists | bench `directed`, gatesim |
+| outline | 1.4 to 1, 56% starting utilization | 1,896.96 x 1,353.24 um, 55.99% | final 1 |
+| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` | final 1 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape | final 1 |
+| static IR drop | 3% per rail | 0.28% (3.3 mV), fed at assumed TopMetal2 crossings | final 1 |
+| scan | full scan, eight chains | 5,097 flops in 8 chains, shift simulation passes | final 1 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | final 1 |
+| size | about 32,000 cells planned | 41,477 logic cells at LAGS 5 (plan corrected) | final 1 |
 
 ## Tools
 
@@ -46,8 +56,9 @@ Python 3 with pytest. The kit is IHP SG13G2 under `$PDK_ROOT`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reciprocal
 proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database and `scripts/check_floorplan.py`.
+lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run
+--early` on the placed database, `scripts/check_floorplan.py` and the scan shift
+simulation on the placed netlist.
 
 | command | result |
 |---|---|
@@ -56,19 +67,20 @@ lock,design,bench,mutants`, the flow through global placement, `signoff run
 | `make bench` | the testbench through `signoff` |
 | `make place` | synthesis, floorplan, scan flops, grid and global placement under `build/flow` |
 | `make final` | the full flow to GDS |
-| `make signoff` | the full flow, `signoff run` and the project's own checks |
+| `make signoff` | the full flow, the hand-off views, `signoff run` and the project's own checks |
+| `make scan-check` | scan shift simulation through all eight chains |
 
 ## Status
 
-- Closed: specification and interface, reference model with the reciprocal
-  proof, full RTL at LAGS 5, testbench with twelve runs, coverage (100% of
-  lines, 99.8% of branches), mutants (29 of 30 and 20 of 20), constraints for
-  both modes, floorplan, grid, scan flops, and a trial to global routing with
-  no overflow.
-- Open: detailed routing and GDS, the full `signoff` run, scan chain
-  stitching and the scan shift simulation, the early SRAM clocks of the plan,
-  IR drop, and the accumulate loop at -0.24 ns. Each open item is listed in
-  `signoff/pending` with its figure once the full run has measured it.
+- Closed: specification, interface and review, reference model with the
+  reciprocal proof, RTL at LAGS 5 (frozen), testbench with twelve runs,
+  coverage (100% of lines, 99.8% of branches), mutants, constraints for both
+  modes, floorplan, grid, scan chains, clock tree, routing with no DRC
+  marker, GDS, LVS, IR drop and the hand-off views.
+- Open (each in `signoff/pending` with its figure): setup timing after
+  routing, hold on SRAM inputs, clock slew on one gated branch, slew and
+  capacitance on long routed nets, and the accumulate loop at -0.354 ns. The
+  next step is a scripted repair ECO on the routed database.
 
 ## Layout of the repository
 
