@@ -40,6 +40,7 @@ ci: model
 signoff: views
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 clean:
