@@ -326,8 +326,9 @@ update completes.
      - 45
 
 The map transfer of the last entry comes a few cycles before the pixel is
-accumulated (FIFO and join, about 10 cycles), so the measured latency from
-that transfer is about 55 of the 64 allowed. Contact ends are at least 32
+accumulated (FIFO and join, about 10 cycles). The testbench measures from
+that transfer and reads 50 of the 64 cycles allowed, with the back end's
+fixed schedule of 38 cycles from the drain to the record. Contact ends are at least 32
 cycles apart, so the multiplier issues at most 17 products in 32 cycles, and
 the divider (21 cycles) is free when the next contact drains.
 
