@@ -4,7 +4,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dubbo_dca/base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place cts grt route final views power-sources early check-floorplan
+.PHONY: synth floorplan place cts grt route eco final views power-sources early check-floorplan
 
 # ORFS copies the SDC only when it synthesizes, so a newer SDC is copied here.
 synth:
@@ -36,7 +36,20 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-final: route
+# The routed database is repaired against its own extraction and routed again.
+# The result replaces 5_route.odb, so that finish streams it, and it is redone
+# only after a new route.
+ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
+
+eco: route
+	if [ ! $(ECO_ODB) -nt $(FLOW_RESULTS)/5_3_fillcell.odb ]; then \
+		rm -f $(ECO_ODB) && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -s $(ECO_ODB) && \
+		cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
+	fi
+
+final: eco
 	$(ORFS) finish
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 

@@ -69,3 +69,13 @@ markers, and is blank before detailed routing.
      - 0
      - 817,946
      - ``final-1.rst``
+   * - ECO 1
+     - this record's commit
+     - ECO on final 1, GDS and full sign-off
+     - -0.491 (sign-off)
+     - -2.08 (sign-off)
+     - -0.052 (sign-off)
+     - 0
+     - 0
+     - 821,400
+     - ``eco-1.rst``

@@ -7,11 +7,11 @@ dubbo_dca,core_area_um2,2.4972e+06
 dubbo_dca,die_area_um2,2.56704e+06
 dubbo_dca,excepted_endpoints,312
 dubbo_dca,exceptions,24
-dubbo_dca,hold_slack_ns,-0.082461
+dubbo_dca,hold_slack_ns,-0.052253
 dubbo_dca,max_delays_ns,7.142
 dubbo_dca,period_ns,7.142
 dubbo_dca,power_mw,91.3825
-dubbo_dca,setup_slack_ns,-2.89636
+dubbo_dca,setup_slack_ns,-0.490616
 dubbo_dca,synth_cells,85686
 dubbo_dca,timed_endpoints,26076
 dubbo_dca,wire_length_um,2.68888e+06

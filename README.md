@@ -10,10 +10,12 @@ about 41,000 logic cells.
 
 ![Layout of run final 1](runs/layout-small.png)
 
-The block is **not signed off**. Run final 1 built it from the RTL to GDS and
-ran `signoff` in full: 26 checks pass, DRC, LVS, gate simulation,
-equivalence and IR drop among them, and setup timing, clock slew and the
-electrical limits fail after routing (`signoff/pending` lists each miss).
+The block is **not signed off**. Run final 1 built it from the RTL to GDS,
+and run ECO 1 repaired the routed database against its extraction. `signoff`
+in full then passes 25 checks, DRC, LVS, gate simulation, equivalence and IR
+drop among them. Setup misses by 0.491 ns on 19 endpoints, and hold, clock
+slew, the electrical limits and two antenna nets still fail
+(`signoff/pending` lists each miss with its figure).
 
 ## RTL freeze and outline
 
@@ -25,24 +27,24 @@ with scan flops, 724,356 um2 of macros, run final 1) gives at 56% a core of
 
 ## Targets
 
-Figures are from run final 1 (commit `b7e664c`, sign-off with the extracted
-layout) unless a run is named. Runs are recorded in `runs/`.
+Figures are from run ECO 1 (sign-off with the extracted layout) unless a run
+is named. Runs are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack -2.896 ns, 109 endpoints (-0.042 ns at global route) | final 1 |
-| hold, both corners | 0.05 ns uncertainty | -0.082 ns at the fast corner, SRAM inputs | final 1 |
-| configuration clock | 20 ns | met | final 1 |
-| accumulate loop, no exception | slack >= 0 at the slow corner | -0.354 ns (`make loop-slack`) | final 1 |
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack -0.491 ns on 19 endpoints (-2.896 ns before the ECO) | ECO 1 |
+| hold, both corners | 0.05 ns uncertainty | -0.052 ns at the fast corner on one SRAM input | ECO 1 |
+| configuration clock | 20 ns | met | ECO 1 |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.080 ns, no exception covers it (`make loop-slack`) | ECO 1 |
 | throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles | bench `workload` |
 | record latency | at most 64 cycles | 50 cycles | bench `workload` |
 | directed run against the model | bit for bit, no dropped pixel | passes, RTL and both netlists | bench `directed`, gatesim |
 | outline | 1.4 to 1, 56% starting utilization | 1,896.96 x 1,353.24 um, 55.99% | final 1 |
 | pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` | final 1 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape | final 1 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes; no TopMetal2 shape | ECO 1 |
 | static IR drop | 3% per rail | 0.28% (3.3 mV), fed at assumed TopMetal2 crossings | final 1 |
 | scan | full scan, eight chains | 5,097 flops in 8 chains, shift simulation passes | final 1 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | final 1 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | ECO 1 |
 | size | about 32,000 cells planned | 41,477 logic cells at LAGS 5 (plan corrected) | final 1 |
 
 ## Tools
@@ -77,10 +79,10 @@ simulation on the placed netlist.
   coverage (100% of lines, 99.8% of branches), mutants, constraints for both
   modes, floorplan, grid, scan chains, clock tree, routing with no DRC
   marker, GDS, LVS, IR drop and the hand-off views.
-- Open (each in `signoff/pending` with its figure): setup timing after
-  routing, hold on SRAM inputs, clock slew on one gated branch, slew and
-  capacitance on long routed nets, and the accumulate loop at -0.354 ns. The
-  next step is a scripted repair ECO on the routed database.
+- Open (each in `signoff/pending` with its figure): setup on the shared
+  multiplier's operand registers (-0.491 ns), one SRAM input short of hold,
+  clock slew on one gated branch, slew and capacitance on a few long nets,
+  and two antenna nets from the ECO's reroute.
 
 ## Layout of the repository
 
