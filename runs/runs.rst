@@ -70,7 +70,7 @@ markers, and is blank before detailed routing.
      - 817,946
      - ``final-1.rst``
    * - ECO 1
-     - this record's commit
+     - b0e2906
      - ECO on final 1, GDS and full sign-off
      - -0.491 (sign-off)
      - -2.08 (sign-off)
