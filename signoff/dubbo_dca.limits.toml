@@ -79,3 +79,9 @@ min = 1000
 [[goal]]
 figure = "bench_record_latency_max"
 max = 64
+
+# Outline frozen at RTL freeze: die 1896.96 x 1353.24 um (1.402:1), from the
+# frozen netlist at 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 2567043
