@@ -13,7 +13,7 @@ read_liberty -corner fast $pdk/sg13g2_sram/lib/${model}_fast_1p32V_m55C.lib
 
 # DESIGN
 read_db $::env(DCA_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [expr {[info exists ::env(DCA_RC)] ? $::env(DCA_RC) : [file join [file dirname [info script]] ../flow/scripts/parasitics.tcl]}]
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 read_sdc $::env(DCA_SDC)
 switch $::env(DCA_PARASITICS) {
