@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/dubbo_dca.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # MODEL AND CASES

@@ -40,7 +40,8 @@ delays and hides hold misses at the chip.
 Outline and pins
 ----------------
 
-The die is 1,893.12 x 1,349.46 um (1.403:1), fixed at RTL freeze. Pixel and
+The die is 1,896.96 x 1,353.24 um (1.402:1, 2,567,042 um2), frozen at RTL
+freeze from the netlist of run final 1. Pixel and
 map pins are on the west edge, candidate pins on the east edge, and the
 register port, clocks, resets and scan pins on the north edge over the centre
 band. Signals use Metal1 to Metal5 only, so the chip may route over the block

@@ -365,7 +365,10 @@ cells and macros over the core, and is fixed at RTL freeze from the
 synthesized area. Macro area is 724,355 um2. The plan's 580,000 um2 of cells
 gave a core of about 2.33 mm2 (1,806 x 1,290 um). The trial synthesis at
 LAGS 5, with scan flops and the tie cells that they need, gives a core of
-1,872.96 x 1,326.78 um inside a die of 1,893.12 x 1,349.46 um (2.555 mm2).
+1,872.96 x 1,326.78 um inside a die of 1,893.12 x 1,349.46 um (2.555 mm2,
+run trial 1). At RTL freeze the frozen netlist gave a core of 1,876.80 x
+1,330.56 um and a die of 1,896.96 x 1,353.24 um (2,567,042 um2, 55.99%, run
+final 1), and that outline is fixed.
 
 * West band: ``lb0`` on the south edge with its pins facing up, ``lb1`` on the
   north edge with its pins facing down, and the registration logic between

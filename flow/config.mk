@@ -15,6 +15,11 @@ export DCA_SCRIPTS = $(FLOW_SCRIPTS)
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export NUM_CORES = 8
 
+# PARASITICS
+# Wire and via parasitics per layer and corner, fitted to the sign-off
+# extraction, for every estimate from the floorplan on.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
 # MACROS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -68,12 +73,16 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # CLOCK TREE
+# Buffers stand up to 200 um apart on the trunk, so that the tree has few
+# levels across the 1.9 mm die. Leaf clusters are at most 8 sinks within
+# 60 um, because a wider cluster spans a macro and its net runs over it.
+# CTS_ARGS replaces the flow's own flags, so every setting is given there.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-# CTS_ARGS replaces the flow's own flags, so the cluster size and buffer
-# distance are repeated here. Balancing levels keeps the gated branches of the
-# register file, statistics and scorer near the ungated ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -balance_levels
+export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 200 -balance_levels
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export DCA_SRAM_CLOCK_EARLY = 0.6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05

@@ -4,41 +4,58 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/dubbo_dca/base
 FLOW_CONFIG = $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place cts grt route eco final views power-sources early check-floorplan
+STAGE_DATES = $(PYTHON) scripts/stage_dates.py
 
+.PHONY: synth floorplan place cts grt route eco final power-sources early check-floorplan
+
+# Results whose stage inputs are unchanged in content are kept, whatever the
+# dates of a fresh checkout, and the rest are redone (scripts/stage_dates.py).
 # ORFS copies the SDC only when it synthesizes, so a newer SDC is copied here.
 synth:
+	mkdir -p $(FLOW_WORK)
+	$(STAGE_DATES) restore $(FLOW_WORK)
 	$(ORFS) synth
 	if [ flow/sdc/func.sdc -nt $(FLOW_RESULTS)/1_synth.sdc ]; then cp flow/sdc/func.sdc $(FLOW_RESULTS)/1_synth.sdc; fi
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
+	cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v || cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
+	$(STAGE_DATES) record $(FLOW_WORK) synth
 
 # The outline and the macro and pin sites come from the synthesized area. The
 # core was frozen at RTL freeze from the first full run (core 1876.80 x
 # 1330.56 um, die 1896.96 x 1353.24 um), so only utilization is measured now.
+# A site file replaces the last one only when its content changes, because
+# the flow redoes the floorplan after a newer pin or macro file.
 export DCA_FROZEN_CORE = 1876.80 1330.56
 floorplan: synth
-	mkdir -p $(FLOW_WORK)/floorplan
-	cd $(FLOW_WORK)/floorplan && openroad -exit -no_init -threads 4 -python \
-		$(CURDIR)/flow/scripts/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan
+	mkdir -p $(FLOW_WORK)/floorplan $(FLOW_WORK)/floorplan.new
+	cd $(FLOW_WORK)/floorplan.new && openroad -exit -no_init -threads 4 -python \
+		$(CURDIR)/flow/scripts/floorplan.py $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan.new
+	for file in $(FLOW_WORK)/floorplan.new/*; do \
+		cmp -s $$file $(FLOW_WORK)/floorplan/$$(basename $$file) || cp $$file $(FLOW_WORK)/floorplan/; \
+	done
 	$(ORFS) floorplan
-	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
+	cp -p $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
+	$(STAGE_DATES) record $(FLOW_WORK) floorplan
 
 place: floorplan
 	$(ORFS) 3_3_place_gp
-	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
+	cp -p $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
+	$(STAGE_DATES) record $(FLOW_WORK) place
 
 cts: place
 	$(ORFS) cts
+	$(STAGE_DATES) record $(FLOW_WORK) cts
 
 grt: cts
 	$(ORFS) grt
+	$(STAGE_DATES) record $(FLOW_WORK) grt
 
 route: grt
 	$(ORFS) route
+	$(STAGE_DATES) record $(FLOW_WORK) route
 
-# The routed database is repaired against its own extraction and routed again.
-# The result replaces 5_route.odb, so that finish streams it, and it is redone
-# only after a new route.
+# The routed database is repaired against its own extraction and routed again,
+# at the flow's thread count. The result replaces 5_route.odb, so that finish
+# streams it, and it is redone only after a new route.
 ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
 
 eco: route
@@ -48,20 +65,12 @@ eco: route
 		test -s $(ECO_ODB) && \
 		cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
 	fi
+	$(STAGE_DATES) record $(FLOW_WORK) eco
 
 final: eco
 	$(ORFS) finish
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
-
-# HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output delays.
-views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	test -s $(FLOW_RESULTS)/dubbo_dca_slow.lib
-	test -s $(FLOW_RESULTS)/dubbo_dca_fast.lib
-	test -s $(FLOW_RESULTS)/dubbo_dca.lef
+	cp -p $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
+	$(STAGE_DATES) record $(FLOW_WORK) final
 
 power-sources: final
 	openroad -exit -no_init -python scripts/power_sources.py $(FLOW_WORK)/final.odb signoff/dubbo_dca.sources.toml

@@ -1,6 +1,8 @@
 # Usage: openroad -exit -no_init scripts/clock_report.tcl, with DCA_ODB,
-# DCA_SDC and DCA_PARASITICS as for timing_report.tcl. A skew bound in ns may
-# be given in DCA_SKEW_LIMIT.
+# DCA_SDC and DCA_PARASITICS as for timing_report.tcl. Bounds in ns at the
+# slow corner may be given for the register skew (DCA_SKEW_LIMIT), the mean
+# register arrival (DCA_INSERTION_LIMIT) and the lead of the SRAM clocks
+# over that mean (DCA_SRAM_EARLY_RANGE, two numbers).
 proc verdict {passed message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] clock-report: $message"
   exit [expr {$passed ? 0 : 1}]
@@ -53,8 +55,14 @@ foreach clock [all_clocks] {
 }
 
 # REPORT
-set limit [expr {[info exists ::env(DCA_SKEW_LIMIT)] ? $::env(DCA_SKEW_LIMIT) : ""}]
+proc setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+set limit [setting DCA_SKEW_LIMIT]
+set insertion_limit [setting DCA_INSERTION_LIMIT]
+set early_range [setting DCA_SRAM_EARLY_RANGE]
 set problems {}
+set means {}
 puts [format "%-8s %-5s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max skew]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -71,15 +79,44 @@ foreach clock [all_clocks] {
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
       set skew [expr {$high - $low}]
       puts [format "%-8s %-5s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner $kind [llength $times] $low $mean $high $skew]
-      if {$limit ne "" && $kind eq "registers" && $skew > $limit} {
-        lappend problems [format "%s skew %.3f ns at the %s corner is over %s ns" $name $skew $corner $limit]
+      dict set means $key [list $low $mean $high]
+      if {$corner ne "slow" || $kind ne "registers"} continue
+      if {$limit ne "" && $skew > $limit} {
+        lappend problems [format "%s skew %.3f ns at the slow corner is over %s ns" $name $skew $limit]
+      }
+      if {$insertion_limit ne "" && $mean > $insertion_limit} {
+        lappend problems [format "%s mean arrival %.3f ns at the slow corner is over %s ns" $name $mean $insertion_limit]
       }
     }
   }
 }
 puts "times in ns: late arrival of the rising clock edge, skew is max minus min"
 
+# SRAM CLOCK LEAD
+foreach corner {slow fast} {
+  set registers [list clk $corner registers]
+  set macros [list clk $corner macros]
+  if {![dict exists $means $macros]} {
+    lappend problems "no SRAM clock pin on clk at the $corner corner"
+    continue
+  }
+  set mean [lindex [dict get $means $registers] 1]
+  lassign [dict get $means $macros] low - high
+  set least [expr {$mean - $high}]
+  set most [expr {$mean - $low}]
+  puts [format "SRAM clocks lead the register mean by %.3f to %.3f ns at the %s corner" $least $most $corner]
+  if {$corner eq "slow" && $early_range ne ""} {
+    lassign $early_range floor ceiling
+    if {$least < $floor || $most > $ceiling} {
+      lappend problems [format "SRAM clock lead %.3f to %.3f ns at the slow corner is outside %s to %s ns" $least $most $floor $ceiling]
+    }
+  }
+}
+
 if {[llength $problems]} {
   verdict 0 [join $problems "; "]
 }
-verdict 1 "every clock reaches its registers at both corners[expr {$limit eq "" ? ", no skew bound set" : ", skew within $limit ns"}]"
+set bounds [expr {$limit eq "" ? "no skew bound set" : "skew within $limit ns"}]
+if {$insertion_limit ne ""} { append bounds ", mean arrival within $insertion_limit ns" }
+if {$early_range ne ""} { append bounds ", SRAM lead within [join $early_range { to }] ns" }
+verdict 1 "every clock reaches its registers at both corners, $bounds"

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(DCA_FUNC_SDC)
 source $::env(DCA_SCRIPTS)/delay_chains.tcl
@@ -11,9 +11,9 @@ set tech [ord::get_db_tech]
 set reports $::env(REPORTS_DIR)
 
 # EXTRACTION
-# The database holds the via resistances of setRC.tcl, a tenth of the LEF
-# values. Extraction runs with the LEF values, as sign-off does, and the
-# database values are put back afterwards.
+# Extraction runs with the via resistances of the technology LEF, as sign-off
+# does, whatever an earlier stage left in the database, and the database
+# values are put back afterwards.
 set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 define_process_corner -ext_model_index 0 X
 
@@ -183,7 +183,15 @@ foreach net [$block getNets] {
 set drc_report $reports/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
-if {[check_antennas -report_file $reports/5_4_eco_antennas.log] > 0} {
+
+# Rerouted long nets can break the antenna rule again, so diodes and routing
+# are repeated until the check is clean.
+set antenna_round 0
+while {[check_antennas -report_file $reports/5_4_eco_antennas_$antenna_round.log] > 0} {
+  if {[incr antenna_round] > 3} {
+    puts "eco: antenna violations remain after three rounds of repair, see the last report"
+    break
+  }
   repair_antennas
   detailed_route {*}$route_args
 }

@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 source $::env(DCA_FUNC_SDC)
 estimate_parasitics -placement
+
+source $::env(DCA_SCRIPTS)/sram_clocks.tcl
+
+# REPAIR
 repair_timing_helper
 
 source $::env(DCA_SCRIPTS)/delay_chains.tcl
