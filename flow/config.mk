@@ -63,6 +63,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# The heaviest nets extract 10 to 25% above their global-route estimate
+# (coupling and detours), so every repair_design keeps 15% from the limits.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Sizing during global placement stays virtual, so the placed netlist still
@@ -87,6 +91,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.06
+export DCA_ECO_SETUP_MARGIN = 0.12
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -93,8 +93,10 @@ proc ::dca_layout {block} {
 lassign [::dca_layout $block] cells_before nets_before
 
 # REPAIR
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Rerouting moves the repaired paths by up to 0.1 ns (run final 2), so the
+# ECO repairs setup to a wider margin than the flow does.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose
 ::dca_remove_delay_chains
 ::dca_repair_hold
 
