@@ -392,8 +392,8 @@ Clock, reset and test
 ---------------------
 
 * The ``clk`` tree root is at the middle of the north edge, leaves are
-  clustered at most 8 (the kit's fanout limit), and the SRAM clock pins are
-  taken early.
+  clustered at most 8 (the kit's fanout limit) within 60 um, and trunk
+  buffers stand up to 200 um apart.
 * Clock gates use ``sg13g2_slgcp_1`` through ``dca_clock_gate``, with the test
   enable on ``scan_en``. They gate the correlator sums, the window, the
   statistics and scorer registers, the candidate FIFO and the register file.
@@ -403,3 +403,51 @@ Clock, reset and test
 * Full scan with sg13g2 scan flops in eight chains. Chains 0 to 6 hold ``clk``
   flops and chain 7 holds ``cfg_clk`` flops, so no chain mixes clocks, and no
   chain ends on a synchronizer's first stage.
+
+Clock tree targets
+------------------
+
+The tree is built to three targets on ``clk``, each measured at the slow
+corner by ``make clock-report`` on the final layout with sign-off's
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - mean register insertion
+     - at most 1.9 ns
+   * - register skew (latest minus earliest arrival)
+     - at most 0.45 ns
+   * - SRAM clock lead over the register mean
+     - 0.5 to 0.8 ns
+
+The targets follow from the budgets.
+
+* Insertion. The 5% derates apply to the launch and capture branches where
+  they do not share buffers. With a trunk shared over about a third of the
+  insertion, 1.9 ns costs at most 2 x 0.05 x 1.27 = 0.13 ns of a 7.142 ns
+  cycle. Final 1 had 2.30 ns, because trunk buffers stood every 100 um.
+* Skew. Setup uncertainty (0.21 ns) is for the source clock, so skew comes
+  out of the paths. At 0.45 ns it costs the worst late-to-early path 6% of the
+  cycle. At the fast corner the tree runs at about 0.45 times the slow delays,
+  so 0.45 ns becomes about 0.20 ns, which the hold repair covers with one or
+  two delay cells on the shortest paths.
+* SRAM lead. The macros' clock-to-DOUT of 5.25 to 5.40 ns leaves about 1.0 ns
+  for the read path, and their input hold is 0.85 to 1.38 ns at the slow
+  corner and about 0.4 ns at the fast one. Every 0.1 ns of lead adds 0.1 ns of
+  read margin and takes 0.1 ns of hold off the delay cells, while the address
+  and data paths into the macros have over 5 ns of setup to spare. The lead is
+  kept under 0.8 ns so that the write data from f1 still meets the macros'
+  setup with a full cycle of wire.
+
+The SRAM clock pins are taken off the clock net before the tree is built
+(``flow/scripts/pre_cts.tcl``), so the tree balances only registers and clock
+gates. After the tree, each macro gets a buffer of its own beside the
+ungated tree buffer nearest to it whose arrival is closest to the register
+mean less 0.6 ns (``flow/scripts/sram_clocks.tcl``). The new buffer drives
+the wire to the macro, so the tree net gains one input pin and no long wire.
+In final 2 the macros were fed at their own pins from the tree net, and the
+four long wires on one net delayed the registers below it by up to 0.5 ns.
+

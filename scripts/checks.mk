@@ -2,9 +2,13 @@
 CHECK_LOGS ?= $(FLOW_WORK)/checks
 CHECK_FLOORPLAN ?= $(FLOW_WORK)/floorplan.odb
 CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
-CHECK_PARASITICS ?= $(FLOW_RESULTS)/6_final.spef
+# Sign-off extraction, one SPEF for each corner.
+CHECK_PARASITICS ?= build/signoff/dubbo_dca/parasitics
 CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
-CHECK_SKEW_LIMIT ?=
+# Clock tree targets of the specification, at the slow corner.
+CHECK_SKEW_LIMIT ?= 0.45
+CHECK_INSERTION_LIMIT ?= 1.9
+CHECK_SRAM_EARLY ?= 0.5 0.8
 FUNC_SDC = flow/sdc/func.sdc
 SHIFT_SDC = flow/sdc/shift.sdc
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -30,7 +34,7 @@ utilization:
 	$(call run_check,$(PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN),utilization)
 
 clock-report:
-	$(call run_check,DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
+	$(call run_check,DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
 
 clock-slew:
 	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_func)

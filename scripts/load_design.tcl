@@ -21,7 +21,15 @@ read_sdc $::env(DCA_SDC)
 switch $::env(DCA_PARASITICS) {
   placement      { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  default        { read_spef $::env(DCA_PARASITICS) }
+  default {
+    # A folder holds sign-off's extraction, one SPEF for each corner.
+    if {[file isdirectory $::env(DCA_PARASITICS)]} {
+      read_spef -corner slow $::env(DCA_PARASITICS)/slow_1p08V_125C.spef
+      read_spef -corner fast $::env(DCA_PARASITICS)/fast_1p32V_m40C.spef
+    } else {
+      read_spef $::env(DCA_PARASITICS)
+    }
+  }
 }
 
 # ACCUMULATE LOOP

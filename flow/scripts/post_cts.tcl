@@ -5,6 +5,8 @@ source $::env(DCA_FUNC_SDC)
 estimate_parasitics -placement
 
 source $::env(DCA_SCRIPTS)/sram_clocks.tcl
+source $::env(DCA_SCRIPTS)/clock_split.tcl
+estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper

@@ -1,0 +1,169 @@
+# CLOCK NETS ACROSS MACROS
+# The tree builder groups sinks by distance, so one net can serve registers
+# on both sides of an SRAM strip. No vertical wire can cross a strip, so such
+# a net runs round the end of the macro, which gave 405 ps of clock slew at
+# the typical corner (run final 2). Each group of sinks that a macro
+# separates from its driver moves to the nearest net of the same branch
+# (below the same clock gate, or ungated) on its own side whose arrival is
+# within 80 ps, and gets a buffer of its own where there is none.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# True where a macro lies across the vertical span from y0 to y1 inside the
+# columns from x0 to x1.
+proc ::dca_macro_between {boxes x0 x1 y0 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by0 >= $y0 && $by1 <= $y1 && $bx0 < $x1 && $bx1 > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each clock net's branch is the clock gate output or clock port above it.
+proc ::dca_branch {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+sta::worst_slack -max
+set ::dca_branch_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set time [::dca_rise_arrival [get_pins [$driver getName]/X] slow]
+    if {$time eq ""} continue
+    lassign [$driver getLocation] x y
+    dict lappend ::dca_branch_nets [::dca_branch $net] [list $net $x $y $time]
+  }
+}
+
+set split_count 0
+set moved_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+    continue
+  }
+
+  # Loads in order of height, cut into groups wherever a macro lies between
+  # two neighbours.
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set groups {}
+  set group [list [lindex $placed 0]]
+  foreach previous [lrange $placed 0 end-1] current [lrange $placed 1 end] {
+    set xs [list [lindex $previous 1] [lindex $current 1]]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + 1}]
+    if {[::dca_macro_between $macro_boxes $x0 $x1 [lindex $previous 2] [lindex $current 2]]} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $current
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+
+  # The group nearest the driver stays on the net, and each other group
+  # moves to another net or gets a buffer.
+  lassign [$driver getLocation] driver_x driver_y
+  set nearest ""
+  set nearest_distance ""
+  foreach group $groups {
+    foreach entry $group {
+      set distance [expr {abs([lindex $entry 2] - $driver_y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
+      }
+    }
+  }
+  foreach group $groups {
+    if {$group eq $nearest} continue
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $group]
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set branch [::dca_branch $net]
+    set own_time [::dca_rise_arrival [get_pins [$driver getName]/X] slow]
+    set target ""
+    set target_distance ""
+    foreach other [dict get $::dca_branch_nets $branch] {
+      if {$other eq $net} continue
+      lassign $other other_net other_x other_y other_time
+      if {$other_net eq $net || abs($other_time - $own_time) > 0.08} continue
+      set x0 [expr {min($other_x, $center_x)}]
+      set x1 [expr {max($other_x, $center_x) + 1}]
+      set y0 [expr {min($other_y, $center_y)}]
+      set y1 [expr {max($other_y, $center_y)}]
+      if {[::dca_macro_between $macro_boxes $x0 $x1 $y0 $y1]} continue
+      set distance [expr {abs($other_x - $center_x) + abs($other_y - $center_y)}]
+      if {$target_distance eq "" || $distance < $target_distance} {
+        set target $other_net
+        set target_distance $distance
+      }
+    }
+    if {$target ne ""} {
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $target
+      }
+      incr moved_count
+      puts "clock split: $count sinks of [$net getName] moved to [$target getName]"
+      continue
+    }
+    set location [list [expr {$center_x / double($units)}] [expr {$center_y / double($units)}]]
+    incr split_count
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+      -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count]
+    puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName]"
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "clock split: $moved_count groups moved, $split_count buffers added for sinks beyond a macro"
