@@ -5,7 +5,8 @@
 # the typical corner (run final 2). Each group of sinks that a macro
 # separates from its driver moves to the nearest net of the same branch
 # (below the same clock gate, or ungated) on its own side whose arrival is
-# within 80 ps, and gets a buffer of its own where there is none.
+# within 80 ps and which stays within 8 loads, and gets a buffer of its own
+# where there is none.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -30,6 +31,17 @@ proc ::dca_macro_between {boxes x0 x1 y0 y1} {
   return 0
 }
 
+# The kit's fanout limit of 8 holds on clock nets too.
+proc ::dca_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Each clock net's branch is the clock gate output or clock port above it.
 proc ::dca_branch {net} {
   while {1} {
@@ -47,7 +59,9 @@ proc ::dca_branch {net} {
 }
 
 sta::worst_slack -max
+# Arrivals are taken once, before any net changes.
 set ::dca_branch_nets [dict create]
+set ::dca_net_times [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
@@ -58,6 +72,7 @@ foreach net [$block getNets] {
     if {$time eq ""} continue
     lassign [$driver getLocation] x y
     dict lappend ::dca_branch_nets [::dca_branch $net] [list $net $x $y $time]
+    dict set ::dca_net_times $net $time
   }
 }
 
@@ -130,13 +145,15 @@ foreach net [$block getNets] {
     set center_x [expr {$sum_x / $count}]
     set center_y [expr {$sum_y / $count}]
     set branch [::dca_branch $net]
-    set own_time [::dca_rise_arrival [get_pins [$driver getName]/X] slow]
+    if {![dict exists $::dca_net_times $net]} continue
+    set own_time [dict get $::dca_net_times $net]
     set target ""
     set target_distance ""
     foreach other [dict get $::dca_branch_nets $branch] {
       if {$other eq $net} continue
       lassign $other other_net other_x other_y other_time
       if {$other_net eq $net || abs($other_time - $own_time) > 0.08} continue
+      if {[::dca_load_count $other_net] + $count > 8} continue
       set x0 [expr {min($other_x, $center_x)}]
       set x1 [expr {max($other_x, $center_x) + 1}]
       set y0 [expr {min($other_y, $center_y)}]
@@ -160,6 +177,8 @@ foreach net [$block getNets] {
     }
     set location [list [expr {$center_x / double($units)}] [expr {$center_y / double($units)}]]
     incr split_count
+    # The resizer refuses to buffer while moved pins have no parasitics.
+    estimate_parasitics -placement
     set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
       -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count]
     puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName]"
