@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/dubbo_dca.toml
+# --release for the release run
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci model proof cases bench mutants early check-floorplan signoff clean
 
@@ -39,7 +41,7 @@ ci: model
 # Every level is rebuilt from the RTL, then the sign-off command and the
 # project's own checks run. Both sets run to the end before the target fails.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status

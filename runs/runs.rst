@@ -3,8 +3,9 @@ Runs
 
 Each row is one build of the full design from the RTL. Slack is setup at the
 slow corner and hold at both corners, from the flow's metrics at the stage
-reached. Area is standard-cell area at that stage. DRC counts the router's
-markers, and is blank before detailed routing.
+reached, or from sign-off where it ran. Area is standard-cell area at that
+stage. DRC counts the router's markers, and is blank before detailed
+routing. Threads is the flow's thread count.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,7 @@ markers, and is blank before detailed routing.
      - overflow
      - DRC
      - area (um2)
+     - threads
      - record
    * - trial synthesis
      - 076a8e8
@@ -28,6 +30,7 @@ markers, and is blank before detailed routing.
      - --
      - --
      - 568,000 / 638,000 / 714,000
+     - 8
      - ``trial-synthesis.rst``
    * - trial 1
      - 076a8e8
@@ -38,6 +41,7 @@ markers, and is blank before detailed routing.
      - 0
      - --
      - 799,116
+     - 8
      - ``trial-1.rst``
    * - trial 2
      - 31aca30
@@ -48,6 +52,7 @@ markers, and is blank before detailed routing.
      - 0
      - --
      - 823,206
+     - 8
      - ``trial-2.rst``
    * - trial 3
      - bae90e6
@@ -58,6 +63,7 @@ markers, and is blank before detailed routing.
      - 0
      - --
      - 806,905
+     - 8
      - ``trial-3.rst``
    * - final 1
      - b7e664c
@@ -68,6 +74,7 @@ markers, and is blank before detailed routing.
      - 0
      - 0
      - 817,946
+     - 8
      - ``final-1.rst``
    * - ECO 1
      - b0e2906
@@ -78,4 +85,38 @@ markers, and is blank before detailed routing.
      - 0
      - 0
      - 821,400
+     - 14 (ECO), 8 (flow)
      - ``eco-1.rst``
+   * - trial 4
+     - 11d5ae6
+     - global route, stopped with overflow
+     - -1.048 (after the tree)
+     - -95.5 (after the tree)
+     - --
+     - not cleared after 340 extra iterations
+     - --
+     - --
+     - 4
+     - ``trial-4.rst``
+   * - final 2
+     - 11d5ae6
+     - GDS, ECO and full sign-off
+     - -0.030 (sign-off)
+     - -0.04 (sign-off)
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 795,631
+     - 8
+     - ``final-2.rst``
+   * - final 3
+     - ca937b0
+     - global route, stopped for final 4
+     - -0.269
+     - -1.07
+     - +0.056
+     - 0
+     - --
+     - --
+     - 8
+     - ``final-2.rst``

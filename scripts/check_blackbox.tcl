@@ -6,7 +6,7 @@ set limits signoff/dubbo_dca.limits.toml
 if {[info commands suppress_message] ne ""} { suppress_message STA 1010 }
 
 # The slack of every port at one corner, with the clock of its worst path and
-# the figure of the Liberty behind it: the check value at an input, the
+# the Liberty figure behind it, which is the check value at an input and the
 # clock-to-output delay at an output.
 proc port_slacks {} {
   set sources {}
@@ -48,8 +48,9 @@ proc read_rows {path} {
 # BLOCK SESSION
 # The final database with sign-off parasitics and the working SDC, one corner
 # and mode at a time as in sign-off. The block is timed as signed off, and
-# again without the on-chip variation, which the Liberty cannot hold. The
-# arrival at each clock's reference pin is kept for the model's port delays.
+# again without the derates of the on-chip variation, which the Liberty cannot
+# hold. The arrival at each clock's reference pin is kept for the model's port
+# delays.
 if {$session eq "block"} {
   set corner $::env(DCA_CORNER)
   foreach lib $::env(DCA_[string toupper $corner]_LIBS) { read_liberty $lib }
@@ -115,8 +116,8 @@ if {$session eq "model"} {
 }
 
 # LOCKED BUDGETS
-# The port and clock tables of the locked limits, in the order they bind: for
-# each key, the first entry whose name and modes match.
+# The tables of the locked limits are kept in file order, because for each key
+# the first entry whose name and modes match is the one that binds.
 proc read_limits {path} {
   set tables {}
   foreach line [read_rows $path] {
@@ -155,13 +156,8 @@ proc budget {port direction clock mode} {
 
 set limit_tables [read_limits $limits]
 
-# CHECK
-# Setup and hold slack of every budgeted port, on the block and on its
-# Liberty, at each corner and mode. The timing model leaves out the derates
-# of the on-chip variation, so it is held to the block timed without them:
-# each slack within 0.5 ps, or within 1% of the Liberty figure behind it, as
-# a rebuilt Liberty must be.
-proc session {stem arguments} {
+# This script again, in a process of its own
+proc run_session {stem arguments} {
   if {[catch { exec env {*}$arguments [info script] > $stem.log 2>@1 }]} {
     lappend ::failures "[file tail $stem] failed"
     return 0
@@ -169,6 +165,11 @@ proc session {stem arguments} {
   return 1
 }
 
+# CHECK
+# Setup and hold slack of every budgeted port, on the block and on its
+# Liberty, at each corner and mode. The timing model leaves out the derates of
+# the on-chip variation, so it is held to the block timed without them. Each
+# slack must be within 0.5 ps, or within 1% of the Liberty figure behind it.
 set failures {}
 set rows {}
 set compared 0
@@ -177,7 +178,7 @@ set directions {}
 foreach mode $modes {
   foreach corner $corners {
     set stem $logs/blackbox_${mode}_$corner
-    if {![session $stem.block [list DCA_SESSION=block DCA_CORNER=$corner DCA_SDC=flow/sdc/$mode.sdc DCA_OUT=$stem.block.txt \
+    if {![run_session $stem.block [list DCA_SESSION=block DCA_CORNER=$corner DCA_SDC=flow/sdc/$mode.sdc DCA_OUT=$stem.block.txt \
         openroad -exit -no_init -threads 4]]} continue
     set block {}
     set references {}
@@ -197,8 +198,8 @@ foreach mode $modes {
     # The model's port delays count from the block's nominal reference
     # arrival, as the working SDC does. Inputs are ideal, because the model's
     # arcs hold the driver's delay already. The clocks are propagated, as at
-    # the chip after its tree: on an ideal clock the timer takes the model's
-    # own tree delay out of its checks.
+    # the chip after its tree, because on an ideal clock the timer takes the
+    # model's own tree delay out of its checks.
     set lines {}
     foreach clock [lsort [dict keys [dict get $references nominal]]] {
       lappend lines "create_clock -name $clock -period [lindex [binding timing.clock $clock $mode period_ns] 1] \[get_ports $clock\]"
@@ -224,8 +225,9 @@ foreach mode $modes {
       dict set budgeted $port $high
     }
     write_rows $stem.sdc $lines
-    if {![session $stem.model [list DCA_SESSION=model DCA_MODEL=$::env(DCA_[string toupper $corner]_LIBERTY) DCA_CONSTRAINTS=$stem.sdc \
+    if {![run_session $stem.model [list DCA_SESSION=model DCA_MODEL=$::env(DCA_[string toupper $corner]_LIBERTY) DCA_CONSTRAINTS=$stem.sdc \
         DCA_OUT=$stem.model.txt sta -no_init -exit]]} continue
+
     set model {}
     foreach row [read_rows $stem.model.txt] {
       lassign $row - port direction check clock slack figure
@@ -255,8 +257,8 @@ foreach mode $modes {
 }
 
 # REPORT
-# Every port goes to a file of its own. The table below holds the worst slack
-# and the largest difference of each group, and every port that differs.
+# Every port goes to blackbox_ports.txt. The log holds the worst slack and the
+# largest difference of each group, and every port over the tolerance.
 set file [open $logs/blackbox_ports.txt w]
 puts $file [format "%-5s %-6s %-16s %-5s %7s %11s %11s %11s %9s" mode corner port check budget signoff nominal liberty "diff ps"]
 set groups {}

@@ -168,7 +168,7 @@ for layer in SIGNAL_LAYERS:
     xs = sorted({0.0, round(width, 3)} | {value for box in boxes for value in (box[0], box[2]) if 0 < value < width})
     ys = sorted({0.0, round(height, 3)} | {value for box in boxes for value in (box[1], box[3]) if 0 < value < height})
     open_cells = [(x1, y1) for x1, x2 in zip(xs, xs[1:]) for y1, y2 in zip(ys, ys[1:])
-                  if not any(b[0] <= x1 and x2 <= b[2] and b[1] <= y1 and y2 <= b[3] for b in boxes)]
+                  if not any(box[0] <= x1 and x2 <= box[2] and box[1] <= y1 and y2 <= box[3] for box in boxes)]
     check(not open_cells, f"{layer} is open from ({open_cells[0][0]}, {open_cells[0][1]})" if open_cells else "")
 above = sorted({name for name, _ in macro["obs"] if name not in SIGNAL_LAYERS})
 check(not above, f"obstructions on {', '.join(above)}, which the chip routes")

@@ -14,7 +14,6 @@ import hashlib
 import json
 import os
 import sys
-import time
 
 RESULTS = "results/ihp-sg13g2/dubbo_dca/base"
 
@@ -93,9 +92,10 @@ def main():
             json.dump(recorded, stream, indent=1)
         return
 
-    # Every source is dated before now, and each kept stage one second after
-    # the one before it.
-    stamp = time.time()
+    # Each kept stage is dated one second after the newest input and after
+    # the stage before it.
+    stamp = max(os.path.getmtime(path) for _, inputs, _ in STAGES
+                for pattern in inputs for path in glob.glob(os.path.join(root, pattern)))
     keep = True
     for name, _, _ in STAGES:
         files = results_of(args.work, name)

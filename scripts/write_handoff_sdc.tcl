@@ -69,8 +69,9 @@ proc slacks {} {
 }
 
 # CHECK
-# The hand-off SDC must time the block exactly as the working SDC does. Every
-# slack goes to a file, and the clocks and the differences to the log.
+# The hand-off SDC must give every slack of the working SDC within 1 ps, on the
+# same paths. Every slack goes to a file, and the clock rows and the failures
+# to the log.
 if {$checking} {
   set compared_file [open $stem.compared.txt w]
   set expected {}
@@ -119,14 +120,17 @@ if {$checking} {
   exit 0
 }
 
+# Slacks of the working SDC
 set file [open $working_slacks w]
 foreach row [slacks] { puts $file $row }
 close $file
 
 # RESOLUTION
-# Each command of the working SDC is copied with the comments above it. A
-# variable is replaced by the text that set it, except where the text asks the
-# layout for a clock arrival: there the answer is written out.
+# Each command of the working SDC is copied with its comments. A variable is
+# replaced by the text that set it, except where that text asks the layout for
+# a clock arrival, in which case the clock and reference pin found here are
+# written out. A source is dropped, and an if is replaced by its body when the
+# condition holds in this session.
 proc render {word} {
   if {![regexp {^_[0-9a-f]+_p_(\w+)$} $word -> type]} { return $word }
   switch $type {
@@ -201,13 +205,13 @@ proc translate {text indent} {
       continue
     }
     set words [command_words $command]
-    set text [string trim $command]
+    set statement [string trim $command]
     set command ""
     switch [lindex $words 0] {
       source { }
       set {
         lassign $words - name expression
-        if {[llength $words] != 3} { error "only a plain set is resolved: $text" }
+        if {[llength $words] != 3} { error "only a plain set is resolved: $statement" }
         if {[dict exists $::values $name]} { error "$name is set twice in the working SDC" }
         if {[regexp {mean_clock_arrival} $expression]} { error "$name holds one corner's arrival: use at_mean_arrival" }
         if {[regexp {at_mean_arrival} $expression]} {
@@ -219,17 +223,18 @@ proc translate {text indent} {
         }
       }
       if {
-        if {[llength $words] != 3} { error "only a plain if is resolved: $text" }
+        if {[llength $words] != 3} { error "only a plain if is resolved: $statement" }
         if {[uplevel #0 [list expr [string range [lindex $words 1] 1 end-1]]]} {
           lappend lines {*}[translate [string trim [string range [lindex $words 2] 1 end-1] \n] "$indent  "]
         }
       }
-      default { lappend lines [substitute $text] }
+      default { lappend lines [substitute $statement] }
     }
   }
   return $lines
 }
 
+# Hand-off SDC
 set values {}
 set file [open $working]
 set lines [translate [read $file] ""]
