@@ -38,10 +38,14 @@ ci: model
 	$(MAKE) scan-check
 
 # SIGN-OFF
-# Every level is rebuilt from the RTL, then the sign-off command and the
-# project's own checks run. Both sets run to the end before the target fails.
-signoff: views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+# Every level is rebuilt from the RTL, then the hand-off views, the sign-off
+# command and the project's own checks run. Each runs to the end before the
+# target fails, so a failing view check still leaves a sign-off report.
+signoff:
+	$(MAKE) final
+	status=0; \
+	$(MAKE) views-build || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status

@@ -154,3 +154,81 @@ Second review
      - One unit (1/256) is added to both variances before det and the
        distance are formed.
      - bench run ``classes``, ``model/test_model.py``
+
+Findings during closure
+-----------------------
+
+These were found on the layout after the RTL freeze. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The flow's parasitics (the platform's ``setRC.tcl``) had a tenth of
+       the LEF's via resistance, up to six times the extracted wire
+       resistance and no corner scale. Final 1 read -0.042 ns at global
+       route and -2.896 ns at sign-off, so every repair before routing
+       worked on figures that sign-off does not see.
+     - serious
+     - A parasitics file fitted to sign-off's extraction, per layer and
+       corner, read by the flow from the floorplan on.
+     - ``runs/final-2.rst`` (estimate -0.450 ns against -0.207 ns
+       extracted)
+   * - C2
+     - The project's own timing scripts read the kit's newer cell Liberty,
+       while the flow and sign-off read the platform's, so the loop slack and
+       clock report disagreed with sign-off (0.26 ns on final 2's worst
+       path).
+     - minor
+     - ``scripts/load_design.tcl`` reads the platform's views.
+     - ``runs/final-2.rst``
+   * - C3
+     - The SRAM clocks were balanced with the registers, so their input hold
+       (0.85 to 1.38 ns at the slow corner) was fixed by delay cells alone,
+       and one input still missed by 52 ps.
+     - serious
+     - The SRAM clock pins leave the net before the tree is built and are
+       fed 0.5 to 0.8 ns early through a buffer of their own.
+     - ``make clock-report`` (SRAM lead), sign-off hold
+   * - C4
+     - Feeding the SRAMs at their own pins from a tree net hung four long
+       wires on one level-2 net and delayed the 300 registers below it, so
+       skew rose to 0.87 ns and 13 candidate-port registers left the port
+       skew window.
+     - serious
+     - The SRAM buffer stands beside its tree buffer and drives the long
+       wire itself.
+     - ``make clock-report`` (skew), sign-off port skew
+   * - C5
+     - The tree builder put sinks above and below an SRAM strip on one net.
+       No vertical wire crosses a strip, so the net ran round its end and
+       gave 405 to 560 ps of clock slew against 150 ps.
+     - serious
+     - After the tree, such sinks move to a net of their own branch on their
+       side, or get a buffer of their own (``flow/scripts/clock_split.tcl``).
+     - sign-off clock slew
+   * - C6
+     - The shared multiplier was placed 400 to 600 um from statistics and
+       the scorer, so its operand paths miss by 0.2 ns before the ECO even
+       with correlated parasitics.
+     - minor
+     - A fence for the back end failed on congestion (trial 4). The ECO
+       repairs these paths on the routed database.
+     - ``runs/trial-4.rst``, sign-off setup
+   * - C7
+     - The ECO's reroute of final 1 created two antenna violations.
+     - minor
+     - The ECO repeats antenna repair and routing until the check is clean.
+     - sign-off antenna
+   * - C8
+     - The Liberty views carry no on-chip variation, so against the block's
+       own timing they are up to 0.39 ns optimistic at input setup.
+     - minor
+     - Stated in the integration notes, and the chip adds the margin.
+     - ``scripts/check_blackbox.tcl`` (run ECO 1)

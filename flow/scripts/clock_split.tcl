@@ -5,8 +5,8 @@
 # the typical corner (run final 2). Each group of sinks that a macro
 # separates from its driver moves to the nearest net of the same branch
 # (below the same clock gate, or ungated) on its own side whose arrival is
-# within 80 ps and which stays within 8 loads, and gets a buffer of its own
-# where there is none.
+# within 80 ps and which stays within 8 loads. Where there is none, it gets a
+# buffer of its own.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -74,6 +74,30 @@ foreach net [$block getNets] {
     dict lappend ::dca_branch_nets [::dca_branch $net] [list $net $x $y $time]
     dict set ::dca_net_times $net $time
   }
+}
+
+# The nearest net of the branch, other than the net itself, that no macro
+# separates from the point, whose driver arrives within 80 ps of the time
+# given and which takes the extra loads within the fanout limit.
+proc ::dca_side_net {branch net time center_x center_y loads macro_boxes} {
+  set best ""
+  set best_distance ""
+  foreach other [dict get $::dca_branch_nets $branch] {
+    lassign $other other_net other_x other_y other_time
+    if {$other_net eq $net || abs($other_time - $time) > 0.08} continue
+    if {[::dca_load_count $other_net] + $loads > 8} continue
+    set x0 [expr {min($other_x, $center_x)}]
+    set x1 [expr {max($other_x, $center_x) + 1}]
+    set y0 [expr {min($other_y, $center_y)}]
+    set y1 [expr {max($other_y, $center_y)}]
+    if {[::dca_macro_between $macro_boxes $x0 $x1 $y0 $y1]} continue
+    set distance [expr {abs($other_x - $center_x) + abs($other_y - $center_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $other_net
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 set split_count 0
@@ -144,27 +168,10 @@ foreach net [$block getNets] {
     set count [llength $group]
     set center_x [expr {$sum_x / $count}]
     set center_y [expr {$sum_y / $count}]
-    set branch [::dca_branch $net]
     if {![dict exists $::dca_net_times $net]} continue
     set own_time [dict get $::dca_net_times $net]
-    set target ""
-    set target_distance ""
-    foreach other [dict get $::dca_branch_nets $branch] {
-      if {$other eq $net} continue
-      lassign $other other_net other_x other_y other_time
-      if {$other_net eq $net || abs($other_time - $own_time) > 0.08} continue
-      if {[::dca_load_count $other_net] + $count > 8} continue
-      set x0 [expr {min($other_x, $center_x)}]
-      set x1 [expr {max($other_x, $center_x) + 1}]
-      set y0 [expr {min($other_y, $center_y)}]
-      set y1 [expr {max($other_y, $center_y)}]
-      if {[::dca_macro_between $macro_boxes $x0 $x1 $y0 $y1]} continue
-      set distance [expr {abs($other_x - $center_x) + abs($other_y - $center_y)}]
-      if {$target_distance eq "" || $distance < $target_distance} {
-        set target $other_net
-        set target_distance $distance
-      }
-    }
+    set branch [::dca_branch $net]
+    set target [::dca_side_net $branch $net $own_time $center_x $center_y $count $macro_boxes]
     if {$target ne ""} {
       foreach entry $group {
         set iterm [lindex $entry 0]
@@ -175,14 +182,31 @@ foreach net [$block getNets] {
       puts "clock split: $count sinks of [$net getName] moved to [$target getName]"
       continue
     }
-    set location [list [expr {$center_x / double($units)}] [expr {$center_y / double($units)}]]
+
+    # Otherwise the group gets a buffer, fed from a net of the branch on its
+    # own side one buffer earlier, or else placed beside the driver so that
+    # the new buffer drives the long wire.
+    set feeder [::dca_side_net $branch $net [expr {$own_time - 0.12}] $center_x $center_y 1 $macro_boxes]
+    if {$feeder ne ""} {
+      set location [list [expr {$center_x / double($units)}] [expr {$center_y / double($units)}]]
+    } else {
+      set location [list [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}]]
+    }
     incr split_count
     # The resizer refuses to buffer while moved pins have no parasitics.
     estimate_parasitics -placement
     set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
       -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count]
-    puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName]"
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    set buffer_inst [sta::sta_to_db_inst $buffer]
+    [[$buffer_inst findITerm X] getNet] setSigType CLOCK
+    if {$feeder ne ""} {
+      set input [$buffer_inst findITerm A]
+      $input disconnect
+      $input connect $feeder
+      puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName], fed from [$feeder getName]"
+    } else {
+      puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName], beside its driver"
+    }
   }
 }
 puts "clock split: $moved_count groups moved, $split_count buffers added for sinks beyond a macro"
