@@ -211,3 +211,24 @@ buffers and the 15% repair margins. At global route the flow read -0.269 ns
 and -1.07 ns TNS (final 2: -0.450 and -3.80), hold +0.056 ns and no
 overflow. It was stopped during detailed routing so that final 4, with the
 clock-tree changes above, could use the cores.
+
+Final 4
+-------
+
+Final 4 added the move of sinks beyond a macro (commit ``3f521b1``, then
+``78fd59f`` from the tree on). Its first tree moved 29 loads onto one net,
+past the fanout limit of 8, and was stopped at once. With the limit, the
+second tree moved 2 groups and buffered 11, and global route read -0.303 ns,
+-3.36 ns TNS and +0.059 ns hold. The project's clock report at global route
+still gave 0.77 ns of skew::
+
+   clk      slow  registers    5013    1.517    1.790    2.283    0.766
+   SRAM clocks lead the register mean by 0.584 to 0.766 ns at the slow corner
+
+The latest registers (candidate head, ``sab`` lane) sat behind a split
+buffer that was fed from the far side of ``mom2`` through 393 fF of wire
+(0.45 ns in the buffer's stage). A split buffer is now fed from a net on
+its group's side one level up, and only where there is none it stands
+beside its driver. In a test on final 2's tree this kept the latest register
+at 1.87 ns against 1.97 ns. Final 4 was stopped during detailed routing, and
+the release candidate started from a clean checkout with that change.

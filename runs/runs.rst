@@ -120,3 +120,14 @@ routing. Threads is the flow's thread count.
      - --
      - 8
      - ``final-2.rst``
+   * - final 4
+     - 78fd59f
+     - global route, stopped for the release candidate
+     - -0.303
+     - -3.36
+     - +0.059
+     - 0
+     - --
+     - --
+     - 8
+     - ``final-2.rst``
