@@ -79,12 +79,12 @@ foreach net [$block getNets] {
 # The nearest net of the branch, other than the net itself, that no macro
 # separates from the point, whose driver arrives within 80 ps of the time
 # given and which takes the extra loads within the fanout limit.
-proc ::dca_side_net {branch net time center_x center_y loads macro_boxes} {
+proc ::dca_side_net {branch net time center_x center_y loads macro_boxes {early 0.08}} {
   set best ""
   set best_distance ""
   foreach other [dict get $::dca_branch_nets $branch] {
     lassign $other other_net other_x other_y other_time
-    if {$other_net eq $net || abs($other_time - $time) > 0.08} continue
+    if {$other_net eq $net || $other_time > $time + 0.08 || $other_time < $time - $early} continue
     if {[::dca_load_count $other_net] + $loads > 8} continue
     set x0 [expr {min($other_x, $center_x)}]
     set x1 [expr {max($other_x, $center_x) + 1}]
@@ -186,7 +186,10 @@ foreach net [$block getNets] {
     # Otherwise the group gets a buffer, fed from a net of the branch on its
     # own side one buffer earlier, or else placed beside the driver so that
     # the new buffer drives the long wire.
-    set feeder [::dca_side_net $branch $net [expr {$own_time - 0.12}] $center_x $center_y 1 $macro_boxes]
+    # A feeder up to 0.3 ns early is taken, because the hold repair that
+    # follows covers an early clock, and the long wire round a strip gave
+    # 250 ps of clock slew (release candidate).
+    set feeder [::dca_side_net $branch $net [expr {$own_time - 0.12}] $center_x $center_y 1 $macro_boxes 0.3]
     if {$feeder ne ""} {
       set location [list [expr {$center_x / double($units)}] [expr {$center_y / double($units)}]]
     } else {
@@ -210,3 +213,50 @@ foreach net [$block getNets] {
   }
 }
 puts "clock split: $moved_count groups moved, $split_count buffers added for sinks beyond a macro"
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# With trunk buffers 200 um apart, the tree of a small region has no level
+# between its root buffer and its leaf buffers, so the root drove 16 loads
+# (cfg_clk and the multiplier's operand gate, release candidate). The loads
+# of such a net are cut into groups of at most 8 by position, each behind a
+# buffer of its own.
+set fanout_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [::dca_load_count $net] <= 8} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $group]
+    set location [list [expr {$sum_x / $count / double($units)}] [expr {$sum_y / $count / double($units)}]]
+    incr fanout_count
+    estimate_parasitics -placement
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+      -buffer_name clkbuf_fanout_$fanout_count -net_name clknet_fanout_$fanout_count]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  }
+  puts "clock split: [$net getName] had [llength $loads] loads, now $groups buffers"
+}
+puts "clock split: $fanout_count buffers added for the fanout limit"
+

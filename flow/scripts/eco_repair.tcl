@@ -63,13 +63,6 @@ proc ::dca_summary {stage} {
 
 remove_fillers
 
-# Nets that the repair changes are estimated from placement, and every other
-# net keeps its extracted parasitics. Without the estimate the resizer cannot
-# buffer (RSZ-0075).
-estimate_parasitics -placement
-::dca_extract before
-::dca_summary before
-
 # LAYOUT BEFORE REPAIR
 proc ::dca_layout {block} {
   set cells [dict create]
@@ -90,132 +83,154 @@ proc ::dca_layout {block} {
   return [list $cells $nets]
 }
 
-lassign [::dca_layout $block] cells_before nets_before
-
-# REPAIR
-# Rerouting moves the repaired paths by up to 0.1 ns (run final 2), so the
-# ECO repairs setup to a wider margin than the flow does.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose
-::dca_remove_delay_chains
-::dca_repair_hold
-
-# Incremental global routing starts only after the repair, because with it
-# running the resizer's buffering stops on GRT-0703.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-detailed_placement
-check_placement
-
-# WIRES TO REROUTE
-# A net keeps its guide only when its pins and every cell on it are as before.
-lassign [::dca_layout $block] cells_after nets_after
-set rerouted 0
-dict for {name pins} $nets_after {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+# ROUNDS
+# Each round repairs on the extraction of the layout before it and routes
+# every signal net again. A second round runs only where the first left a
+# setup, slew or capacitance miss, because a full reroute moves every net.
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1} {
+    remove_fillers
   }
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  foreach {cell pin} $pins {
+
+  # Nets that the repair changes are estimated from placement, and every
+  # other net keeps its extracted parasitics. Without the estimate the
+  # resizer cannot buffer (RSZ-0075).
+  estimate_parasitics -placement
+  ::dca_extract round_$round
+  ::dca_summary round_$round
+
+  lassign [::dca_layout $block] cells_before nets_before
+
+  # REPAIR
+  # Rerouting moves the repaired paths by up to 0.1 ns (run final 2), so the
+  # ECO repairs setup to a wider margin than the flow does.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose
+  ::dca_remove_delay_chains
+  ::dca_repair_hold
+
+  # Incremental global routing starts only after the repair, because with it
+  # running the resizer's buffering stops on GRT-0703.
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+
+  # WIRES TO REROUTE
+  # A net keeps its guide only when its pins and every cell on it are as before.
+  lassign [::dca_layout $block] cells_after nets_after
+  set rerouted 0
+  dict for {name pins} $nets_after {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach {cell pin} $pins {
+      if {$touched} {
+        break
+      }
+      if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
+        set touched 1
+      }
+    }
     if {$touched} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+
+  # The global router only reroutes nets that change while it runs, and the
+  # repair came before it started. Each net without a wire is therefore
+  # reconnected, and a net that is new since the route (it has no guide) is
+  # built again under its own name, since the router does not know it.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] == 0} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      continue
+    }
+    set name [$net getName]
+    set copy [odb::dbNet_create $block eco_copy_$name]
+    foreach iterm [$net getITerms] {
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+  }
+  puts "eco: [llength [dict keys $nets_after]] nets, $rerouted wires destroyed"
+
+  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+  set unguided {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets have neither wire nor guide: [lrange $unguided 0 9]"
+  }
+
+  # The router misreads its own wires when it reads this database back: nets
+  # to SRAM pins and ports stop it (DRT-1010, non-orthogonal wire), and the rest
+  # gave over 300,000 shorts and min-area errors in its first pass. Every signal
+  # wire is therefore removed, and all nets are routed again from their guides.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # ROUTING
+  set drc_report $reports/5_4_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted long nets can break the antenna rule again, so diodes and routing
+  # are repeated until the check is clean.
+  set antenna_round 0
+  while {[check_antennas -report_file $reports/5_4_eco_antennas_$antenna_round.log] > 0} {
+    if {[incr antenna_round] > 3} {
+      puts "eco: antenna violations remain after three rounds of repair, see the last report"
       break
     }
-    if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
-      set touched 1
-    }
+    repair_antennas
+    detailed_route {*}$route_args
   }
-  if {$touched} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
 
-# The global router only reroutes nets that change while it runs, and the
-# repair came before it started. Each net without a wire is therefore
-# reconnected, and a net that is new since the route (it has no guide) is
-# built again under its own name, since the router does not know it.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] == 0} {
-    continue
+  set violations 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
   }
-  if {[llength [$net getGuides]] > 0} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    continue
+  if {$violations > 0} {
+    error "eco: detailed routing left $violations violations, see $drc_report"
   }
-  set name [$net getName]
-  set copy [odb::dbNet_create $block eco_copy_$name]
-  foreach iterm [$net getITerms] {
-    $iterm connect $copy
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
   }
-  foreach bterm [$net getBTerms] {
-    $bterm connect $copy
-  }
-  odb::dbNet_destroy $net
-  $copy rename $name
-}
-puts "eco: [llength [dict keys $nets_after]] nets, $rerouted wires destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 
-set unguided {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "eco: [llength $unguided] nets have neither wire nor guide: [lrange $unguided 0 9]"
-}
-
-# The router misreads its own wires when it reads this database back: nets
-# to SRAM pins and ports stop it (DRT-1010, non-orthogonal wire), and the rest
-# gave over 300,000 shorts and min-area errors in its first pass. Every signal
-# wire is therefore removed, and all nets are routed again from their guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# ROUTING
-set drc_report $reports/5_4_eco_drc.rpt
-set route_args [list -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again, so diodes and routing
-# are repeated until the check is clean.
-set antenna_round 0
-while {[check_antennas -report_file $reports/5_4_eco_antennas_$antenna_round.log] > 0} {
-  if {[incr antenna_round] > 3} {
-    puts "eco: antenna violations remain after three rounds of repair, see the last report"
+  ::dca_extract routed_$round
+  ::dca_summary routed_$round
+  if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
-  repair_antennas
-  detailed_route {*}$route_args
 }
 
-set violations 0
-if {[file exists $drc_report]} {
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
-if {$violations > 0} {
-  error "eco: detailed routing left $violations violations, see $drc_report"
-}
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-
-# FILL AND WRITE
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# WRITE
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-::dca_extract after
-::dca_summary after
