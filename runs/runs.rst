@@ -131,3 +131,14 @@ routing. Threads is the flow's thread count.
      - --
      - 8
      - ``final-2.rst``
+   * - final 5
+     - 9bcbd46
+     - clean ``make signoff``, views and full sign-off
+     - +0.043 (sign-off)
+     - 0.00 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - 0
+     - 798,289
+     - 8
+     - ``final-5.rst``
