@@ -99,6 +99,26 @@ matched a miss: setup, hold and antennas are met.
      - 795,631
      - 798,289
 
+Correlation
+-----------
+
+On final 5 the flow's global-route figure was -0.290 ns and sign-off's
+extraction of the routed database before the ECO -0.218 ns, 0.072 ns apart
+(``rc_correlation.tcl``). With the platform's ``setRC.tcl`` the same global
+route reads +0.005 ns. Per endpoint the estimate still errs by up to 0.2 ns
+either way::
+
+   endpoint (slow corner setup slack, ns)                     setRC   project  extracted
+   u_back_end.u_cand_out.g_entry[4].u_entry_gate.u_cell/GATE  0.584   -0.069   -0.218
+   u_back_end.u_cand_out.cand_room$_DFF_PN1_/D                0.248   -0.127   -0.129
+   u_back_end.u_mult.b_q[21]$_DFF_PN0_/D                      0.137   -0.290   -0.124
+   u_back_end.u_mult.b_q[22]$_DFF_PN0_/D                      0.375   -0.236   -0.043
+
+   net (slow corner wire capacitance, fF)                     setRC   project  extracted
+   u_back_end.count[7]                                        301.8   469.3    586.2
+   u_back_end.count[8]                                        328.6   449.6    443.4
+   clknet_split_128876                                        149.2   243.8    334.6
+
 The hand-off views built and passed their checks: both hand-off SDCs give
 the working SDCs' slacks (878 and 876 compared, 0.000 ps apart), the
 abstract matches the database, and the Liberty views agree with the block
