@@ -225,12 +225,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
   check_placement
 
+  # Extraction drops the router's patches, so the database is written first.
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
   ::dca_extract routed_$round
   ::dca_summary routed_$round
   if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
 }
-
-# WRITE
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
