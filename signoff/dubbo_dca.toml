@@ -71,3 +71,16 @@ reason = "held request and read data, sampled only after the synchronized reques
 # die. A release leaves them out at this size, so working runs do too.
 [decks]
 extra_rules = false
+
+# Hand-off views, held to the ones that make views builds.
+[[rebuilt]]
+committed = "views/dubbo_dca.lef"
+built = "build/flow/views/dubbo_dca.lef"
+
+[[rebuilt]]
+committed = "views/dubbo_dca_*.lib"
+built = "build/flow/views/dubbo_dca_*.lib"
+
+[[rebuilt]]
+committed = "views/dubbo_dca_*.sdc"
+built = "build/flow/views/dubbo_dca_*.sdc"
