@@ -195,7 +195,8 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - The SRAM clock pins leave the net before the tree is built and are
        fed 0.5 to 0.8 ns early through a buffer of their own.
-     - ``make clock-report`` (SRAM lead), sign-off hold
+     - ``make clock-report`` (lead 0.59 to 0.72 ns), sign-off hold (+0.055 ns),
+       release 1.0
    * - C4
      - Feeding the SRAMs at their own pins from a tree net hung four long
        wires on one level-2 net and delayed the 300 registers below it, so
@@ -204,7 +205,8 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - The SRAM buffer stands beside its tree buffer and drives the long
        wire itself.
-     - ``make clock-report`` (skew), sign-off port skew
+     - sign-off port skew (0.21 ns), release 1.0; the register skew of
+       0.70 ns is still over the 0.45 ns target
    * - C5
      - The tree builder put sinks above and below an SRAM strip on one net.
        No vertical wire crosses a strip, so the net ran round its end and
@@ -212,7 +214,7 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - After the tree, such sinks move to a net of their own branch on their
        side, or get a buffer of their own (``flow/scripts/clock_split.tcl``).
-     - sign-off clock slew
+     - sign-off clock slew: 245 ps on 18 pins still fail (release 1.0)
    * - C6
      - The shared multiplier was placed 400 to 600 um from statistics and
        the scorer, so its operand paths miss by 0.2 ns before the ECO even
@@ -220,15 +222,23 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - minor
      - A fence for the back end failed on congestion (trial 4). The ECO
        repairs these paths on the routed database.
-     - ``runs/trial-4.rst``, sign-off setup
+     - ``runs/trial-4.rst``, sign-off setup (+0.085 ns, release 1.0)
    * - C7
      - The ECO's reroute of final 1 created two antenna violations.
      - minor
      - The ECO repeats antenna repair and routing until the check is clean.
-     - sign-off antenna
+     - sign-off antenna (clean in finals 2, 5 and 6)
    * - C8
      - The Liberty views carry no on-chip variation, so against the block's
        own timing they are up to 0.39 ns optimistic at input setup.
      - minor
      - Stated in the integration notes, and the chip adds the margin.
      - ``scripts/check_blackbox.tcl`` (run ECO 1)
+   * - C9
+     - The ECO's second round extracted before writing, and extraction
+       drops the router's patches, so sign-off found 9,570 minimum-area
+       markers in final 6's first build.
+     - serious
+     - Each round writes the database before its extraction.
+     - sign-off routing, release 1.0
+

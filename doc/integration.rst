@@ -1,87 +1,221 @@
 Integration notes
 =================
 
-``dubbo_dca`` is delivered as one flat hard macro. The chip places four
-copies, one for each beamlet group. These notes give what the chip's
-top-level owner needs beyond the interface.
+``dubbo_dca`` is the dual-detector contrast analyzer of the image ASIC, one
+flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
+copies, one for each beamlet group. Each copy takes pixels and the contact
+map on its west edge, sends one record per contact on its east edge and is
+configured through a register port on its north edge, as the Interface note
+specifies. Release 1.0 (run final 6) is described here. The block is not signed off, and the last section lists what is open.
 
-Views
------
+Hand-off views
+--------------
 
-.. list-table::
-   :header-rows: 1
+``make views`` builds every view from the final database into
+``build/flow/views``, with ``manifest.txt`` giving the size and sha256 of each
+file. ``make views-commit`` copies the LEF, Liberty and SDC views into
+``views/``. The netlists, the GDS and the SPEF are built, not committed.
 
-   * - view
-     - made by
-     - file under ``build/flow/results/ihp-sg13g2/dubbo_dca/base``
-   * - GDS
-     - ``make final``
-     - ``6_final.gds``
-   * - netlist
-     - ``make final``
-     - ``6_final.v``
-   * - abstract LEF
-     - ``make views``
-     - ``dubbo_dca.lef``
-   * - Liberty, slow and fast
-     - ``make views``, one session a corner
-     - ``dubbo_dca_slow.lib``, ``dubbo_dca_fast.lib``
-   * - SDC
-     - committed
-     - ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc``
-   * - SPEF
-     - ``make final``
-     - ``6_final.spef``
+=============  ========================  ==================================================
+view           file                      how it is made
+=============  ========================  ==================================================
+layout         ``dubbo_dca.gds``         copy of the final GDS
+abstract       ``dubbo_dca.lef``         ``write_abstract_lef``, obstructions replaced by
+                                         the whole die on each of Metal1 to Metal5
+netlist        ``dubbo_dca.v``           ``write_verilog`` without fill cells
+LVS netlist    ``dubbo_dca.pg.v``        ``write_verilog`` with fill cells and supply pins
+parasitics     ``dubbo_dca_slow.spef``   one extraction as in sign-off, capacitance scaled
+               ``dubbo_dca_fast.spef``   by 1.12 (slow) and 0.88 (fast)
+timing models  ``dubbo_dca_slow.lib``    ``write_timing_model`` on the func SDC, each in a
+               ``dubbo_dca_fast.lib``    session of its own corner
+constraints    ``dubbo_dca_func.sdc``    the working SDC of each mode, resolved on the
+               ``dubbo_dca_shift.sdc``   final database
+=============  ========================  ==================================================
 
-Each Liberty view is written in an OpenROAD session with only its own corner
-loaded. With both corners loaded, the fast view takes the slow clock-to-output
-delays and hides hold misses at the chip.
+Each corner has a session of its own because with both loaded the fast
+Liberty took the slow clock-to-output delays. The SDCs stand alone. Every port
+delay counts from a named register clock pin (``-reference_pin``) whose
+arrival lies nearest the mean of its clock's registers at each corner, and
+``make views`` fails if a hand-off SDC moves any slack by over 1 ps from the
+working one.
 
-Outline and pins
-----------------
+Outline, pins and layers
+------------------------
 
 The die is 1,896.96 x 1,353.24 um (1.402:1, 2,567,042 um2), frozen at RTL
-freeze from the netlist of run final 1. Pixel and
-map pins are on the west edge, candidate pins on the east edge, and the
-register port, clocks, resets and scan pins on the north edge over the centre
-band. Signals use Metal1 to Metal5 only, so the chip may route over the block
-on TopMetal1 between the supply straps and on TopMetal2 everywhere.
+freeze from the netlist of run final 1. Pins are 0.3 x 1.0 um on the die
+boundary, four routing tracks apart within a group.
+
+=====  ======  ====  =======  ======================================================
+edge   layer   pins  pitch    ports
+=====  ======  ====  =======  ======================================================
+west   Metal3  54    1.68 um  ``pix_*``, ``map_*``, within 150 um of mid-height
+east   Metal3  66    1.68 um  ``cand_*``, in the channel of ``mom2`` and the class memory
+north  Metal2  97    1.92 um  ``clk`` at mid-edge, ``reg_*``, ``cfg_clk`` and ``cfg_rst_n``
+                              west of it, ``rst_n`` and ``scan_*`` east of it
+=====  ======  ====  =======  ======================================================
+
+Signals use Metal1 to Metal5 only, and the abstract obstructs those layers
+over the whole die. TopMetal1 carries the supply straps. The chip may route
+on TopMetal1 between them and on TopMetal2 everywhere, since the block draws
+no TopMetal2 (routing check, run ECO 1). Neighbouring straps leave 35.6 um
+clear, room for 10 wires at the kit's minimum TopMetal1 width and spacing
+(1.64 um each). That leaves the chip 490 north-south TopMetal1 tracks in the
+49 gaps of each copy, plus 22.6 um west of the first strap and 20.0 um east
+of the last.
+
+Keep-out and orientation
+------------------------
+
+The chip keeps a 20 um halo on every side of each copy free of its own cells
+and macros, as the block does around its SRAMs. The chip's Metal2 and Metal3
+wires need that room to fan out from pins four tracks apart, so copies whose
+pin edges face each other stand at least 40 um apart. TopMetal2 needs no
+keep-out, but the chip's straps must meet the kit's TM2.bR (5 um between
+lines side by side for over 50 um where one is wider than 5 um).
+
+A copy may be placed in R0, MX, MY or R180, set explicitly because the
+abstract declares no symmetry. A quarter turn would lay the TopMetal1 straps
+parallel to the chip's TopMetal2 straps, leaving the block unfed. MY keeps the
+power assumptions below, since every chip strap still crosses every TopMetal1
+strap. MX and R180 change them. The drop was analysed with the chip's straps
+25 um (VDD) and 75 um (VSS) above the block's own lower edge, so over a copy
+in MX or R180 they lie 28.24 um and 78.24 um above its lower edge, every
+100 um.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps: 2.2 um wide, VDD and VSS
-alternating every 75.6 um, running the full core height. The block draws no
-TopMetal2, because TopMetal2 belongs to the chip.
+The supply pins are 25 VDD and 25 VSS straps on TopMetal1, 2.2 um wide, over
+the core height and with no ring. Each net repeats every 75.6 um and the nets
+alternate 37.8 um apart, the first VSS strap centred 23.68 um from the west
+edge. The static-drop analysis assumes horizontal TopMetal2 straps of the
+chip, each net every 100 um, the first VDD strap 25 um and the first VSS
+strap 75 um above the lower edge, with a via at every crossing of a TopMetal1
+strap of the same net (350 VDD and 325 VSS feed points). A coarser pitch
+raises the block's drop.
 
-We assume that the chip runs horizontal TopMetal2 straps across the block,
-one VDD strap every 100 um (first at 25 um from the bottom edge) and one VSS
-strap every 100 um (first at 75 um), with a via at every crossing of a
-TopMetal1 strap of the same net. The static-drop check feeds the block at
-exactly those crossings (``signoff/dubbo_dca.sources.toml``, written by
-``scripts/power_sources.py``). A wider chip pitch raises the block's drop.
+===========================================  ===================  =============
+figure                                       value                run
+===========================================  ===================  =============
+power at the sustained workload, typical     87.7 mW              final 6
+static drop per rail, typical                0.13% (1.62 mV)      final 6
+supply current per copy (87.7 mW at 1.2 V)   about 73 mA          final 6
+supply current for four copies               292 mA               final 6
+drop limit per rail                          3% (36 mV)           specification
+chip's share per rail (3% less 0.13%)        2.87% (about 34 mV)  final 6
+===========================================  ===================  =============
 
-The limit is 3% per rail. The drop in the chip's own TopMetal2 grid adds to
-the block's, so the chip must keep its share of the budget to 3% less the
-block's measured drop.
+The drops add, so the chip's grid must keep within its share down to the
+TopMetal2 vias onto each copy.
 
 Clocks and resets
 -----------------
 
-* ``clk`` (7.142 ns) and ``cfg_clk`` (20 ns) are asynchronous. The block's
-  port budgets count from the mean clock arrival at its port registers, so
-  the chip times its side of each interface against the budgets in the
-  specification, not against the clock pin.
-* Both resets are asserted asynchronously and held low for at least two
-  cycles of their own clock and at least 40 ns. Their release is
-  synchronized inside the block.
-* In shift mode both clocks run at 40 ns with ``scan_mode`` and ``scan_en``
-  high. Chains 0 to 6 run on ``clk`` and chain 7 on ``cfg_clk``.
+===========  ========  =====  ====================================
+clock        function  shift  mean register insertion, slow corner
+===========  ========  =====  ====================================
+``clk``      7.142 ns  40 ns  1.72 ns (run final 6)
+``cfg_clk``  20 ns     40 ns  0.42 ns (run final 6)
+===========  ========  =====  ====================================
 
-Timing across the hierarchy
----------------------------
+The two clocks are asynchronous. The port budgets count from the mean clock
+arrival at the block's registers, which the hand-off SDC names as a register
+clock pin. A chip register clocked with the block's ``clk`` pin therefore
+gains 1.72 ns of setup at an input and loses it at an output at the slow
+corner, and an input needs 1.72 ns outside the block for hold. The chip's
+tree should balance each ``clk`` pin as a sink with that insertion.
 
-The block is flat: it contains no hardened partition. Flat timing across a
-hierarchy, which the sign-off flow asks for where partitions are nested,
-therefore does not apply inside the block. At the chip, the block is timed
-through its Liberty views.
+Both resets are asserted asynchronously, alone or together, and released
+through a synchronizer in every domain that they reach, so the release needs
+no timing at the chip. Each is held low for at least two cycles of its own
+clock and at least 40 ns, which comes to 40 ns for both.
+
+* ``rst_n`` alone resets the compute domain except the class memory. The
+  streams stop at once and stay not ready for 256 ``clk`` cycles after
+  release while the moment bank clears. A waiting register request is
+  acknowledged after the reset with ``reg_rdata`` = 0, and not executed
+  unless it already was.
+* ``cfg_rst_n`` alone resets the request path of the register port and drops
+  ``reg_ack`` at once. A request in flight is executed once or not at all and
+  never acknowledged, so the chip's requester should share ``cfg_rst_n``.
+
+Scan
+----
+
+Chain 0 holds 717 ``clk`` flops, chains 1 to 6 hold 716 each and chain 7 the
+84 ``cfg_clk`` flops, 5,097 in all (run final 1). At 40 ns the longest loads
+in 28.7 us. ``scan_mode`` takes the reset pins straight to the flops, so the
+tester holds both resets high, and ``scan_en`` opens every clock gate and
+disables every SRAM.
+
+=========  =============  ===========  ====================
+phase      ``scan_mode``  ``scan_en``  clocks
+=========  =============  ===========  ====================
+function   0              0            7.142 ns and 20 ns
+shift      1              1            40 ns on both
+capture    1              0            pulsed by the tester
+=========  =============  ===========  ====================
+
+In function the scan ports have half of each period outside the block
+(3.571 ns on ``clk``, 10 ns for chain 7), and in shift every port has 20 ns.
+Capture has no constraints of its own and is not timed. The SRAMs are not
+scanned and their BIST is tied off.
+
+Port timing
+-----------
+
+The register port is a four-phase level handshake on ``cfg_clk``. The
+requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until
+``reg_ack`` rises, then lowers ``reg_req`` and may raise the next request once
+``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. The
+levels cross into ``clk`` and back through two-flop synchronizers, so a
+request takes about eight ``cfg_clk`` cycles (160 ns), and a class memory
+access can wait up to 64 more ``clk`` cycles (457 ns) behind the scorer.
+
+The streams are AXI4-Stream on ``clk``, and ``tready`` does not wait for
+``tvalid``. A waiting record holds ``cand_tvalid`` high and does not change.
+The inputs stall while fewer than four of the eight record entries are free,
+so no record is dropped.
+
+================  ==========  =====  ===========  ======
+interface         ports       edge   clock        budget
+================  ==========  =====  ===========  ======
+pixel stream      ``pix_*``   west   ``clk``      2.9 ns
+contact map       ``map_*``   west   ``clk``      3.6 ns
+candidate stream  ``cand_*``  east   ``clk``      3.2 ns
+register port     ``reg_*``   north  ``cfg_clk``  9 ns
+================  ==========  =====  ===========  ======
+
+The budgets are the locked delays outside the block, counted from the mean
+clock arrival at its registers. At an input the budget is the latest arrival
+at the pin, and at an output the time from the pin to the chip's capturing
+register, setup included. The minimum is 0 ns throughout.
+
+Not delivered or not checked
+----------------------------
+
+* The kit's extra DRC rules are not run at this size (``[decks]
+  extra_rules = false`` in the block's sign-off configuration).
+* The Liberty views carry no on-chip variation, because
+  ``write_timing_model`` drops the derates. Against the signed-off block they
+  are up to 0.39 ns optimistic at input setup and about 0.22 ns pessimistic
+  on outputs at the slow corner (black-box check of ``make views``, run
+  ECO 1). The chip must add the block's own variation.
+* The Liberty views leave ``scan_mode`` and ``scan_en`` free, so the chip sees
+  the scan arcs in function unless it sets both to 0 there.
+* Power and drop outside the typical corner, peak current, dynamic drop,
+  and the drop at any other TopMetal2 pitch or phase are not measured.
+
+The sign-off misses still open are these, each after three recorded
+attempts (``runs/release-1.0.rst``).
+
+=======================================  =====================================================
+check                                    figure (run final 6)
+=======================================  =====================================================
+slew, slow corner                        3 pins over, worst 0.652 ns against 0.595 ns on an
+                                         SRAM enable input
+capacitance, slow corner                 4 pins over, worst 312.7 fF against 300 fF
+clock-pin slew, func and shift, typical  245 ps against 150 ps on 18 pins below one buffer
+register skew (own check)                0.70 ns against the specification's 0.45 ns
+=======================================  =====================================================

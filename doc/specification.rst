@@ -137,10 +137,10 @@ At the end of input frame f each axis is fitted alone, from sums c[k] for
 k = -m .. m (m = h horizontally, 2 vertically):
 
 1. k* is the lag with the largest sum. Among equal sums the one with the
-   smaller |k| wins, and then the negative one.
-2. If |k*| = m the fraction is 0. Otherwise num = c[k*+1] - c[k*-1] and
+   smaller ``abs(k)`` wins, and then the negative one.
+2. If ``abs(k*) = m`` the fraction is 0. Otherwise num = c[k*+1] - c[k*-1] and
    den = 2 (2 c[k*] - c[k*-1] - c[k*+1]). If den = 0 the fraction is 0, else it
-   is sign(num) floor(16 |num| / den), which lies in -8 .. 8.
+   is sign(num) floor(16 abs(num) / den), which lies in -8 .. 8.
 3. The axis offset is 16 k* + fraction, in 1/16 pixel.
 
 The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or has
@@ -450,4 +450,53 @@ mean less 0.6 ns (``flow/scripts/sram_clocks.tcl``). The new buffer drives
 the wire to the macro, so the tree net gains one input pin and no long wire.
 In final 2 the macros were fed at their own pins from the tree net, and the
 four long wires on one net delayed the registers below it by up to 0.5 ns.
+
+As built
+--------
+
+Release 1.0 is run final 6. Its layout is below, with the west band of
+registration logic between ``lb0`` (south) and ``lb1`` (north), the moment
+column and the class memory on the east edge, and the back end and register
+file in the centre band.
+
+.. image:: ../runs/final-6.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - size or margin
+     - release 1.0
+   * - logic cells, placed cells
+     - 41,477 and 51,495
+   * - standard-cell area, utilization after repair
+     - 797,383 um2, 60.9%
+   * - signal wire, vias
+     - 2,658 mm, Metal2 to Metal5
+   * - worst setup slack, slow corner
+     - +0.085 ns
+   * - worst hold slack, fast corner
+     - +0.055 ns
+   * - accumulate loop slack, no exception
+     - +0.338 ns
+   * - mean register insertion of ``clk``, slow corner
+     - 1.72 ns (1.63 ns by sign-off's mean)
+   * - register skew of ``clk``, slow corner
+     - 0.70 ns, over the 0.45 ns target
+   * - SRAM clock lead, slow corner
+     - 0.59 to 0.72 ns
+   * - ``cfg_clk`` insertion and skew, slow corner
+     - 0.42 ns, 0.01 ns
+   * - power at the workload, typical corner
+     - 87.7 mW
+   * - static drop per rail
+     - 0.13% (1.62 mV)
+
+The clock tree is built by the flow's tree builder with trunk buffers up to
+200 um apart and leaf clusters of 8. The SRAM clocks are fed through their
+own buffers, sinks that an SRAM strip separates from their driver are moved
+or buffered on their own side, and clock nets over 8 loads are cut behind
+extra buffers (``flow/scripts/clock_split.tcl``). The power grid is as
+planned: Metal1 rails, Metal5 straps over the SRAMs and 50 TopMetal1 straps
+2.2 um wide, VDD and VSS alternating every 37.8 um, which are the block's
+supply pins.
 

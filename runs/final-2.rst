@@ -5,9 +5,9 @@ Final 1 met timing at global route and missed it by 2.9 ns at sign-off.
 Final 2 is the same frozen RTL and floorplan with three changes: the flow's
 parasitics come from a project file fitted to sign-off's extraction, the
 clock tree has fewer levels and takes the SRAM clocks early, and the ECO
-repeats antenna repair after its reroute. It was built on 8 threads
-(commit ``11d5ae6`` with the ECO of ``ca937b0``'s parent, see below) and
-signed off with ``signoff run signoff/dubbo_dca.toml -j 8``.
+repeats antenna repair after its reroute. It was built on 8 threads at
+commit ``11d5ae6`` and signed off with
+``signoff run signoff/dubbo_dca.toml -j 8``.
 
 Correlation between the flow and sign-off
 -----------------------------------------
@@ -196,10 +196,8 @@ repairs to 0.12 ns.
 Not done
 --------
 
-* Final 2's build was started with the clock-tree commit ``11d5ae6``; the
-  ECO's antenna loop and the parasitics file were in that commit, and the
-  later change to the libraries of the own scripts was applied before they
-  ran.
+* The own checks of this run were made with the platform's cell Liberty,
+  a change committed after the build (``ca937b0``).
 * ``make signoff`` was not run as one target, so the views of this run were
   not built.
 

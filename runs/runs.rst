@@ -142,3 +142,14 @@ routing. Threads is the flow's thread count.
      - 798,289
      - 8
      - ``final-5.rst``
+   * - final 6 (release 1.0)
+     - 6539011, ECO from c4684aa
+     - clean ``make signoff``, views, release sign-off
+     - +0.085 (sign-off)
+     - 0.00 (sign-off)
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 797,383
+     - 8
+     - ``release-1.0.rst``
