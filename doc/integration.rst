@@ -16,28 +16,62 @@ Hand-off views
 file. ``make views-commit`` copies the LEF, Liberty and SDC views into
 ``views/``. The netlists, the GDS and the SPEF are built, not committed.
 
-=============  ========================  ==================================================
-view           file                      how it is made
-=============  ========================  ==================================================
-layout         ``dubbo_dca.gds``         copy of the final GDS
-abstract       ``dubbo_dca.lef``         ``write_abstract_lef``, obstructions replaced by
-                                         the whole die on each of Metal1 to Metal5
-netlist        ``dubbo_dca.v``           ``write_verilog`` without fill cells
-LVS netlist    ``dubbo_dca.pg.v``        ``write_verilog`` with fill cells and supply pins
-parasitics     ``dubbo_dca_slow.spef``   one extraction as in sign-off, capacitance scaled
-               ``dubbo_dca_fast.spef``   by 1.12 (slow) and 0.88 (fast)
-timing models  ``dubbo_dca_slow.lib``    ``write_timing_model`` on the func SDC, each in a
-               ``dubbo_dca_fast.lib``    session of its own corner
-constraints    ``dubbo_dca_func.sdc``    the working SDC of each mode, resolved on the
-               ``dubbo_dca_shift.sdc``   final database
-=============  ========================  ==================================================
+=============  =============================  ==================================================
+view           file                           how it is made
+=============  =============================  ==================================================
+layout         ``dubbo_dca.gds``              copy of the final GDS
+abstract       ``dubbo_dca.lef``              ``write_abstract_lef``, obstructions replaced by
+                                              the whole die on each of Metal1 to Metal5
+netlist        ``dubbo_dca.v``                ``write_verilog`` without fill cells
+LVS netlist    ``dubbo_dca.pg.v``             ``write_verilog`` with fill cells and supply pins
+parasitics     ``dubbo_dca_slow.spef``        one extraction as in sign-off, capacitance scaled
+               ``dubbo_dca_fast.spef``        by 1.12 (slow) and 0.88 (fast)
+timing models  ``dubbo_dca_func_slow.lib``    ``write_timing_model`` on the SDC of the mode,
+               ``dubbo_dca_func_fast.lib``    each arc moved by what the derates change on
+               ``dubbo_dca_shift_slow.lib``   the block (``scripts/derate_liberty.py``), one
+               ``dubbo_dca_shift_fast.lib``   session for each mode and corner
+constraints    ``dubbo_dca_func.sdc``         the working SDC of each mode, resolved on the
+               ``dubbo_dca_shift.sdc``        final database
+=============  =============================  ==================================================
 
-Each corner has a session of its own because with both loaded the fast
-Liberty took the slow clock-to-output delays. The SDCs stand alone. Every port
-delay counts from a named register clock pin (``-reference_pin``) whose
-arrival lies nearest the mean of its clock's registers at each corner, and
-``make views`` fails if a hand-off SDC moves any slack by over 1 ps from the
-working one.
+The SDCs stand alone. Every port delay counts from a named register clock pin
+(``-reference_pin``) whose arrival lies nearest the mean of its clock's
+registers at each corner, and ``make views`` fails if a hand-off SDC moves any
+slack by over 1 ps from the working one.
+
+The chip times function with the ``func`` models and scan shift with the
+``shift`` models. The function models hold ``scan_mode`` and ``scan_en`` at 0,
+and the shift models time every port at the 40 ns shift clock, as the SDC of
+each mode does. Each corner has a session of its own because with both loaded
+the fast model took the slow clock-to-output delays.
+
+The models carry the block's on-chip variation. ``write_timing_model`` sets
+the derates of the SDC aside (5% early and late on cells and nets), so the
+same session times the block with and without them, and every arc is moved by
+the difference between the two. Setup and hold values are those of the
+derated block. Each clock-to-output arc gives the late delay and is followed by
+an early copy for hold, marked ``min_delay_flag`` for a timer that reads the
+flag. OpenSTA ignores it and takes the earlier of the two arcs for hold and
+the later for setup. The chip must leave the four copies out of its own cell
+derates (``set_timing_derate -cell_delay`` of 1.0 on the instances), or the
+variation is counted twice.
+
+``make views`` times every budgeted port on each model against the block with
+its derates, and fails if a setup or hold slack differs by over 0.5 ps, or 1%
+of the Liberty figure behind it.
+
+===========  ===========  ============================  =============================
+model        ports timed  largest difference at inputs  largest difference at outputs
+===========  ===========  ============================  =============================
+func, slow   194          0.011 ps                      3.0 ps
+func, fast   194          0.010 ps                      2.9 ps
+shift, slow  194          0.015 ps                      3.0 ps
+shift, fast  194          0.012 ps                      2.9 ps
+===========  ===========  ============================  =============================
+
+The figures are from the database of run final 6. Outputs differ most because
+the writer takes each output net as one capacitance, where the block reads its
+parasitics.
 
 Outline, pins and layers
 ------------------------
@@ -197,13 +231,13 @@ Not delivered or not checked
 
 * The kit's extra DRC rules are not run at this size (``[decks]
   extra_rules = false`` in the block's sign-off configuration).
-* The Liberty views carry no on-chip variation, because
-  ``write_timing_model`` drops the derates. Against the signed-off block they
-  are up to 0.39 ns optimistic at input setup and about 0.22 ns pessimistic
-  on outputs at the slow corner (black-box check of ``make views``, run
-  ECO 1). The chip must add the block's own variation.
-* The Liberty views leave ``scan_mode`` and ``scan_en`` free, so the chip sees
-  the scan arcs in function unless it sets both to 0 there.
+* Neither timing model has arcs from ``scan_mode`` or ``scan_en``, which both
+  modes hold constant, so their change between shift and capture is not timed
+  at the chip.
+* The black-box check times the models in OpenSTA with propagated clocks, so
+  the clock tree figures of the models (``min_clock_tree_path`` and
+  ``max_clock_tree_path``, moved by the derates like every other arc) and the
+  reading of ``min_delay_flag`` by other timers are not checked.
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 

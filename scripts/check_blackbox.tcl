@@ -47,10 +47,9 @@ proc read_rows {path} {
 
 # BLOCK SESSION
 # The final database with sign-off parasitics and the working SDC, one corner
-# and mode at a time as in sign-off. The block is timed as signed off, and
-# again without the derates of the on-chip variation, which the Liberty cannot
-# hold. The arrival at each clock's reference pin is kept for the model's port
-# delays.
+# and mode at a time as in sign-off, with the derates of the on-chip
+# variation. Every port is listed, and the arrival at each clock's reference
+# pin is kept for the model's port delays.
 if {$session eq "block"} {
   set corner $::env(DCA_CORNER)
   foreach lib $::env(DCA_[string toupper $corner]_LIBS) { read_liberty $lib }
@@ -64,15 +63,14 @@ if {$session eq "block"} {
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
-  set rows {}
-  foreach timing {signoff nominal} {
-    if {$timing eq "nominal"} { unset_timing_derate }
-    foreach row [port_slacks] { lappend rows [list $timing {*}$row] }
-    foreach key [array names ::clock_arrival::chosen] {
-      set pin $::clock_arrival::chosen($key)
-      lappend rows [list $timing reference [lindex [split $key ,] 0] [get_full_name $pin] \
-        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    }
+  set rows [port_slacks]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    lappend rows [list pin [get_full_name $port] [get_property $port direction]]
+  }
+  foreach key [array names ::clock_arrival::chosen] {
+    set pin $::clock_arrival::chosen($key)
+    lappend rows [list reference [lindex [split $key ,] 0] [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
   write_rows $::env(DCA_OUT) $rows
   exit 0
@@ -166,42 +164,58 @@ proc run_session {stem arguments} {
 }
 
 # CHECK
-# Setup and hold slack of every budgeted port, on the block and on its
-# Liberty, at each corner and mode. The timing model leaves out the derates of
-# the on-chip variation, so it is held to the block timed without them. Each
-# slack must be within 0.5 ps, or within 1% of the Liberty figure behind it.
+# Setup and hold slack of every budgeted port, on the block and on the Liberty
+# model of its mode and corner. The block keeps the derates of its on-chip
+# variation, and so must the model. Each slack must be within 0.5 ps, or
+# within 1% of the Liberty figure behind it.
 set failures {}
 set rows {}
 set compared 0
-set variation 0.0
+set untimed 0
+set largest 0.0
 set directions {}
 foreach mode $modes {
   foreach corner $corners {
     set stem $logs/blackbox_${mode}_$corner
+    set model $::env(DCA_VIEW)_${mode}_$corner.lib
+    if {![file exists $model]} {
+      lappend failures "no model $model"
+      continue
+    }
     if {![run_session $stem.block [list DCA_SESSION=block DCA_CORNER=$corner DCA_SDC=flow/sdc/$mode.sdc DCA_OUT=$stem.block.txt \
         openroad -exit -no_init -threads 4]]} continue
     set block {}
+    set pins {}
     set references {}
     foreach row [read_rows $stem.block.txt] {
-      if {[lindex $row 1] eq "reference"} {
-        lassign $row timing - clock pin late early
-        dict set references $timing $clock [list $late $early]
-      } else {
-        lassign $row timing - port direction check clock slack
-        dict set block $port direction $direction
-        dict set directions $port $direction
-        dict set block $port clock $clock
-        dict set block $port $timing $check $slack
+      switch [lindex $row 0] {
+        reference {
+          lassign $row - clock pin late early
+          dict set references $clock [list $late $early]
+        }
+        pin {
+          lassign $row - port direction
+          dict set pins $port $direction
+          dict set directions $port $direction
+        }
+        default {
+          lassign $row - port direction check clock slack
+          dict set block $port clock $clock
+          dict set block $port $check $slack
+        }
       }
     }
 
-    # The model's port delays count from the block's nominal reference
-    # arrival, as the working SDC does. Inputs are ideal, because the model's
-    # arcs hold the driver's delay already. The clocks are propagated, as at
-    # the chip after its tree, because on an ideal clock the timer takes the
-    # model's own tree delay out of its checks.
+    # The model's port delays count from the block's reference arrival, the
+    # late one for setup and the early one for hold, as the timer takes them
+    # from the working SDC at inputs and outputs alike. A port without a path
+    # in the block gets its budget on every clock, so that any arc of the
+    # model on it shows. Inputs are ideal, because the model's arcs hold the
+    # driver's delay already. The clocks are propagated, as at the chip after
+    # its tree, because on an ideal clock the timer takes the model's own tree
+    # delay out of its checks.
     set lines {}
-    foreach clock [lsort [dict keys [dict get $references nominal]]] {
+    foreach clock [lsort [dict keys $references]] {
       lappend lines "create_clock -name $clock -period [lindex [binding timing.clock $clock $mode period_ns] 1] \[get_ports $clock\]"
     }
     lappend lines "set_propagated_clock \[all_clocks\]"
@@ -209,47 +223,49 @@ foreach mode $modes {
     lappend lines "set_clock_uncertainty -setup $setup \[all_clocks\]" "set_clock_uncertainty -hold $hold \[all_clocks\]"
     lappend lines "set_load [expr {[lindex [binding timing.port * $mode load_ff] 1] / 1000.0}] \[all_outputs\]"
     set budgeted {}
-    dict for {port facts} $block {
-      set window [budget $port [dict get $facts direction] [dict get $facts clock] $mode]
-      if {![llength $window]} continue
-      lassign $window low high
-      lassign [dict get $references nominal [dict get $facts clock]] late early
-      set clock "-clock [dict get $facts clock]"
-      if {[dict get $facts direction] eq "input"} {
-        lappend lines "set_input_delay $clock -max [expr {$high + $late}] \[get_ports {$port}\]"
-        lappend lines "set_input_delay $clock -min [expr {$low + $early}] \[get_ports {$port}\]"
-      } else {
-        lappend lines "set_output_delay $clock -max [expr {$high - $early}] \[get_ports {$port}\]"
-        lappend lines "set_output_delay $clock -min [expr {$low - $late}] \[get_ports {$port}\]"
+    dict for {port direction} $pins {
+      set clocks [expr {[dict exists $block $port] ? [dict get $block $port clock] : [lsort [dict keys $references]]}]
+      foreach clock $clocks {
+        set window [budget $port $direction $clock $mode]
+        if {![llength $window]} continue
+        lassign $window low high
+        lassign [dict get $references $clock] late early
+        if {$direction eq "input"} {
+          lappend lines "set_input_delay -clock $clock -add_delay -max [expr {$high + $late}] \[get_ports {$port}\]"
+          lappend lines "set_input_delay -clock $clock -add_delay -min [expr {$low + $early}] \[get_ports {$port}\]"
+        } else {
+          lappend lines "set_output_delay -clock $clock -add_delay -max [expr {$high - $late}] \[get_ports {$port}\]"
+          lappend lines "set_output_delay -clock $clock -add_delay -min [expr {$low - $early}] \[get_ports {$port}\]"
+        }
+        dict set budgeted $port $high
       }
-      dict set budgeted $port $high
     }
     write_rows $stem.sdc $lines
-    if {![run_session $stem.model [list DCA_SESSION=model DCA_MODEL=$::env(DCA_[string toupper $corner]_LIBERTY) DCA_CONSTRAINTS=$stem.sdc \
+    if {![run_session $stem.model [list DCA_SESSION=model DCA_MODEL=$model DCA_CONSTRAINTS=$stem.sdc \
         DCA_OUT=$stem.model.txt sta -no_init -exit]]} continue
 
-    set model {}
+    set found {}
     foreach row [read_rows $stem.model.txt] {
       lassign $row - port direction check clock slack figure
-      dict set model $port $check [list $slack $figure]
+      dict set found $port $check [list $slack $figure]
     }
 
     dict for {port high} $budgeted {
       foreach check {setup hold} {
-        set signed [expr {[dict exists $block $port signoff $check] ? [dict get $block $port signoff $check] : "none"}]
-        set expected [expr {[dict exists $block $port nominal $check] ? [dict get $block $port nominal $check] : "none"}]
-        lassign [expr {[dict exists $model $port $check] ? [dict get $model $port $check] : "none 0"}] found figure
-        if {$expected eq "none" || $found eq "none"} {
-          set difference [expr {$expected eq $found ? "-" : "path"}]
+        set expected [expr {[dict exists $block $port $check] ? [dict get $block $port $check] : "none"}]
+        lassign [expr {[dict exists $found $port $check] ? [dict get $found $port $check] : "none 0"}] slack figure
+        if {$expected eq "none" || $slack eq "none"} {
+          set difference [expr {$expected eq $slack ? "-" : "path"}]
           set bad [expr {$difference eq "path"}]
+          if {!$bad} { incr untimed }
         } else {
-          set difference [expr {($found - $expected) * 1000.0}]
+          set difference [expr {($slack - $expected) * 1000.0}]
           set bad [expr {abs($difference) > max(0.5, 10.0 * abs($figure))}]
+          set largest [expr {max($largest, abs($difference))}]
           set difference [format %.3f $difference]
-          if {$signed ne "none"} { set variation [expr {min($variation, ($signed - $expected) * 1000.0)}] }
           incr compared
         }
-        lappend rows [list $mode $corner $port $check $high $signed $expected $found $difference [expr {$bad ? "over" : ""}]]
+        lappend rows [list $mode $corner $port $check $high $expected $slack $difference [expr {$bad ? "over" : ""}]]
         if {$bad} { lappend failures "$port $check in $mode at $corner differs by $difference ps" }
       }
     }
@@ -260,13 +276,13 @@ foreach mode $modes {
 # Every port goes to blackbox_ports.txt. The log holds the worst slack and the
 # largest difference of each group, and every port over the tolerance.
 set file [open $logs/blackbox_ports.txt w]
-puts $file [format "%-5s %-6s %-16s %-5s %7s %11s %11s %11s %9s" mode corner port check budget signoff nominal liberty "diff ps"]
+puts $file [format "%-5s %-6s %-16s %-5s %7s %11s %11s %9s" mode corner port check budget block liberty "diff ps"]
 set groups {}
 foreach row $rows {
-  puts $file [string trimright [format "%-5s %-6s %-16s %-5s %7s %11s %11s %11s %9s %s" {*}$row]]
-  lassign $row mode corner port check - signed expected found difference
+  puts $file [string trimright [format "%-5s %-6s %-16s %-5s %7s %11s %11s %9s %s" {*}$row]]
+  lassign $row mode corner port check - expected slack difference
   set key [list $mode $corner [expr {[dict get $directions $port] eq "input" ? "inputs" : "outputs"}] $check]
-  foreach {field value} [list signoff $signed nominal $expected liberty $found] {
+  foreach {field value} [list block $expected liberty $slack] {
     if {![string is double -strict $value]} continue
     if {![dict exists $groups $key $field] || $value < [dict get $groups $key $field]} { dict set groups $key $field $value }
   }
@@ -276,13 +292,14 @@ foreach row $rows {
   }
 }
 close $file
-puts [format "%-5s %-6s %-7s %-5s %5s %11s %11s %11s %9s" mode corner ports check count signoff nominal liberty "max ps"]
+puts [format "%-5s %-6s %-7s %-5s %5s %11s %11s %9s" mode corner ports check count block liberty "max ps"]
 dict for {key group} $groups {
-  set values [lmap field {ports signoff nominal liberty largest} { expr {[dict exists $group $field] ? [dict get $group $field] : "-"}}]
-  puts [format "%-5s %-6s %-7s %-5s %5s %11s %11s %11s %9s" {*}$key {*}[lreplace $values end end [format %.3f [lindex $values end]]]]
+  set values [lmap field {ports block liberty largest} { expr {[dict exists $group $field] ? [dict get $group $field] : "-"}}]
+  if {[string is double -strict [lindex $values end]]} { lset values end [format %.3f [lindex $values end]] }
+  puts [format "%-5s %-6s %-7s %-5s %5s %11s %11s %9s" {*}$key {*}$values]
 }
 foreach row $rows {
-  if {[lindex $row end] eq "over"} { puts [string trimright [format "%-5s %-6s %-16s %-5s %7s %11s %11s %11s %9s %s" {*}$row]] }
+  if {[lindex $row end] eq "over"} { puts [string trimright [format "%-5s %-6s %-16s %-5s %7s %11s %11s %9s %s" {*}$row]] }
 }
 if {!$compared} { lappend failures "no slack compared" }
 if {[llength $failures]} {
@@ -290,5 +307,5 @@ if {[llength $failures]} {
   puts "FAIL black box: [join [lrange $failures 0 4] {; }]$more"
   exit 1
 }
-puts "PASS black box: $compared port slacks of the Liberty within 1% or 0.5 ps of the block without on-chip variation,\
-which takes up to [format %.1f [expr {-$variation}]] ps off the block's port slacks"
+puts "PASS black box: $compared port slacks of the Liberty models ([join $modes {, }] at [join $corners {, }]) within 1% or 0.5 ps\
+of the block with its on-chip variation, largest difference [format %.3f $largest] ps, $untimed untimed in both"
