@@ -54,7 +54,8 @@ export FLOORPLAN_DATA = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DATA)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DATA)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DATA)/pins.tcl
-export MACRO_PLACE_HALO = 20 20
+export DCA_MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(DCA_MACRO_HALO) $(DCA_MACRO_HALO)
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -90,6 +91,15 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export DCA_SRAM_CLOCK_EARLY = 0.6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Gated trees whose registers arrive more than this before the register mean
+# get buffers ahead of their gate (clock_balance.tcl).
+export DCA_BALANCE_WINDOW ?= 0.08
+# Leaf nets further than this from the register mean are moved or delayed,
+# and a late leaf moves to a net no further away than DCA_CLOCK_MOVE_REACH (um).
+export DCA_LEAF_WINDOW ?= 0.18
+export DCA_CLOCK_MOVE_REACH ?= 300
+# SRAM inputs driven from farther than this (um) get a buffer at the pin row.
+export DCA_SRAM_DRIVER_REACH ?= 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.06
 export DCA_ECO_SETUP_MARGIN = 0.12
@@ -99,6 +109,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 17
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+# The routed design is repaired against its own extraction in the routing
+# session, so that only the nets that the repair changes are routed again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+export DCA_ECO_ROUNDS = 2
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 STAGE_DATES = $(PYTHON) scripts/stage_dates.py
 
-.PHONY: synth floorplan place cts grt route eco final power-sources early check-floorplan
+.PHONY: synth floorplan place cts grt route final power-sources early check-floorplan
 
 # Results whose stage inputs are unchanged in content are kept, whatever the
 # dates of a fresh checkout, and the rest are redone (scripts/stage_dates.py).
@@ -53,21 +53,7 @@ route: grt
 	$(ORFS) route
 	$(STAGE_DATES) record $(FLOW_WORK) route
 
-# The routed database is repaired against its own extraction and routed again,
-# at the flow's thread count. The result replaces 5_route.odb, so that finish
-# streams it, and it is redone only after a new route.
-ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
-
-eco: route
-	if [ ! $(ECO_ODB) -nt $(FLOW_RESULTS)/5_3_fillcell.odb ]; then \
-		rm -f $(ECO_ODB) && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-		test -s $(ECO_ODB) && \
-		cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
-	fi
-	$(STAGE_DATES) record $(FLOW_WORK) eco
-
-final: eco
+final: route
 	$(ORFS) finish
 	cp -p $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	$(STAGE_DATES) record $(FLOW_WORK) final

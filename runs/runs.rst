@@ -142,9 +142,9 @@ routing. Threads is the flow's thread count.
      - 798,289
      - 8
      - ``final-5.rst``
-   * - final 6 (release 1.0)
+   * - final 6 (release attempt, failed)
      - 6539011, ECO from c4684aa
-     - clean ``make signoff``, views, release sign-off
+     - clean ``make signoff``, views, ``--release`` ended in FAIL
      - +0.085 (sign-off)
      - 0.00 (sign-off)
      - +0.055 (sign-off)
@@ -152,4 +152,4 @@ routing. Threads is the flow's thread count.
      - 0
      - 797,383
      - 8
-     - ``release-1.0.rst``
+     - ``final-6.rst``

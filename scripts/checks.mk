@@ -34,7 +34,7 @@ utilization:
 	$(call run_check,$(PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN),utilization)
 
 clock-report:
-	$(call run_check,DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
+	$(call run_check,DCA_TYPICAL=1 DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
 
 clock-slew:
 	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_func)

@@ -28,6 +28,7 @@ foreach library [[ord::get_db] getLibs] {
 # The late arrival of the rising source edge at every edge-triggered clock
 # pin, in ns, by clock, corner and kind of sink.
 set arrivals {}
+set slow_arrival {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![$clock is_propagated]} {
@@ -50,6 +51,9 @@ foreach clock [all_clocks] {
     $paths finish
     dict for {corner time} $latest {
       dict lappend arrivals [list $name $corner $kind] $time
+    }
+    if {$kind eq "registers" && [dict exists $latest slow]} {
+      dict set slow_arrival $pin [dict get $latest slow]
     }
   }
 }
@@ -111,6 +115,97 @@ foreach corner {slow fast} {
       lappend problems [format "SRAM clock lead %.3f to %.3f ns at the slow corner is outside %s to %s ns" $least $most $floor $ceiling]
     }
   }
+}
+
+# CLOCK GATES
+# Registers grouped by the nearest clock gate above them, found by walking up
+# through the tree's buffers. Registers with no gate above them are ungated.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ungated
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+        break
+      }
+    }
+  }
+  return ungated
+}
+
+set groups {}
+dict for {pin time} $slow_arrival {
+  if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+  dict lappend groups [gate_above [sta::sta_to_db_pin $pin]] $time
+}
+set rows {}
+dict for {gate times} $groups {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lappend rows [list $gate [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+puts "\nclk registers by clock gate, slow corner"
+puts [format "%-60s %6s %8s %8s %8s" gate count min mean max]
+foreach row [lsort -real -index 3 $rows] {
+  puts [format "%-60s %6d %8.3f %8.3f %8.3f" {*}$row]
+}
+
+# CLOCK NETS
+# Each net of the tree with its longest wire from the driver to a load
+# (Manhattan) and the worst slew at its loads, at the typical corner when it
+# is loaded and at the slow corner otherwise.
+set slew_corner [expr {$::dca_typical ? "typ" : "slow"}]
+set nets {}
+foreach clock [all_clocks] {
+  foreach pin [get_fanout -from [get_property $clock sources] -flat -trace_arcs all] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    dict lappend nets [[$iterm getNet] getName] $pin
+  }
+}
+set block [ord::get_db_block]
+set rows {}
+dict for {name pins} $nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] - x0 y0
+    set cell [[[$driver getInst] getMaster] getName]
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] - x0 y0
+    set cell port
+  }
+  set reach 0
+  set worst 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    sta::redirect_string_begin
+    report_slews -scenes $slew_corner -digits 4 $pin
+    set text [sta::redirect_string_end]
+    foreach edge {{\^} v} {
+      if {[regexp "$edge \[0-9.eE+-]+:(\[0-9.eE+-]+)" $text -> late]} {
+        set worst [expr {max($worst, $late)}]
+      }
+    }
+  }
+  set microns [expr {$reach / double([$block getDbUnitsPerMicron])}]
+  lappend rows [list $name $cell [llength $pins] $microns $worst]
+}
+puts "\nclock nets with the highest slew at the $slew_corner corner ([llength $rows] nets)"
+puts [format "%-52s %-16s %5s %9s %8s" net driver loads "reach um" slew]
+foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 24] {
+  puts [format "%-52s %-16s %5d %9.1f %8.3f" {*}$row]
 }
 
 if {[llength $problems]} {

@@ -5,13 +5,21 @@ set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set model RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # LIBRARIES
-define_corners slow fast
+# The typical corner, where sign-off limits the clock slew, is loaded only on
+# request (DCA_TYPICAL=1).
+set ::dca_typical [expr {[info exists ::env(DCA_TYPICAL)] && $::env(DCA_TYPICAL)}]
+define_corners slow fast {*}[expr {$::dca_typical ? "typ" : ""}]
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner slow $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner slow $pdk/sg13g2_sram/lib/${model}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 read_liberty -corner fast $pdk/sg13g2_sram/lib/${model}_fast_1p32V_m55C.lib
+if {$::dca_typical} {
+  read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -corner typ $pdk/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
+  read_liberty -corner typ $pdk/sg13g2_sram/lib/${model}_typ_1p20V_25C.lib
+}
 
 # DESIGN
 read_db $::env(DCA_ODB)
@@ -26,6 +34,9 @@ switch $::env(DCA_PARASITICS) {
     if {[file isdirectory $::env(DCA_PARASITICS)]} {
       read_spef -corner slow $::env(DCA_PARASITICS)/slow_1p08V_125C.spef
       read_spef -corner fast $::env(DCA_PARASITICS)/fast_1p32V_m40C.spef
+      if {$::dca_typical} {
+        read_spef -corner typ $::env(DCA_PARASITICS)/typ_1p20V_25C.spef
+      }
     } else {
       read_spef $::env(DCA_PARASITICS)
     }

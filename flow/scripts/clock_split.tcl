@@ -18,17 +18,27 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set ::dca_macro_boxes $macro_boxes
 
-# True where a macro lies across the vertical span from y0 to y1 inside the
-# columns from x0 to x1.
+# True where macros lying wholly inside the vertical span from y0 to y1 cover
+# every column from x0 to x1, so that no vertical wire gets through.
 proc ::dca_macro_between {boxes x0 x1 y0 y1} {
+  set spans {}
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if {$by0 >= $y0 && $by1 <= $y1 && $bx0 < $x1 && $bx1 > $x0} {
-      return 1
+      lappend spans [list $bx0 $bx1]
     }
   }
-  return 0
+  set reached $x0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span bx0 bx1
+    if {$bx0 > $reached} {
+      return 0
+    }
+    set reached [expr {max($reached, $bx1)}]
+  }
+  return [expr {$reached >= $x1}]
 }
 
 # The kit's fanout limit of 8 holds on clock nets too.
@@ -102,6 +112,7 @@ proc ::dca_side_net {branch net time center_x center_y loads macro_boxes {early 
 
 set split_count 0
 set moved_count 0
+set removed_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -113,9 +124,10 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $loads] == 0} {
     continue
   }
+
 
   # Loads in order of height, cut into groups wherever a macro lies between
   # two neighbours.
@@ -138,24 +150,13 @@ foreach net [$block getNets] {
     lappend group $current
   }
   lappend groups $group
-  if {[llength $groups] < 2} continue
 
-  # The group nearest the driver stays on the net, and each other group
-  # moves to another net or gets a buffer.
+  # Each group that a macro separates from the driver moves to another net or
+  # gets a buffer. This holds for a net whose loads all lie beyond a strip,
+  # such as a trunk buffer feeding leaf buffers in the next channel (431 ps
+  # of slew at the typical corner, run final 6).
   lassign [$driver getLocation] driver_x driver_y
-  set nearest ""
-  set nearest_distance ""
   foreach group $groups {
-    foreach entry $group {
-      set distance [expr {abs([lindex $entry 2] - $driver_y)}]
-      if {$nearest_distance eq "" || $distance < $nearest_distance} {
-        set nearest $group
-        set nearest_distance $distance
-      }
-    }
-  }
-  foreach group $groups {
-    if {$group eq $nearest} continue
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -168,6 +169,11 @@ foreach net [$block getNets] {
     set count [llength $group]
     set center_x [expr {$sum_x / $count}]
     set center_y [expr {$sum_y / $count}]
+    set x0 [expr {min($driver_x, $center_x)}]
+    set x1 [expr {max($driver_x, $center_x) + 1}]
+    set y0 [expr {min($driver_y, $center_y)}]
+    set y1 [expr {max($driver_y, $center_y)}]
+    if {![::dca_macro_between $macro_boxes $x0 $x1 $y0 $y1]} continue
     if {![dict exists $::dca_net_times $net]} continue
     set own_time [dict get $::dca_net_times $net]
     set branch [::dca_branch $net]
@@ -211,8 +217,17 @@ foreach net [$block getNets] {
       puts "clock split: [get_full_name $buffer] for $count sinks of [$net getName], beside its driver"
     }
   }
+
+  # A driver left without loads is removed with its net.
+  if {[::dca_load_count $net] == 0} {
+    puts "clock split: [$driver getName] removed, every load of [$net getName] lay beyond a macro"
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_count
+  }
 }
-puts "clock split: $moved_count groups moved, $split_count buffers added for sinks beyond a macro"
+puts "clock split: $moved_count groups moved, $split_count buffers added and $removed_count removed for sinks beyond a macro"
 
 # CLOCK NETS OVER THE FANOUT LIMIT
 # With trunk buffers 200 um apart, the tree of a small region has no level

@@ -5,22 +5,6 @@
 # ungated tree buffer nearest to it whose arrival suits. The new buffer stands
 # beside that tree buffer and drives the wire to the macro, so that the tree
 # net gains one input pin and no long wire.
-proc ::dca_rise_arrival {pin corner} {
-  set latest ""
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner]} continue
-    if {$path_corner ne $corner} continue
-    set time [sta::time_sta_ui [$path arrival]]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

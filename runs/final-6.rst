@@ -1,8 +1,10 @@
-Release 1.0 (run final 6)
-=========================
+Run final 6, a failed release attempt
+=====================================
 
-Release 1.0 is run final 6, built by ``make signoff`` on 8 threads from a
-clean checkout of commit ``6539011`` with an empty build folder. Its first
+Run final 6 was built as the release by ``make signoff`` on 8 threads from a
+clean checkout of commit ``6539011`` with an empty build folder. It is not a
+release: ``signoff run --release`` ended in ``SIGNOFF FAIL`` (below), and its
+ECO was redone on the clean build's routed database. Its first
 ECO round left setup at -0.071 ns, and the second round's extraction
 dropped the router's patches before the database was written, so sign-off
 found 9,570 minimum-area markers. The ECO was fixed (commit ``c4684aa``,
@@ -93,7 +95,7 @@ which allows nothing open, then ended in::
    SIGNOFF FAIL dubbo_dca (not signed off): 28 passed; failed: clocks, electrical;
    not applicable: lock, frozen, levels, faults
 
-The release is not signed off. Everything else that the release bars judge
+Run final 6 is not signed off. Everything else that the release bars judge
 passes, the committed views equal the ones just built, and the figures equal
 the record.
 
@@ -106,7 +108,7 @@ Figures against the targets
 
    * - target
      - specification
-     - release 1.0
+     - final 6
    * - setup, slow corner, 7.142 ns
      - slack at least 0
      - +0.085 ns
@@ -157,7 +159,7 @@ Figures against the targets
      - 100% lines, 99.8% branches, 100% and 100% of mutants
 
 Own checks (they read the extraction of the first sign-off of this build,
-whose setup, hold and power figures equal the release's to the last digit)::
+whose setup, hold and power figures equal the --release run's to the last digit)::
 
    PASS xcheck: no control output was unknown after reset
    PASS utilization: 55.99 % of the core, die 1896.96 x 1353.24 um (1.4018:1) in floorplan.odb
