@@ -260,3 +260,28 @@ estimate_parasitics -placement
 sta::worst_slack -max
 puts [format "clock balance: %d late drivers moved, %d buffers ahead of early leaves, register mean %.3f ns" \
   $moved $delayed [::dca_mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]]]
+
+# LONG REGISTER STUBS
+# A register that the moves above left on a net whose driver stands over
+# 250 um away sees its clock slew at the end of a long wire (0.21 ns at the
+# slow corner on two registers of run final 7's first build). It gets a
+# buffer of its own beside it.
+set stub_reach [expr {250 * $units}]
+set stubs 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set register [$iterm getInst]
+  if {[[$register getMaster] isBlock]} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  lassign [$iterm getAvgXY] - x y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $stub_reach} continue
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name clkbuf_stub_$stubs -net_name clknet_stub_$stubs]
+  [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+  incr stubs
+}
+estimate_parasitics -placement
+puts "clock balance: $stubs registers buffered at the end of long clock wires"

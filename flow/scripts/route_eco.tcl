@@ -142,36 +142,6 @@ proc ::dca_route {} {
   }
 }
 
-# CLOCK PIN SLEW
-# A register that the clock scripts left on a long trunk net can see over
-# 150 ps of clock slew at the typical corner, which is about 0.17 ns at the
-# slow one (245 and 283 ps on one pin of final 6). Each register clock pin
-# over 0.16 ns at the slow corner gets a buffer of its own beside it, so that
-# the trunk drives one short stub. The SRAM clock pins keep their own feeds.
-proc ::dca_clock_pin_buffers {} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    sta::redirect_string_begin
-    catch {report_slews -scenes slow -digits 4 $pin}
-    set text [sta::redirect_string_end]
-    set slew 0.0
-    foreach {- late} [regexp -all -inline {[\^v] [0-9.eE+-]+:([0-9.eE+-]+)} $text] {
-      set slew [expr {max($slew, $late)}]
-    }
-    set register [[sta::sta_to_db_pin $pin] getInst]
-    if {$slew <= 0.16 || [[$register getMaster] isBlock]} continue
-    lassign [$register getLocation] x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -buffer_name clkbuf_pin_$count -net_name clknet_pin_$count]
-    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
-    puts [format "eco: clock pin %s had %.3f ns of slew at the slow corner, buffered" [get_full_name $pin] $slew]
-    incr count
-  }
-  return $count
-}
-
 # ROUNDS
 # A round repairs on the extraction of the routed layout, routes the nets that
 # it changed and extracts again. A second round runs only where the first
@@ -183,9 +153,7 @@ estimate_parasitics -placement
 set caps_before [::dca_wire_caps $::reports/5_2_eco_$stage.spef]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set clock_buffers [expr {$round == 1 ? [::dca_clock_pin_buffers] : 0}]
-  if {$clock_buffers == 0 && [sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0
-      && [sta::max_capacitance_violation_count] == 0} {
+  if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
 
