@@ -36,7 +36,8 @@ with open(config_path) as config:
     for line in config:
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            value = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name.group(1), name.group(0)), match.group(2))
+            settings[match.group(1)] = value
 check(settings.get("MAX_ROUTING_LAYER") == "Metal5", f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not Metal5")
 check(settings.get("MACRO_PLACE_HALO", "").split() == [str(int(HALO))] * 2, "MACRO_PLACE_HALO is not the 20 um halo")
 check("scan_replace" in settings.get("POST_FLOORPLAN_TCL", ""), "no scan replacement after the floorplan")
