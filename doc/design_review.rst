@@ -159,6 +159,8 @@ Findings during closure
 -----------------------
 
 These were found on the layout after the RTL freeze. None changed the RTL.
+The last column gives each finding's state in release 1.0 and the check or run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +180,8 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - A parasitics file fitted to sign-off's extraction, per layer and
        corner, read by the flow from the floorplan on.
-     - ``runs/final-2.rst`` (estimate -0.450 ns against -0.207 ns
-       extracted)
+     - closed: ``runs/final-2.rst`` (estimate -0.450 ns against -0.207 ns
+       extracted), ``scripts/rc_correlation.tcl``
    * - C2
      - The project's own timing scripts read the kit's newer cell Liberty,
        while the flow and sign-off read the platform's, so the loop slack and
@@ -187,7 +189,7 @@ These were found on the layout after the RTL freeze. None changed the RTL.
        path).
      - minor
      - ``scripts/load_design.tcl`` reads the platform's views.
-     - ``runs/final-2.rst``
+     - closed: ``runs/final-2.rst``
    * - C3
      - The SRAM clocks were balanced with the registers, so their input hold
        (0.85 to 1.38 ns at the slow corner) was fixed by delay cells alone,
@@ -195,8 +197,8 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - The SRAM clock pins leave the net before the tree is built and are
        fed 0.5 to 0.8 ns early through a buffer of their own.
-     - ``make clock-report`` (lead 0.59 to 0.72 ns), sign-off hold (+0.055 ns),
-       release 1.0
+     - closed: ``make clock-report`` (lead 0.514 to 0.641 ns), sign-off hold
+       (+0.009 ns), release 1.0
    * - C4
      - Feeding the SRAMs at their own pins from a tree net hung four long
        wires on one level-2 net and delayed the 300 registers below it, so
@@ -205,8 +207,8 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - The SRAM buffer stands beside its tree buffer and drives the long
        wire itself.
-     - sign-off port skew (0.21 ns), release 1.0; the register skew of
-       0.70 ns is still over the 0.45 ns target
+     - closed: sign-off port skew (0.21 ns), release 1.0. The register skew
+       is C13.
    * - C5
      - The tree builder put sinks above and below an SRAM strip on one net.
        No vertical wire crosses a strip, so the net ran round its end and
@@ -214,7 +216,7 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - serious
      - After the tree, such sinks move to a net of their own branch on their
        side, or get a buffer of their own (``flow/scripts/clock_split.tcl``).
-     - sign-off clock slew: 245 ps on 18 pins still fail (release 1.0)
+     - partly: 245 ps on 18 pins remained in final 6, closed by C12
    * - C6
      - The shared multiplier was placed 400 to 600 um from statistics and
        the scorer, so its operand paths miss by 0.2 ns before the ECO even
@@ -222,23 +224,70 @@ These were found on the layout after the RTL freeze. None changed the RTL.
      - minor
      - A fence for the back end failed on congestion (trial 4). The ECO
        repairs these paths on the routed database.
-     - ``runs/trial-4.rst``, sign-off setup (+0.085 ns, release 1.0)
+     - closed: ``runs/trial-4.rst``, sign-off setup (+0.048 ns, release 1.0)
    * - C7
      - The ECO's reroute of final 1 created two antenna violations.
      - minor
      - The ECO repeats antenna repair and routing until the check is clean.
-     - sign-off antenna (clean in finals 2, 5 and 6)
+     - closed: sign-off antenna (clean in finals 2, 5, 6, 7 and release 1.0)
    * - C8
-     - The Liberty views carry no on-chip variation, so against the block's
-       own timing they are up to 0.39 ns optimistic at input setup.
+     - The Liberty views carried no on-chip variation, so against the block's
+       own timing they were up to 0.39 ns optimistic at input setup.
      - minor
-     - Stated in the integration notes, and the chip adds the margin.
-     - ``scripts/check_blackbox.tcl`` (run ECO 1)
+     - One model for each mode and corner, each arc moved by what the
+       derates change on the block (``scripts/derate_liberty.py``), with an
+       early clock-to-output arc for hold.
+     - closed: ``make views`` black-box check against the derated block
+       (1,552 slacks within 2.8 ps), release 1.0
    * - C9
      - The ECO's second round extracted before writing, and extraction
        drops the router's patches, so sign-off found 9,570 minimum-area
        markers in final 6's first build.
      - serious
-     - Each round writes the database before its extraction.
-     - sign-off routing, release 1.0
-
+     - Extraction runs in a session of its own on a copy of the database
+       (``flow/scripts/extract.tcl``), so the routed database is never
+       extracted.
+     - closed: sign-off routing and DRC, release 1.0
+   * - C10
+     - The ECO read the routed database back and routed every net again,
+       because the router misreads its own wires from a saved database. The
+       reroute moved nets that the repair had just fixed by up to 25%, and
+       slew and capacitance misses came back (final 6).
+     - serious
+     - The repair runs in the routing session, and only the nets that it
+       changes lose their wires (``flow/scripts/route_eco.tcl``).
+     - closed: run ECO 2 (90 nets rerouted, 485 moved over 2%), release 1.0
+       (no heavy net moved over 3.5%)
+   * - C11
+     - ``repair_design`` left the slew at three SRAM inputs and the
+       capacitance on two slot registers and three class-memory outputs as it
+       found them, because it judges a net from a Steiner estimate that does
+       not see the detour round a strip.
+     - serious
+     - SRAM inputs get a buffer on the pin row at the point nearest their
+       driver, and registers that take an SRAM output are placed at its pins
+       before the tree is built.
+     - open: sign-off electrical, 2 slew and 2 capacitance pins in release
+       1.0 (from 3 and 4), ``signoff/pending``. Buffering the misses by name
+       in the ECO cleared them at sign-off in trial 6, after the release.
+   * - C12
+     - A trunk buffer in one channel drove seven leaf buffers in the next,
+       round the end of two macros, with 431 ps of slew at the typical
+       corner. The split only handled nets with loads on both sides.
+     - serious
+     - Every group of loads that a strip separates from its own driver is
+       re-fed on its side, at any level of the tree, and a register whose
+       clock driver stands over 250 um away gets a buffer beside it.
+     - closed: sign-off clock slew 84 ps at most, release 1.0
+   * - C13
+     - Each gated tree is balanced on its own, so the gated correlator sums
+       arrived 0.28 ns before the register mean and the lanes between mom3
+       and mom4 0.41 ns after it (skew 0.70 ns against 0.45 ns, final 6).
+     - serious
+     - Early gates and leaves get delay buffers, and late leaves move to
+       earlier nets of their branch (``flow/scripts/clock_balance.tcl``). A
+       buffer at each channel's open end before the tree (trial 5, attempt
+       A) was dropped because the tree builder then raised the insertion to
+       2.52 ns.
+     - open: ``make clock-report`` 0.489 ns in release 1.0 (from 0.70 ns),
+       trial 5, ``signoff/pending``

@@ -6,7 +6,9 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.0 (run final 6) is described here. The block is not signed off, and the last section lists what is open.
+specifies. Release 1.0 (commit ``c89ee7d``, ``runs/release-1.0.rst``) is
+described here, and every figure below is from its build unless a run is
+named. The block is not signed off, and the last section lists what is open.
 
 Hand-off views
 --------------
@@ -60,18 +62,18 @@ variation is counted twice.
 its derates, and fails if a setup or hold slack differs by over 0.5 ps, or 1%
 of the Liberty figure behind it.
 
-===========  ===========  ============================  =============================
-model        ports timed  largest difference at inputs  largest difference at outputs
-===========  ===========  ============================  =============================
-func, slow   194          0.011 ps                      3.0 ps
-func, fast   194          0.010 ps                      2.9 ps
-shift, slow  194          0.015 ps                      3.0 ps
-shift, fast  194          0.012 ps                      2.9 ps
-===========  ===========  ============================  =============================
+===========  ============================  =============================
+model        largest difference at inputs  largest difference at outputs
+===========  ============================  =============================
+func, slow   0.010 ps                      2.8 ps
+func, fast   0.010 ps                      2.3 ps
+shift, slow  0.011 ps                      2.8 ps
+shift, fast  0.011 ps                      2.3 ps
+===========  ============================  =============================
 
-The figures are from the database of run final 6. Outputs differ most because
-the writer takes each output net as one capacitance, where the block reads its
-parasitics.
+In all, 1,552 port slacks are compared, and 160 are untimed in both the
+block and the models. Outputs differ most because the writer takes each
+output net as one capacitance, where the block reads its parasitics.
 
 Outline, pins and layers
 ------------------------
@@ -90,13 +92,13 @@ north  Metal2  97    1.92 um  ``clk`` at mid-edge, ``reg_*``, ``cfg_clk`` and ``
 =====  ======  ====  =======  ======================================================
 
 Signals use Metal1 to Metal5 only, and the abstract obstructs those layers
-over the whole die. TopMetal1 carries the supply straps. The chip may route
-on TopMetal1 between them and on TopMetal2 everywhere, since the block draws
-no TopMetal2 (routing check, run ECO 1). Neighbouring straps leave 35.6 um
-clear, room for 10 wires at the kit's minimum TopMetal1 width and spacing
-(1.64 um each). That leaves the chip 490 north-south TopMetal1 tracks in the
-49 gaps of each copy, plus 22.6 um west of the first strap and 20.0 um east
-of the last.
+over the whole die. TopMetal1 carries the supply straps. The chip may route on
+TopMetal1 between them and on TopMetal2 everywhere, since the block draws no
+TopMetal2 (routing check and ``make no-topmetal2``, release 1.0). Neighbouring
+straps leave 35.6 um clear, room for 10 wires at the kit's minimum TopMetal1
+width and spacing (1.64 um each). That leaves the chip 490 north-south
+TopMetal1 tracks in the 49 gaps of each copy, plus 22.6 um west of the first
+strap and 20.0 um east of the last.
 
 Keep-out and orientation
 ------------------------
@@ -132,12 +134,12 @@ raises the block's drop.
 ===========================================  ===================  =============
 figure                                       value                run
 ===========================================  ===================  =============
-power at the sustained workload, typical     87.7 mW              final 6
-static drop per rail, typical                0.13% (1.62 mV)      final 6
-supply current per copy (87.7 mW at 1.2 V)   about 73 mA          final 6
-supply current for four copies               292 mA               final 6
+power at the sustained workload, typical     87.6 mW              release 1.0
+static drop per rail, typical                0.12% (1.44 mV)      release 1.0
+supply current per copy (87.6 mW at 1.2 V)   about 73 mA          release 1.0
+supply current for four copies               292 mA               release 1.0
 drop limit per rail                          3% (36 mV)           specification
-chip's share per rail (3% less 0.13%)        2.87% (about 34 mV)  final 6
+chip's share per rail (3% less 0.12%)        2.88% (about 34 mV)  release 1.0
 ===========================================  ===================  =============
 
 The drops add, so the chip's grid must keep within its share down to the
@@ -149,15 +151,15 @@ Clocks and resets
 ===========  ========  =====  ====================================
 clock        function  shift  mean register insertion, slow corner
 ===========  ========  =====  ====================================
-``clk``      7.142 ns  40 ns  1.72 ns (run final 6)
-``cfg_clk``  20 ns     40 ns  0.42 ns (run final 6)
+``clk``      7.142 ns  40 ns  1.74 ns (release 1.0)
+``cfg_clk``  20 ns     40 ns  0.42 ns (release 1.0)
 ===========  ========  =====  ====================================
 
 The two clocks are asynchronous. The port budgets count from the mean clock
 arrival at the block's registers, which the hand-off SDC names as a register
 clock pin. A chip register clocked with the block's ``clk`` pin therefore
-gains 1.72 ns of setup at an input and loses it at an output at the slow
-corner, and an input needs 1.72 ns outside the block for hold. The chip's
+gains 1.74 ns of setup at an input and loses it at an output at the slow
+corner, and an input needs 1.74 ns outside the block for hold. The chip's
 tree should balance each ``clk`` pin as a sink with that insertion.
 
 Both resets are asserted asynchronously, alone or together, and released
@@ -241,15 +243,21 @@ Not delivered or not checked
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
-The sign-off misses still open are these, each after three recorded
-attempts (``runs/release-1.0.rst``).
+The misses still open are these, each after three recorded attempts at its
+cause (``signoff/pending``, ``runs/final-6.rst``, ``runs/eco-2.rst``,
+``runs/trial-5.rst``, ``runs/final-7.rst``).
 
 =======================================  =====================================================
-check                                    figure (run final 6)
+check                                    figure (release 1.0)
 =======================================  =====================================================
-slew, slow corner                        3 pins over, worst 0.652 ns against 0.595 ns on an
-                                         SRAM enable input
-capacitance, slow corner                 4 pins over, worst 312.7 fF against 300 fF
-clock-pin slew, func and shift, typical  245 ps against 150 ps on 18 pins below one buffer
-register skew (own check)                0.70 ns against the specification's 0.45 ns
+slew, slow corner                        2 pins over, worst 0.651 ns against 0.595 ns on the
+                                         ``A_MEN`` input of ``mom0``
+capacitance, slow corner                 2 pins over, worst 327.5 fF against 300 fF on the
+                                         slot register of the moment bank
+register skew (own check)                0.489 ns against the specification's 0.45 ns
 =======================================  =====================================================
+
+Both electrical misses pass at the typical and fast corners. For the chip
+they mean a slower edge into two SRAM inputs of one copy's moment bank at
+the slow corner, inside the setup slack that sign-off reports with those
+slews.

@@ -444,22 +444,46 @@ The targets follow from the budgets.
 
 The SRAM clock pins are taken off the clock net before the tree is built
 (``flow/scripts/pre_cts.tcl``), so the tree balances only registers and clock
-gates. After the tree, each macro gets a buffer of its own beside the
-ungated tree buffer nearest to it whose arrival is closest to the register
-mean less 0.6 ns (``flow/scripts/sram_clocks.tcl``). The new buffer drives
-the wire to the macro, so the tree net gains one input pin and no long wire.
-In final 2 the macros were fed at their own pins from the tree net, and the
-four long wires on one net delayed the registers below it by up to 0.5 ns.
+gates. Three steps then follow the tree builder.
+
+* No clock wire can cross an SRAM strip, because Metal5 is the only signal
+  layer over a macro and it runs east to west. Every group of loads that a
+  strip separates from its driver, at any level of the tree, moves to a net
+  of the same branch on its own side, or gets a buffer fed from one
+  (``flow/scripts/clock_split.tcl``). A net over the fanout limit of 8 is cut
+  behind extra buffers.
+* The tree below each clock gate is balanced on its own, so a gate whose
+  registers arrive more than 80 ps before the register mean gets a delay
+  buffer ahead of its clock pin. A leaf more than 0.18 ns early gets one ahead
+  of its driver, and a leaf more than 0.18 ns late moves to a net of its
+  branch within 300 um that arrives earlier by its excess
+  (``flow/scripts/clock_balance.tcl``). A register whose clock driver then
+  stands over 250 um away gets a buffer beside it, so that its clock slew
+  does not come from the end of a long wire.
+* Each macro gets a buffer of its own beside the ungated tree buffer nearest
+  to it whose arrival is closest to the register mean less 0.6 ns
+  (``flow/scripts/sram_clocks.tcl``). The new buffer drives the wire to the
+  macro, so the tree net gains one input pin and no long wire. In final 2 the
+  macros were fed at their own pins from the tree net, and the four long
+  wires on one net delayed the registers below it by up to 0.5 ns. This step
+  comes last, so that the lead counts from the balanced tree.
+
+The register that takes an SRAM output is placed beside the macro's pins
+before the tree is built, because an output pin may drive only 60 fF. Each
+SRAM input whose driver stands over 100 um away, or whose net reaches another
+macro, gets a buffer on the pin row at the point nearest its driver, so that
+the run along the channel has a driver of its own.
 
 As built
 --------
 
-Release 1.0 is run final 6. Its layout is below, with the west band of
+Release 1.0 is commit ``c89ee7d``, and its figures are those of its own clean
+build (``runs/release-1.0.rst``). The layout is below, with the west band of
 registration logic between ``lb0`` (south) and ``lb1`` (north), the moment
 column and the class memory on the east edge, and the back end and register
 file in the centre band.
 
-.. image:: ../runs/final-6.png
+.. image:: ../runs/final-7.png
 
 .. list-table::
    :header-rows: 1
@@ -467,36 +491,43 @@ file in the centre band.
    * - size or margin
      - release 1.0
    * - logic cells, placed cells
-     - 41,477 and 51,495
+     - 41,477 and 51,630
    * - standard-cell area, utilization after repair
-     - 797,383 um2, 60.9%
+     - 798,356 um2, 61.0%
    * - signal wire, vias
-     - 2,658 mm, Metal2 to Metal5
+     - 2,680 mm, 350,626
    * - worst setup slack, slow corner
-     - +0.085 ns
-   * - worst hold slack, fast corner
-     - +0.055 ns
+     - +0.048 ns
+   * - worst hold slack, slow and fast corners
+     - +0.009 ns, +0.025 ns
    * - accumulate loop slack, no exception
-     - +0.338 ns
+     - +0.314 ns
    * - mean register insertion of ``clk``, slow corner
-     - 1.72 ns (1.63 ns by sign-off's mean)
+     - 1.735 ns
    * - register skew of ``clk``, slow corner
-     - 0.70 ns, over the 0.45 ns target
+     - 0.489 ns, over the 0.45 ns target
    * - SRAM clock lead, slow corner
-     - 0.59 to 0.72 ns
+     - 0.514 to 0.641 ns
+   * - clock-pin slew, typical corner
+     - 84 ps at most
    * - ``cfg_clk`` insertion and skew, slow corner
      - 0.42 ns, 0.01 ns
+   * - hold delay cells
+     - 218
    * - power at the workload, typical corner
-     - 87.7 mW
+     - 87.6 mW
    * - static drop per rail
-     - 0.13% (1.62 mV)
+     - 0.12% (1.44 mV)
 
 The clock tree is built by the flow's tree builder with trunk buffers up to
-200 um apart and leaf clusters of 8. The SRAM clocks are fed through their
-own buffers, sinks that an SRAM strip separates from their driver are moved
-or buffered on their own side, and clock nets over 8 loads are cut behind
-extra buffers (``flow/scripts/clock_split.tcl``). The power grid is as
-planned: Metal1 rails, Metal5 straps over the SRAMs and 50 TopMetal1 straps
-2.2 um wide, VDD and VSS alternating every 37.8 um, which are the block's
-supply pins.
+200 um apart and leaf clusters of 8, and then split, balanced and given its
+SRAM feeds as described above. The power grid is as planned: Metal1 rails,
+Metal5 straps over the SRAMs and 50 TopMetal1 straps 2.2 um wide, VDD and VSS
+alternating every 37.8 um, which are the block's supply pins.
 
+Two targets are missed in release 1.0. The register skew is 0.489 ns, with the
+correlator's gated trees first and one scorer leaf and the ``class_lo``
+registers last. Two SRAM inputs of ``mom0`` see 0.65 ns of slew at the slow
+corner against 0.595 ns, because a repair buffer's net also feeds the next
+channel and runs round the strip, and the slot register ``read_slot[1]``
+drives 327.5 fF against 300 fF to reach the five moment-bank pin rows.

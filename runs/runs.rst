@@ -153,3 +153,58 @@ routing. Threads is the flow's thread count.
      - 797,383
      - 8
      - ``final-6.rst``
+   * - ECO 2
+     - aea45e9
+     - final 6's global route, routed again with the ECO in the routing session
+     - +0.012 (flow's extraction)
+     - 0.00
+     - +0.018
+     - 0
+     - 0
+     - --
+     - 8
+     - ``eco-2.rst``
+   * - trial 5
+     - working states before aea45e9
+     - final 6's placement, tree and global route in four attempts
+     - -0.139 (attempt D)
+     - -0.5
+     - +0.060
+     - 0
+     - --
+     - --
+     - 4 and 8
+     - ``trial-5.rst``
+   * - final 7
+     - 25883c9 (first build aea45e9, stopped in the ECO)
+     - ``make signoff`` in a fresh clone, views, ``--record``
+     - +0.048 (sign-off)
+     - 0.00 (sign-off)
+     - +0.009 (sign-off)
+     - 0
+     - 0
+     - 798,356
+     - 8
+     - ``final-7.rst``
+   * - trial 6
+     - working state after c89ee7d
+     - final 7's global route, routed again with SRAM pins isolated in the ECO
+     - -0.009 (sign-off)
+     - -0.01
+     - +0.013 (sign-off)
+     - 0
+     - 0
+     - --
+     - 6
+     - ``trial-6.rst``
+   * - release 1.0
+     - c89ee7d
+     - clean ``make signoff`` with ``--release`` in a fresh clone, ``SIGNOFF FAIL`` on electrical alone
+     - +0.048 (sign-off)
+     - 0.00 (sign-off)
+     - +0.009 (sign-off)
+     - 0
+     - 0
+     - 798,356
+     - 8
+     - ``release-1.0.rst``

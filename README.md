@@ -8,46 +8,50 @@ of its class, and sends one 64-bit record per contact. It is one flat hard
 macro, `dubbo_dca`, in IHP SG13G2 at 140 MHz, with eight SRAM macros and
 about 41,000 logic cells.
 
-![Layout of release 1.0 (run final 6)](runs/layout-small.png)
+![Layout of release 1.0](runs/layout-small.png)
 
-Release 1.0 is the commit that adds `runs/release-1.0.rst`. Its build, run
-final 6, was made by `make signoff` on 8 threads from a clean checkout, with
-the ECO of commit `c4684aa` and the views committed in `be123cb`. The block
-is **not signed off**: a whole `signoff run signoff/dubbo_dca.toml` ends in
-`SIGNOFF OPEN` (27 checks pass, clocks and electrical open), and with
-`--release`, which allows nothing open, in `SIGNOFF FAIL`. Setup, hold, the
-accumulate loop, DRC, LVS, antennas, IR drop, equivalence, the rebuilt views
-and the gate-level bench pass. Open, each in `signoff/pending` with its figure
-and cause: slew and capacitance on 3 and 4 pins after the ECO's reroute,
-clock-pin slew of 245 ps on 18 pins fed round an SRAM strip, and a register
-skew of 0.70 ns against the 0.45 ns that the specification sets. Each was
-attempted three times (`runs/`).
+Release 1.0 is commit `c89ee7d`. Its own clean build, made by `make signoff`
+on 8 threads in a fresh clone beside this checkout with an empty build folder,
+gives every figure below (`runs/release-1.0.rst`). The block is **not signed
+off**: `signoff run signoff/dubbo_dca.toml --release` ends in `SIGNOFF FAIL`
+on the electrical group alone, where two SRAM input pins miss the slew limit
+and two registers the capacitance limit at the slow corner. Setup, hold, the
+accumulate loop, clock-pin slew, port skew, DRC, LVS, antennas, IR drop,
+equivalence, the gate-level bench, the rebuilt views and the record pass. The
+project's own clock report also misses its register skew target (0.489 ns
+against 0.45 ns). Both misses stand in `signoff/pending` with their figures,
+causes and the three attempts made at each.
+
+After release 1.0 the ECO buffers each remaining slew or capacitance miss by
+name before its first repair and runs three rounds. On final 7's layout this
+cleared every electrical pin at sign-off, with setup 9 ps short after two
+rounds (run trial 6). No clean build has run it yet, so the views and
+`runs/signoff.csv` still belong to release 1.0.
 
 ## Targets
 
-Figures are from run final 6 (release 1.0, sign-off on the extracted layout)
-unless another run is named. Runs are recorded in `runs/`.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.085 ns | final 6 |
-| hold, both corners | 0.05 ns uncertainty | +0.055 ns at the fast corner | final 6 |
-| configuration clock | 20 ns | met | final 6 |
-| accumulate loop, no exception | slack >= 0 at the slow corner | +0.338 ns, no exception covers it (`make loop-slack`) | final 6 |
-| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles | bench `workload` |
-| record latency | at most 64 cycles | 50 cycles | bench `workload` |
-| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist | bench `directed`, gatesim, final 6 |
-| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 55.99% | final 1, final 6 |
-| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check | final 6 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape | final 6 |
-| static IR drop | 3% per rail | 0.13% (1.62 mV), fed at assumed TopMetal2 crossings | final 6 |
-| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.70 ns (missed), insertion 1.72 ns, lead 0.59 to 0.72 ns | final 6 |
-| clock-pin slew | at most 150 ps at typical | 245 ps on 18 pins (missed) | final 6 |
-| slew, capacitance, fanout | Liberty's limits | 3 slew and 4 capacitance pins over (missed), fanout met | final 6 |
-| scan | full scan, eight chains | 5,097 flops in 8 chains, shift simulation passes | final 6 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | final 6 |
-| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed | final 6 |
-| size | about 32,000 cells planned | 41,477 logic cells at LAGS 5 (plan corrected) | final 1 |
+| target | specification | release 1.0 |
+|---|---|---|
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.048 ns |
+| hold, all corners | 0.05 ns uncertainty | +0.009 ns (slow corner), +0.025 ns (fast) |
+| configuration clock | 20 ns | met |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.314 ns, no exception covers it (`make loop-slack`) |
+| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) |
+| record latency | at most 64 cycles | 50 cycles (bench `workload`) |
+| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) |
+| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 55.99% |
+| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape |
+| static IR drop | 3% per rail | 0.12% (1.44 mV), fed at assumed TopMetal2 crossings |
+| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.489 ns (missed), insertion 1.735 ns, lead 0.514 to 0.641 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 84 ps, no pin over |
+| port skew | within 0.5 ns of the mean | 0.212 ns (`clk`), 0.006 ns (`cfg_clk`) |
+| slew, capacitance, fanout | Liberty's limits | 2 slew and 2 capacitance pins over at the slow corner (missed), fanout met |
+| scan | full scan, eight chains | 5,097 flops in 8 chains, shift simulation passes |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean |
+| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal |
+| size | about 32,000 cells planned | 41,477 logic cells at LAGS 5, 51,630 placed cells, 798,356 um2 |
+| power at the workload | (reported) | 87.6 mW at the typical corner |
 
 ## RTL freeze and outline
 
@@ -66,7 +70,8 @@ Python 3 with pytest and NumPy. The kit is IHP SG13G2 under `$PDK_ROOT`.
 
 The project's own checks cover what `signoff` does not measure: the
 accumulate-loop slack with no exception (`make loop-slack`), the clock tree's
-skew, insertion and SRAM lead (`make clock-report`), starting utilization,
+skew, insertion and SRAM lead with each gate's insertion and each clock net's
+slew (`make clock-report`), starting utilization,
 the absence of TopMetal2, a four-state simulation after reset, the scan shift
 through all eight chains, and the hand-off views against each other and
 against the block's timing (`make views`).
@@ -85,10 +90,10 @@ and the scan shift simulation on the placed netlist.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
 | `make place` | synthesis, floorplan, scan flops, grid and global placement under `build/flow` |
-| `make final` | the full flow to GDS, the ECO on the routed database included |
+| `make final` | the full flow to GDS, the ECO in the routing session included |
 | `make views` | the hand-off views in `build/flow/views`, with their checks |
 | `make views-commit` | copies the LEF, Liberty and SDC views into `views/` |
-| `make signoff` | the full flow, the views, `signoff run` and the project's own checks |
+| `make signoff` | the full flow, the views, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--release` for a release) |
 | `make scan-check` | scan shift simulation through all eight chains |
 
 A flow stage is redone when the content of its inputs changes
