@@ -112,7 +112,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 # The routed design is repaired against its own extraction in the routing
 # session, so that only the nets that the repair changes are routed again.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
-export DCA_ECO_ROUNDS = 2
+export DCA_ECO_ROUNDS = 3
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -142,6 +142,65 @@ proc ::dca_route {} {
   }
 }
 
+# PIN ISOLATION
+# The resizer judges a net from a Steiner estimate, which does not see a route
+# round an SRAM strip, so it leaves some misses as it finds them (ECO 2,
+# final 7). Before the first repair, each slew miss at an SRAM input gets a
+# buffer beside the pin row that drives the pin alone, and each capacitance
+# miss at a driver gets a buffer beside the driver for the farther half of its
+# loads.
+proc ::dca_isolate {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  catch {report_check_types -max_slew -max_capacitance -violators}
+  set text [sta::redirect_string_end]
+  set check ""
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match "max slew*" $line]} {
+      set check slew
+      continue
+    }
+    if {[string match "max capacitance*" $line]} {
+      set check capacitance
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "eco: pin $name of the violation report not found, left to the repair"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] - x y
+
+    if {$check eq "slew" && [[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 22 * $units : [$box yMax] + 22 * $units}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_pin_[incr count] -net_name eco_pin_${count}_net
+      puts "eco: $name driven by a buffer of its own"
+    } elseif {$check eq "capacitance" && [$iterm isOutputSignal]} {
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] - load_x load_y
+          lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] \
+            [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        }
+      }
+      set loads [lsort -real -decreasing -index 0 $loads]
+      set far [lmap entry [lrange $loads 0 [expr {[llength $loads] / 2}]] { lindex $entry 1 }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_pin_[incr count] -net_name eco_pin_${count}_net
+      puts "eco: $name drives [llength $far] of [llength $loads] loads through a buffer"
+    }
+  }
+}
+
 # ROUNDS
 # A round repairs on the extraction of the routed layout, routes the nets that
 # it changed and extracts again. A second round runs only where the first
@@ -155,6 +214,10 @@ set caps_before [::dca_wire_caps $::reports/5_2_eco_$stage.spef]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
+  }
+
+  if {$round == 1} {
+    ::dca_isolate
   }
 
   set heavy {}
