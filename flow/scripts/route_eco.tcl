@@ -148,7 +148,8 @@ proc ::dca_route {} {
 # final 7). Before the first repair, each slew miss at an SRAM input gets a
 # buffer beside the pin row that drives the pin alone, and each capacitance
 # miss at a driver gets a buffer beside the driver for the farther half of its
-# loads.
+# loads. An SRAM output keeps its capture register as its only load, as the
+# accumulate loop's timing assumes, and is left to the capture placement.
 proc ::dca_isolate {} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -182,7 +183,7 @@ proc ::dca_isolate {} {
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
         -buffer_name eco_pin_[incr count] -net_name eco_pin_${count}_net
       puts "eco: $name driven by a buffer of its own"
-    } elseif {$check eq "capacitance" && [$iterm isOutputSignal]} {
+    } elseif {$check eq "capacitance" && [$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
       set loads {}
       foreach load [[$iterm getNet] getITerms] {
         if {[$load isInputSignal]} {
