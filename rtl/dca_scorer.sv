@@ -56,7 +56,9 @@ module dca_scorer (
   localparam int TAKE_CC       = 21;
   localparam int ISSUE_DET_T   = 22;
   localparam int TAKE_DET_T    = 25;
+  localparam int TAKE_DX       = 27;
   localparam int ISSUE_DX_DX   = 28;
+  localparam int TAKE_DY       = 28;
   localparam int ISSUE_DX_DY   = 29;
   localparam int ISSUE_DY_DY   = 30;
   localparam int ISSUE_DXDX_B  = 31;
@@ -291,10 +293,34 @@ module dca_scorer (
   logic [18:0] dy;
   logic [53:0] det;
 
-  assign plus_a = {1'b0, var_a} + 27'd1;
-  assign plus_b = {1'b0, var_b} + 27'd1;
-  assign dx     = {1'b0, mean_a} - {1'b0, class_a};
-  assign dy     = {1'b0, mean_b} - {1'b0, class_b};
+  // The increments and differences are registered before their first issue,
+  // so that no adder stands between a register and the shared multiplier's
+  // operand registers, 400 to 600 um away. Each register equals the sum it
+  // replaces at every issue that reads it: the variances are loaded at the
+  // end of step 16 and next change at the end of step 39 (last read in 33);
+  // the class means are loaded at the end of step 18 and next change at the
+  // end of steps 30 and 31 (dx last read in 29, dy in 30); the means of
+  // statistics change at the end of steps 26 and 27, and those of the next
+  // contact, which starts 32 or more cycles later, not before step 58.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plus_a <= '0;
+      plus_b <= '0;
+      dx     <= '0;
+      dy     <= '0;
+    end else begin
+      if (at_step[TAKE_VAR]) begin
+        plus_a <= {1'b0, model_rdata[25:0]} + 27'd1;
+        plus_b <= {1'b0, model_rdata[57:32]} + 27'd1;
+      end
+      if (at_step[TAKE_DX]) begin
+        dx <= {1'b0, mean_a} - {1'b0, class_a};
+      end
+      if (at_step[TAKE_DY]) begin
+        dy <= {1'b0, mean_b} - {1'b0, class_b};
+      end
+    end
+  end
 
   logic use_dx_a;
   logic use_product_a;

@@ -233,6 +233,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # REPAIR
   # Changed nets are estimated from placement, and every other net keeps its
   # extraction. Without the estimate the resizer cannot buffer (RSZ-0075).
+  # The source is set again each round: once a round has routed globally,
+  # the resizer otherwise builds its buffer trees from global routes that do
+  # not hold the buffers it has just placed, and stops on RSZ-0074 (the
+  # third round of the first release 1.1 build).
+  est::set_parasitics_src placement
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose
   ::dca_remove_delay_chains
