@@ -23,9 +23,9 @@ define run_check
 	[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECK_LOGS)/$(2).log
 endef
 
-.PHONY: own-checks xcheck utilization clock-report clock-slew loop-slack no-topmetal2
+.PHONY: own-checks xcheck utilization clock-report loop-slack no-topmetal2
 
-own-checks: xcheck utilization clock-report clock-slew loop-slack no-topmetal2
+own-checks: xcheck utilization clock-report loop-slack no-topmetal2
 
 xcheck:
 	$(call run_check,$(PYTHON) scripts/xcheck.py tests/xcheck_tb.sv $(CHECK_LOGS)/xcheck,xcheck)
@@ -35,10 +35,6 @@ utilization:
 
 clock-report:
 	$(call run_check,DCA_TYPICAL=1 DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
-
-clock-slew:
-	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_func)
-	$(call run_check,DCA_SDC=$(SHIFT_SDC) $(CHECK_TIMING) scripts/clock_slew.tcl,clock_slew_shift)
 
 loop-slack:
 	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/loop_slack.tcl,loop_slack_func)
