@@ -303,7 +303,10 @@ pipelined multiplier (56 x 33 bits, signed) forms the 17 products of a
 contact: 8 for statistics and 9 for scoring (dx^2, dx dy, dy^2, A B, C^2,
 dx^2 B, dx dy C, dy^2 A, det T). The scorer issues the products that the
 candidate decision needs first, so the record is written before the class
-update completes.
+update completes. The operands are registers or products: A and B are
+registered as the variances are read, and dx and dy the step before their
+first product, so no adder stands in front of the
+multiplier's operand registers.
 
 .. list-table:: Latency from the last accumulated pixel
    :header-rows: 1

@@ -55,8 +55,14 @@ rounds (run trial 6). No clean build has run it yet, so the views and
 
 ## RTL freeze and outline
 
-The RTL is frozen as it stands since commit `bae90e6`, and no RTL change was
-made after the freeze. The frozen netlist (673,897 um2 of cells with scan
+The RTL was frozen at commit `bae90e6`. One change was made after the
+freeze, with the sign-off path report as its reason: the scorer registers
+the variance increments and the mean differences before their first issue,
+so that no adder stands between a register and the shared multiplier's
+operand registers (`3c2c82d`; the first build of release 1.1 ended its ECO
+9 ps short on `u_scorer.var_b[0]` to `u_mult.b_q[22]` through the
+increment). The schedule and the record latency did not change, and the
+bench, coverage and mutants were run again on it. The frozen netlist (673,897 um2 of cells with scan
 flops, 724,356 um2 of macros, run final 1) gives at 56% a core of
 1,876.80 x 1,330.56 um and a die of 1,896.96 x 1,353.24 um (1.402:1,
 2,567,042 um2), which the locked limits now hold.
