@@ -158,9 +158,10 @@ Second review
 Findings during closure
 -----------------------
 
-These were found on the layout after the RTL freeze. None changed the RTL.
-The last column gives each finding's state in release 1.0 and the check or run
-that shows it.
+These were found on the layout after the RTL freeze. One of them (C6)
+changed the RTL, with the sign-off path report as its reason. The last
+column gives each finding's state in release 1.1 and the check or run that
+shows it.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +198,8 @@ that shows it.
      - serious
      - The SRAM clock pins leave the net before the tree is built and are
        fed 0.5 to 0.8 ns early through a buffer of their own.
-     - closed: ``make clock-report`` (lead 0.514 to 0.641 ns), sign-off hold
-       (+0.009 ns), release 1.0
+     - closed: ``make clock-report`` (lead 0.511 to 0.598 ns), sign-off hold
+       (+0.076 ns slow, +0.029 ns fast), release 1.1
    * - C4
      - Feeding the SRAMs at their own pins from a tree net hung four long
        wires on one level-2 net and delayed the 300 registers below it, so
@@ -207,7 +208,7 @@ that shows it.
      - serious
      - The SRAM buffer stands beside its tree buffer and drives the long
        wire itself.
-     - closed: sign-off port skew (0.21 ns), release 1.0. The register skew
+     - closed: sign-off port skew (0.18 ns), release 1.1. The register skew
        is C13.
    * - C5
      - The tree builder put sinks above and below an SRAM strip on one net.
@@ -220,16 +221,24 @@ that shows it.
    * - C6
      - The shared multiplier was placed 400 to 600 um from statistics and
        the scorer, so its operand paths miss by 0.2 ns before the ECO even
-       with correlated parasitics.
-     - minor
-     - A fence for the back end failed on congestion (trial 4). The ECO
-       repairs these paths on the routed database.
-     - closed: ``runs/trial-4.rst``, sign-off setup (+0.048 ns, release 1.0)
+       with correlated parasitics. Each path ran through an adder (the
+       variance increment or the mean difference) before the operand
+       select, and the ECO left the last one 9 ps short in release 1.1's
+       first build.
+     - serious
+     - A fence for the back end failed on congestion (trial 4). The scorer
+       now registers the increments and differences before their first
+       issue, with the schedule and latency unchanged (an RTL change after
+       freeze).
+     - closed: operand paths +0.076 ns at global route (-0.150 ns before)
+       and +0.116 ns on sign-off's extraction, block setup +0.090 ns,
+       release 1.1 (``runs/release-1.1.rst``)
    * - C7
      - The ECO's reroute of final 1 created two antenna violations.
      - minor
      - The ECO repeats antenna repair and routing until the check is clean.
-     - closed: sign-off antenna (clean in finals 2, 5, 6, 7 and release 1.0)
+     - closed: sign-off antenna (clean in finals 2, 5, 6, 7 and releases 1.0
+       and 1.1)
    * - C8
      - The Liberty views carried no on-chip variation, so against the block's
        own timing they were up to 0.39 ns optimistic at input setup.
@@ -238,7 +247,7 @@ that shows it.
        derates change on the block (``scripts/derate_liberty.py``), with an
        early clock-to-output arc for hold.
      - closed: ``make views`` black-box check against the derated block
-       (1,552 slacks within 2.8 ps), release 1.0
+       (1,552 slacks within 2.3 ps), release 1.1
    * - C9
      - The ECO's second round extracted before writing, and extraction
        drops the router's patches, so sign-off found 9,570 minimum-area
@@ -247,7 +256,7 @@ that shows it.
      - Extraction runs in a session of its own on a copy of the database
        (``flow/scripts/extract.tcl``), so the routed database is never
        extracted.
-     - closed: sign-off routing and DRC, release 1.0
+     - closed: sign-off routing and DRC, release 1.1
    * - C10
      - The ECO read the routed database back and routed every net again,
        because the router misreads its own wires from a saved database. The
@@ -256,8 +265,8 @@ that shows it.
      - serious
      - The repair runs in the routing session, and only the nets that it
        changes lose their wires (``flow/scripts/route_eco.tcl``).
-     - closed: run ECO 2 (90 nets rerouted, 485 moved over 2%), release 1.0
-       (no heavy net moved over 3.5%)
+     - closed: run ECO 2 (90 nets rerouted, 485 moved over 2%), release 1.1
+       (124 wires removed, no heavy net moved over 3.2%)
    * - C11
      - ``repair_design`` left the slew at three SRAM inputs and the
        capacitance on two slot registers and three class-memory outputs as it
@@ -267,9 +276,10 @@ that shows it.
      - SRAM inputs get a buffer on the pin row at the point nearest their
        driver, and registers that take an SRAM output are placed at its pins
        before the tree is built.
-     - open: sign-off electrical, 2 slew and 2 capacitance pins in release
-       1.0 (from 3 and 4), ``signoff/pending``. Buffering the misses by name
-       in the ECO cleared them at sign-off in trial 6, after the release.
+     - closed: sign-off electrical, no pin over in release 1.1 (worst
+       0.556 of 0.595 ns and 296.4 of 300 fF). The ECO buffers each miss
+       that its extraction names before its first repair (trial 6); release
+       1.0 had 2 slew and 2 capacitance pins over.
    * - C12
      - A trunk buffer in one channel drove seven leaf buffers in the next,
        round the end of two macros, with 431 ps of slew at the typical
@@ -278,7 +288,7 @@ that shows it.
      - Every group of loads that a strip separates from its own driver is
        re-fed on its side, at any level of the tree, and a register whose
        clock driver stands over 250 um away gets a buffer beside it.
-     - closed: sign-off clock slew 84 ps at most, release 1.0
+     - closed: sign-off clock slew 103 ps at most, release 1.1
    * - C13
      - Each gated tree is balanced on its own, so the gated correlator sums
        arrived 0.28 ns before the register mean and the lanes between mom3
@@ -289,5 +299,19 @@ that shows it.
        buffer at each channel's open end before the tree (trial 5, attempt
        A) was dropped because the tree builder then raised the insertion to
        2.52 ns.
-     - open: ``make clock-report`` 0.489 ns in release 1.0 (from 0.70 ns),
-       trial 5, ``signoff/pending``
+     - closed: ``make clock-report`` 0.426 ns in release 1.1 (0.489 ns in
+       release 1.0, 0.70 ns in final 6). The clock steps did not change
+       after release 1.0, so the last 63 ps came with the new placement, and
+       the margin is 24 ps.
+   * - C14
+     - The ECO's third round stopped the build (RSZ-0074): once a round had
+       routed globally, the resizer built a buffer tree from a global route
+       that did not hold the buffer it had just placed (release 1.1's first
+       build).
+     - serious
+     - Each round sets the resizer's parasitics source back to placement
+       before it repairs, so changed nets are estimated from placement and
+       every other net keeps its extraction.
+     - partly: release 1.1 needed one round, so no second round has run with
+       the fix; a probe showed that setting the source leaves the read
+       parasitics and the worst slack unchanged

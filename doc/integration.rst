@@ -6,9 +6,11 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.0 (commit ``c89ee7d``, ``runs/release-1.0.rst``) is
+specifies. Release 1.1 (commit ``2a7680f``, ``runs/release-1.1.rst``) is
 described here, and every figure below is from its build unless a run is
-named. The block is not signed off, and the last section lists what is open.
+named. It is signed off: ``signoff run --release`` ends in ``SIGNOFF PASS``
+on its own clean build. The last section lists what is not delivered or not
+checked.
 
 Hand-off views
 --------------
@@ -94,7 +96,7 @@ north  Metal2  97    1.92 um  ``clk`` at mid-edge, ``reg_*``, ``cfg_clk`` and ``
 Signals use Metal1 to Metal5 only, and the abstract obstructs those layers
 over the whole die. TopMetal1 carries the supply straps. The chip may route on
 TopMetal1 between them and on TopMetal2 everywhere, since the block draws no
-TopMetal2 (routing check and ``make no-topmetal2``, release 1.0). Neighbouring
+TopMetal2 (routing check and ``make no-topmetal2``, release 1.1). Neighbouring
 straps leave 35.6 um clear, room for 10 wires at the kit's minimum TopMetal1
 width and spacing (1.64 um each). That leaves the chip 490 north-south
 TopMetal1 tracks in the 49 gaps of each copy, plus 22.6 um west of the first
@@ -134,12 +136,12 @@ raises the block's drop.
 ===========================================  ===================  =============
 figure                                       value                run
 ===========================================  ===================  =============
-power at the sustained workload, typical     87.6 mW              release 1.0
-static drop per rail, typical                0.12% (1.44 mV)      release 1.0
-supply current per copy (87.6 mW at 1.2 V)   about 73 mA          release 1.0
-supply current for four copies               292 mA               release 1.0
+power at the sustained workload, typical     89.2 mW              release 1.1
+static drop per rail, typical                0.13% (1.60 mV)      release 1.1
+supply current per copy (89.2 mW at 1.2 V)   about 74 mA          release 1.1
+supply current for four copies               297 mA               release 1.1
 drop limit per rail                          3% (36 mV)           specification
-chip's share per rail (3% less 0.12%)        2.88% (about 34 mV)  release 1.0
+chip's share per rail (3% less 0.13%)        2.87% (about 34 mV)  release 1.1
 ===========================================  ===================  =============
 
 The drops add, so the chip's grid must keep within its share down to the
@@ -151,15 +153,15 @@ Clocks and resets
 ===========  ========  =====  ====================================
 clock        function  shift  mean register insertion, slow corner
 ===========  ========  =====  ====================================
-``clk``      7.142 ns  40 ns  1.74 ns (release 1.0)
-``cfg_clk``  20 ns     40 ns  0.42 ns (release 1.0)
+``clk``      7.142 ns  40 ns  1.73 ns (release 1.1)
+``cfg_clk``  20 ns     40 ns  0.43 ns (release 1.1)
 ===========  ========  =====  ====================================
 
 The two clocks are asynchronous. The port budgets count from the mean clock
 arrival at the block's registers, which the hand-off SDC names as a register
 clock pin. A chip register clocked with the block's ``clk`` pin therefore
-gains 1.74 ns of setup at an input and loses it at an output at the slow
-corner, and an input needs 1.74 ns outside the block for hold. The chip's
+gains 1.73 ns of setup at an input and loses it at an output at the slow
+corner, and an input needs 1.73 ns outside the block for hold. The chip's
 tree should balance each ``clk`` pin as a sink with that insertion.
 
 Both resets are asserted asynchronously, alone or together, and released
@@ -179,9 +181,9 @@ clock and at least 40 ns, which comes to 40 ns for both.
 Scan
 ----
 
-Chain 0 holds 717 ``clk`` flops, chains 1 to 6 hold 716 each and chain 7 the
-84 ``cfg_clk`` flops, 5,097 in all (run final 1). At 40 ns the longest loads
-in 28.7 us. ``scan_mode`` takes the reset pins straight to the flops, so the
+Chains 0, 2 and 4 hold 730 ``clk`` flops, chains 1, 3, 5 and 6 hold 729 each
+and chain 7 the 84 ``cfg_clk`` flops, 5,190 in all (release 1.1). At 40 ns
+the longest loads in 29.2 us. ``scan_mode`` takes the reset pins straight to the flops, so the
 tester holds both resets high, and ``scan_en`` opens every clock gate and
 disables every SRAM.
 
@@ -243,21 +245,9 @@ Not delivered or not checked
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
-The misses still open are these, each after three recorded attempts at its
-cause (``signoff/pending``, ``runs/final-6.rst``, ``runs/eco-2.rst``,
-``runs/trial-5.rst``, ``runs/final-7.rst``).
-
-=======================================  =====================================================
-check                                    figure (release 1.0)
-=======================================  =====================================================
-slew, slow corner                        2 pins over, worst 0.651 ns against 0.595 ns on the
-                                         ``A_MEN`` input of ``mom0``
-capacitance, slow corner                 2 pins over, worst 327.5 fF against 300 fF on the
-                                         slot register of the moment bank
-register skew (own check)                0.489 ns against the specification's 0.45 ns
-=======================================  =====================================================
-
-Both electrical misses pass at the typical and fast corners. For the chip
-they mean a slower edge into two SRAM inputs of one copy's moment bank at
-the slow corner, inside the setup slack that sign-off reports with those
-slews.
+Release 1.1 has no open miss, and ``signoff/pending`` is empty. Its
+thinnest margins are setup (+0.090 ns at the slow corner, on ``cand_tready``
+to the candidate FIFO's entry gates), hold at the fast corner (+0.029 ns)
+and the register skew (0.426 ns of the specification's 0.45 ns). Against
+release 1.0 the east pins stand 1.26 um lower (the LEF gives each pin), and
+the Liberty and SDC views are rebuilt.

@@ -480,47 +480,47 @@ the run along the channel has a driver of its own.
 As built
 --------
 
-Release 1.0 is commit ``c89ee7d``, and its figures are those of its own clean
-build (``runs/release-1.0.rst``). The layout is below, with the west band of
-registration logic between ``lb0`` (south) and ``lb1`` (north), the moment
-column and the class memory on the east edge, and the back end and register
-file in the centre band.
+Release 1.1 is commit ``2a7680f``, signed off by ``signoff run --release``
+on its own clean build (``runs/release-1.1.rst``), whose figures are given
+here. The layout is below, with the west band of registration logic between
+``lb0`` (south) and ``lb1`` (north), the moment column and the class memory
+on the east edge, and the back end and register file in the centre band.
 
-.. image:: ../runs/final-7.png
+.. image:: ../runs/release-1.1.png
 
 .. list-table::
    :header-rows: 1
 
    * - size or margin
-     - release 1.0
+     - release 1.1
    * - logic cells, placed cells
-     - 41,477 and 51,630
+     - 41,662 and 51,847
    * - standard-cell area, utilization after repair
-     - 798,356 um2, 61.0%
+     - 814,165 um2, 61.6%
    * - signal wire, vias
-     - 2,680 mm, 350,626
+     - 2,713 mm, 352,861
    * - worst setup slack, slow corner
-     - +0.048 ns
+     - +0.090 ns
    * - worst hold slack, slow and fast corners
-     - +0.009 ns, +0.025 ns
+     - +0.076 ns, +0.029 ns
    * - accumulate loop slack, no exception
-     - +0.314 ns
+     - +0.302 ns
    * - mean register insertion of ``clk``, slow corner
-     - 1.735 ns
+     - 1.731 ns
    * - register skew of ``clk``, slow corner
-     - 0.489 ns, over the 0.45 ns target
+     - 0.426 ns
    * - SRAM clock lead, slow corner
-     - 0.514 to 0.641 ns
+     - 0.511 to 0.598 ns
    * - clock-pin slew, typical corner
-     - 84 ps at most
+     - 103 ps at most
    * - ``cfg_clk`` insertion and skew, slow corner
-     - 0.42 ns, 0.01 ns
+     - 0.43 ns, 0.01 ns
    * - hold delay cells
-     - 218
+     - 242
    * - power at the workload, typical corner
-     - 87.6 mW
+     - 89.2 mW
    * - static drop per rail
-     - 0.12% (1.44 mV)
+     - 0.13% (1.60 mV)
 
 The clock tree is built by the flow's tree builder with trunk buffers up to
 200 um apart and leaf clusters of 8, and then split, balanced and given its
@@ -528,9 +528,10 @@ SRAM feeds as described above. The power grid is as planned: Metal1 rails,
 Metal5 straps over the SRAMs and 50 TopMetal1 straps 2.2 um wide, VDD and VSS
 alternating every 37.8 um, which are the block's supply pins.
 
-Two targets are missed in release 1.0. The register skew is 0.489 ns, with the
-correlator's gated trees first and one scorer leaf and the ``class_lo``
-registers last. Two SRAM inputs of ``mom0`` see 0.65 ns of slew at the slow
-corner against 0.595 ns, because a repair buffer's net also feeds the next
-channel and runs round the strip, and the slot register ``read_slot[1]``
-drives 327.5 fF against 300 fF to reach the five moment-bank pin rows.
+Every target is met in release 1.1. The margins are thin in three places:
+setup (+0.090 ns, on ``cand_tready`` to the candidate FIFO's entry gates),
+hold at the fast corner (+0.029 ns) and the register skew (0.426 ns of
+0.45 ns). Release 1.0 missed two targets: two SRAM inputs of ``mom0`` saw 0.65 ns of
+slew against 0.595 ns and the slot register ``read_slot[1]`` drove 327.5 fF
+against 300 fF, which the ECO now buffers by name, and the register skew was
+0.489 ns.

@@ -208,3 +208,25 @@ routing. Threads is the flow's thread count.
      - 798,356
      - 8
      - ``release-1.0.rst``
+   * - release 1.1, first build
+     - 6b509b0
+     - clean ``make signoff`` with ``--release``, stopped in the third ECO round (RSZ-0074)
+     - -0.009 (ECO's extraction)
+     - -0.01
+     - +0.013 (ECO's extraction)
+     - 0
+     - --
+     - --
+     - 8
+     - ``release-1.1.rst``
+   * - release 1.1
+     - 23bc955, 2a7680f
+     - clean ``make signoff`` with ``--release`` in a fresh clone, ``SIGNOFF PASS`` on 2a7680f
+     - +0.090 (sign-off)
+     - 0.00 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0
+     - 814,165
+     - 8
+     - ``release-1.1.rst``

@@ -8,50 +8,42 @@ of its class, and sends one 64-bit record per contact. It is one flat hard
 macro, `dubbo_dca`, in IHP SG13G2 at 140 MHz, with eight SRAM macros and
 about 41,000 logic cells.
 
-![Layout of release 1.0](runs/layout-small.png)
+![Layout of release 1.1](runs/layout-small.png)
 
-Release 1.0 is commit `c89ee7d`. Its own clean build, made by `make signoff`
-on 8 threads in a fresh clone beside this checkout with an empty build folder,
-gives every figure below (`runs/release-1.0.rst`). The block is **not signed
-off**: `signoff run signoff/dubbo_dca.toml --release` ends in `SIGNOFF FAIL`
-on the electrical group alone, where two SRAM input pins miss the slew limit
-and two registers the capacitance limit at the slow corner. Setup, hold, the
-accumulate loop, clock-pin slew, port skew, DRC, LVS, antennas, IR drop,
-equivalence, the gate-level bench, the rebuilt views and the record pass. The
-project's own clock report also misses its register skew target (0.489 ns
-against 0.45 ns). Both misses stand in `signoff/pending` with their figures,
-causes and the three attempts made at each.
-
-After release 1.0 the ECO buffers each remaining slew or capacitance miss by
-name before its first repair and runs three rounds. On final 7's layout this
-cleared every electrical pin at sign-off, with setup 9 ps short after two
-rounds (run trial 6). No clean build has run it yet, so the views and
-`runs/signoff.csv` still belong to release 1.0.
+Release 1.1 is commit `2a7680f`, and it is the first signed-off release:
+`signoff run signoff/dubbo_dca.toml --release` ends in `SIGNOFF PASS` on its
+own clean build, made by `make signoff` on 8 threads in a fresh clone beside
+this checkout with an empty build folder (`runs/release-1.1.rst`). Every
+figure below is that build's. Nothing is pending in `signoff/pending`, and
+the project's own checks pass. Release 1.0 (`c89ee7d`) was not signed off:
+two SRAM input pins missed the slew limit and two registers the capacitance
+limit at the slow corner, and its register skew missed the specification's
+0.45 ns (`runs/release-1.0.rst`).
 
 ## Targets
 
-| target | specification | release 1.0 |
+| target | specification | release 1.1 |
 |---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.048 ns |
-| hold, all corners | 0.05 ns uncertainty | +0.009 ns (slow corner), +0.025 ns (fast) |
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns |
+| hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) |
 | configuration clock | 20 ns | met |
-| accumulate loop, no exception | slack >= 0 at the slow corner | +0.314 ns, no exception covers it (`make loop-slack`) |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.302 ns, no exception covers it (`make loop-slack`) |
 | throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) |
 | record latency | at most 64 cycles | 50 cycles (bench `workload`) |
 | directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) |
-| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 55.99% |
+| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.60% |
 | pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape |
-| static IR drop | 3% per rail | 0.12% (1.44 mV), fed at assumed TopMetal2 crossings |
-| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.489 ns (missed), insertion 1.735 ns, lead 0.514 to 0.641 ns |
-| clock-pin slew | at most 150 ps at the typical corner | 84 ps, no pin over |
-| port skew | within 0.5 ns of the mean | 0.212 ns (`clk`), 0.006 ns (`cfg_clk`) |
-| slew, capacitance, fanout | Liberty's limits | 2 slew and 2 capacitance pins over at the slow corner (missed), fanout met |
-| scan | full scan, eight chains | 5,097 flops in 8 chains, shift simulation passes |
+| static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings |
+| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over |
+| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) |
+| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 |
+| scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean |
 | hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal |
-| size | about 32,000 cells planned | 41,477 logic cells at LAGS 5, 51,630 placed cells, 798,356 um2 |
-| power at the workload | (reported) | 87.6 mW at the typical corner |
+| size | about 32,000 cells planned | 41,662 logic cells at LAGS 5, 51,847 placed cells, 814,165 um2 |
+| power at the workload | (reported) | 89.2 mW at the typical corner |
 
 ## RTL freeze and outline
 
