@@ -304,14 +304,16 @@ shows it.
        after release 1.0, so the last 63 ps came with the new placement, and
        the margin is 24 ps.
    * - C14
-     - The ECO's third round stopped the build (RSZ-0074): once a round had
-       routed globally, the resizer built a buffer tree from a global route
-       that did not hold the buffer it had just placed (release 1.1's first
-       build).
+     - The ECO's third round stopped the build (RSZ-0074): the repair put a
+       buffer on a net and, later in the same repair, built a buffer tree
+       for that net from a global route that lacks the buffer (release
+       1.1's first build).
      - serious
-     - Each round sets the resizer's parasitics source back to placement
-       before it repairs, so changed nets are estimated from placement and
-       every other net keeps its extraction.
-     - partly: release 1.1 needed one round, so no second round has run with
-       the fix; a probe showed that setting the source leaves the read
-       parasitics and the worst slack unchanged
+     - Setting the resizer's parasitics source to placement before each
+       repair (in release 1.1) changed nothing (run trial 7 A). After the
+       release the ECO catches the stop and repeats the repair without
+       buffering, keeping the moves made before it.
+     - closed after release 1.1: run trial 7 B completed the third round on
+       the first build's layout (setup +0.004 ns, electrical, clocks and
+       routing pass at sign-off); release 1.1 needed one round and has the
+       ineffective setting

@@ -55,13 +55,14 @@ The third round stopped in the resizer, and with it the build::
 Diagnosis
 ~~~~~~~~~
 
-* The crash: once a round has routed globally, the resizer took its
-  parasitics source to be the global routes and built a buffer tree for a
-  net from a route that did not hold the buffer it had just put on that net.
-  Setting the source back to placement before each repair keeps the
-  intended estimate for changed nets (every other net keeps its extraction;
-  a probe on release 1.0's database showed that setting the source leaves
-  the read parasitics and the worst slack as they were).
+* The crash: the repair put ``rebuffer30097`` on net ``_057927_`` and,
+  later in the same repair, built a buffer tree for that net from its
+  global route, which does not hold the new buffer. The release commit
+  sets the resizer's parasitics source to placement before each repair, on
+  the reading that the source had become the global routes; run trial 7
+  showed that this changes nothing and that the third round still stops.
+  The release build needed one round and did not meet it. After the
+  release the ECO repeats a stopped repair without buffering (trial 7 B).
 * The setup miss: the one endpoint left, ``u_mult.b_q[22]``, is fed from
   ``u_scorer.var_b[0]`` through the 27-bit increment B = Vbb + 1, an
   AND-OR select and 480 um of wire; release 1.0's last path ran from

@@ -230,3 +230,25 @@ routing. Threads is the flow's thread count.
      - 814,165
      - 8
      - ``release-1.1.rst``
+   * - trial 7 A
+     - be95b2f
+     - release 1.1's first global route, routed again; stopped in the third ECO round (RSZ-0074)
+     - -0.009 (ECO's extraction)
+     - -0.01
+     - +0.013 (ECO's extraction)
+     - 0
+     - --
+     - --
+     - 8
+     - ``trial-7.rst``
+   * - trial 7 B
+     - working state after be95b2f
+     - the same, the stopped repair repeated without buffering; fill, report and five sign-off groups
+     - +0.004 (sign-off)
+     - 0.00 (sign-off)
+     - +0.013 (sign-off)
+     - 0
+     - 0
+     - --
+     - 8
+     - ``trial-7.rst``

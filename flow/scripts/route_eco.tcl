@@ -233,13 +233,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # REPAIR
   # Changed nets are estimated from placement, and every other net keeps its
   # extraction. Without the estimate the resizer cannot buffer (RSZ-0075).
-  # The source is set again each round: once a round has routed globally,
-  # the resizer otherwise builds its buffer trees from global routes that do
-  # not hold the buffers it has just placed, and stops on RSZ-0074 (the
-  # third round of the first release 1.1 build).
-  est::set_parasitics_src placement
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose
+  # Where one repair changes a net twice, the resizer can build its second
+  # buffer tree from a global route that lacks the buffer it has just placed,
+  # and stops on RSZ-0074 (the third round of release 1.1's first build, and
+  # again with the parasitics source set to placement, run trial 7). Such a
+  # repair is run again without buffering, which leaves the global routes
+  # alone; every move made before the stop is kept.
+  if {[catch {repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose} message]} {
+    puts "eco round $round: repair_timing stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -skip_buffering -verbose
+  }
   ::dca_remove_delay_chains
   ::dca_repair_hold
 

@@ -20,6 +20,12 @@ two SRAM input pins missed the slew limit and two registers the capacitance
 limit at the slow corner, and its register skew missed the specification's
 0.45 ns (`runs/release-1.0.rst`).
 
+After release 1.1 the route ECO repeats a repair that stops on RSZ-0074
+without buffering, instead of ending the build (run trial 7; release 1.1
+needed one ECO round and did not meet the stop). No clean build has run
+this change, and the release's own flow has a line in its place that
+changed nothing.
+
 ## Targets
 
 | target | specification | release 1.1 |
