@@ -242,7 +242,7 @@ routing. Threads is the flow's thread count.
      - 8
      - ``trial-7.rst``
    * - trial 7 B
-     - working state after be95b2f
+     - d769aeb
      - the same, the stopped repair repeated without buffering; fill, report and five sign-off groups
      - +0.004 (sign-off)
      - 0.00 (sign-off)
