@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # MODEL AND CASES
 model: proof
@@ -32,6 +33,7 @@ mutants:
 # CONTINUOUS INTEGRATION
 ci: model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -39,8 +41,10 @@ ci: model
 
 # SIGN-OFF
 # Every level is rebuilt from the RTL, then the hand-off views, the sign-off
-# command and the project's own checks run. Each runs to the end before the
-# target fails, so a failing view check still leaves a sign-off report.
+# command and the project's own checks run. The MIN_COUNT ECO build follows
+# on the base's final database, with its own views, sign-off and checks.
+# Each runs to the end before the target fails, so a failing view check
+# still leaves a sign-off report.
 signoff:
 	$(MAKE) final
 	status=0; \
@@ -48,7 +52,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff

@@ -221,6 +221,12 @@ and q the contact's value (mean_a, mean_b, Caa, Cbb, Cab):
 The result lies between p and q, so it fits its field. Vab is stored in 27
 bits signed and the variances in 26 bits.
 
+In the MIN_COUNT ECO build, a scored contact with n below ``MIN_COUNT``
+(0x34) leaves its class unchanged. The flag n < ``MIN_COUNT`` is registered
+when the contact starts scoring, beside k, and only the class memory's enable
+is held low for its three write steps. The memory stays held for the whole
+contact, so the schedule and the gap for register access are as before.
+
 Contacts are scored in the order of their last pixels. Each contact reads its
 class only after the previous contact's class write has completed, and the
 read, update and write of one contact are atomic against register access.

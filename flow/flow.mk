@@ -69,6 +69,8 @@ check-floorplan:
 
 # SCAN
 SCAN_NETLIST ?= $(FLOW_WORK)/scan/placed.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/3_3_scan_chains.txt
+SCAN_WORK ?= $(FLOW_WORK)/scan
 
 $(FLOW_WORK)/scan/placed.v: $(FLOW_WORK)/placed.odb
 	mkdir -p $(@D)
@@ -77,7 +79,7 @@ $(FLOW_WORK)/scan/placed.v: $(FLOW_WORK)/placed.odb
 
 .PHONY: scan-check
 scan-check: $(SCAN_NETLIST)
-	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(FLOW_RESULTS)/3_3_scan_chains.txt --work $(FLOW_WORK)/scan
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SCAN_WORK)
 
 # PICTURE
 PICTURE_ODB ?= $(FLOW_WORK)/placed.odb

@@ -36,8 +36,11 @@ export DCA_SLOW_LIBS = $(VIEWS_LIBS_slow)
 export DCA_FAST_LIBS = $(VIEWS_LIBS_fast)
 
 # LAYOUT
-$(VIEW).gds: $(FLOW_RESULTS)/6_final.gds | $(VIEWS_LOGS)
-	cp $< $@
+# The GDS writer stamps the library and every structure with the time of
+# writing. The hand-off copy carries one fixed date, so that its checksum in
+# the manifest identifies the layout.
+$(VIEW).gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_dates.py | $(VIEWS_LOGS)
+	$(PYTHON) scripts/gds_dates.py $< $@
 
 # NETLISTS
 # The netlist for timing and simulation leaves out the cells without a signal
@@ -63,7 +66,8 @@ $(VIEW).v $(VIEW).pg.v &: $(VIEWS_ODB) | $(VIEWS_LOGS)
 # PARASITICS
 # Extracted as in sign-off and in the routing ECO (flow/scripts/extract.tcl).
 # One typical extraction is scaled to each corner through its C_UNIT line,
-# and the grep fails the corner when that line was not replaced.
+# and the grep fails the corner when that line was not replaced. The write
+# date is left out, as in the GDS.
 VIEWS_CAP_SCALE_slow = 1.12
 VIEWS_CAP_SCALE_fast = 0.88
 
@@ -71,8 +75,9 @@ $(VIEWS_LOGS)/extracted.spef: $(VIEWS_ODB) flow/scripts/extract.tcl | $(VIEWS_LO
 	DCA_EXTRACT_ODB=$(VIEWS_ODB) DCA_EXTRACT_SPEF=$@ $(VIEWS_OPENROAD) flow/scripts/extract.tcl > $(VIEWS_LOGS)/extract.log 2>&1
 
 $(VIEW)_%.spef: $(VIEWS_LOGS)/extracted.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_SCALE_$*) PF/' $< > $@
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_SCALE_$*) PF/' -e 's/^\*DATE ".*"$$/*DATE "not recorded"/' $< > $@
 	grep -qx '\*C_UNIT $(VIEWS_CAP_SCALE_$*) PF' $@
+	grep -qx '\*DATE "not recorded"' $@
 
 # CONSTRAINTS
 # The SDC of each mode is resolved on the final database and checked against

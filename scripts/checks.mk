@@ -27,8 +27,10 @@ endef
 
 own-checks: xcheck utilization clock-report loop-slack no-topmetal2
 
+XCHECK_DESIGN ?= design.json
+
 xcheck:
-	$(call run_check,$(PYTHON) scripts/xcheck.py tests/xcheck_tb.sv $(CHECK_LOGS)/xcheck,xcheck)
+	$(call run_check,$(PYTHON) scripts/xcheck.py tests/xcheck_tb.sv $(CHECK_LOGS)/xcheck $(XCHECK_DESIGN),xcheck)
 
 utilization:
 	$(call run_check,$(PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN),utilization)

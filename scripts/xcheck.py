@@ -7,6 +7,7 @@ from pathlib import Path
 project = Path(__file__).resolve().parent.parent
 bench = Path(sys.argv[1]) if len(sys.argv) > 1 else project / "tests/xcheck_tb.sv"
 work = Path(sys.argv[2]) if len(sys.argv) > 2 else project / "build/xcheck"
+design_file = Path(sys.argv[3]) if len(sys.argv) > 3 else project / "design.json"
 
 
 def verdict(passed, message):
@@ -15,7 +16,7 @@ def verdict(passed, message):
 
 
 # SOURCES
-design = json.loads((project / "design.json").read_text())
+design = json.loads((project / design_file).read_text())
 kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
 sram = kit / "sg13g2_sram/verilog"
 cells = kit / "sg13g2_stdcell/verilog"
