@@ -317,3 +317,72 @@ shows it.
        the first build's layout (setup +0.004 ns, electrical, clocks and
        routing pass at sign-off); release 1.1 needed one round and has the
        ineffective setting
+
+Review of the MIN_COUNT ECO
+---------------------------
+
+The ECO plan was reviewed against the requirements and the released design
+before its first run, by working cases through it. Each row gives the state
+in release 1.2 and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The router had misread its own wires from a saved database (DRT-1010
+       and 300,000 shorts in run ECO 1), so only a full reroute was known to
+       run, which would move the signed-off nets.
+     - serious
+     - A trial on a copy of release 1.1's final database with nine nets'
+       wires removed routed clean in 4.4 minutes, with no DRT-1010. It also
+       moved 84 clock nets, which the router took for breaks of their
+       double-spacing rule. The ECO lifts that rule while it routes (the
+       rule's widths are the layers' own) and then restores it, and it runs
+       the full global route, which routes only the nets without wires,
+       because the incremental one in a new session led nets over the SRAMs.
+     - router trial of release 1.2 (``runs/release-1.2.rst``): untouched
+       nets keep their shapes; sign-off routing and the frozen check
+   * - E2
+     - A 12-bit copy of ``MIN_COUNT`` on the scorer's contact gate and 12
+       register flops on full ungated leaves would break the fanout limit or
+       need new leaf buffers, which the frozen clock tree forbids.
+     - serious
+     - One registered bit (n below ``MIN_COUNT``) on the contact gate. Each
+       new flop joins the nearest leaf of its own tree with fewer than eight
+       loads (``eco/netlist.tcl`` prints the choice). No leaf buffer was
+       added.
+     - sign-off electrical and frozen clock tree; clock report of the ECO
+       build
+   * - E3
+     - Changing ``model_en`` moves the class memory's address and data
+       selects and its write-data clock gate's enable. A cone copy of the
+       registers' data inputs alone would leave the old gate enable, and
+       equivalence would fail.
+     - serious
+     - The patch holds only the memory enable register low for a kept
+       contact. The cone finder stops at clock gates and would copy a target
+       gate's enable cone as a register input.
+     - sign-off ``equiv`` and ``rtl`` on the ECO build
+   * - E4
+     - The scorer frees the class memory for two cycles between contacts, so
+       a waiting ``CLASS_HI`` write lands between a kept contact and the
+       next contact of its class, which is then scored against the written
+       words.
+     - minor
+     - The interface names the outcome in its table of requests that meet.
+     - bench run ``min_count`` (a write between a kept first contact and the
+       next, and the same after a contact that updates)
+   * - E5
+     - A ``MIN_COUNT`` field in ``FORGET``'s upper bits would turn the
+       register case's write of 0xFFFFFFF3 into a limit of 4,095, and
+       software written for release 1.1 would stop almost every update.
+     - minor
+     - ``MIN_COUNT`` has its own address, 0x34, which release 1.1 leaves
+       unmapped and reads as 0.
+     - bench runs ``registers`` and ``min_count``

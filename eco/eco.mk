@@ -11,7 +11,7 @@ ECO_OPENROAD = openroad -exit -no_init -threads 8
 ECO_CONFIG = signoff/dubbo_dca_min_count.toml
 BASE_FINAL = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: eco-src eco-synth eco-cones eco-netlist eco-place eco-route eco-final
+.PHONY: eco-src eco-synth eco-cones eco-netlist eco-place eco-route eco-antennas eco-final
 
 # PATCHED COPY
 eco-src:
@@ -69,20 +69,30 @@ eco-place: eco-netlist
 
 # ROUTING
 eco-route: eco-place
-	$(ECO_STAGE) route --after place --inputs eco/route.tcl flow/scripts/fastroute.tcl \
+	$(ECO_STAGE) route --after place --inputs eco/route.tcl eco/routing.tcl flow/scripts/fastroute.tcl \
 		--results $(ECO_WORK)/route/3_routed.odb -- bash -c '\
 		mkdir -p $(ECO_WORK)/route && cd $(ECO_WORK)/route && cp ../place/touched_nets.txt . && \
 		ECO_ODB=../place/2_placed.odb ECO_OUT=. ECO_FASTROUTE=$(CURDIR)/flow/scripts/fastroute.tcl \
 			$(ECO_OPENROAD) $(CURDIR)/eco/route.tcl > route.log 2>&1; \
 		status=$$?; grep "^eco route\|Number of violations" route.log | tail -4; tail -3 route.log | grep -i error; exit $$status'
 
+# ANTENNAS
+eco-antennas: eco-route
+	$(ECO_STAGE) antennas --after route --inputs eco/antennas.tcl \
+		--results $(ECO_WORK)/antennas/4_antennas.odb -- bash -c '\
+		mkdir -p $(ECO_WORK)/antennas && cd $(ECO_WORK)/antennas && \
+		ECO_ODB=../route/3_routed.odb ECO_OUT=. ECO_FASTROUTE=$(CURDIR)/flow/scripts/fastroute.tcl \
+			$(ECO_OPENROAD) $(CURDIR)/eco/antennas.tcl > antennas.log 2>&1; \
+		status=$$?; grep "^eco antennas\|ANT-0002" antennas.log; tail -3 antennas.log | grep -i error; exit $$status'
+	cat $(ECO_WORK)/place/cells.txt $(ECO_WORK)/antennas/cells.txt > $(ECO_WORK)/cells.txt
+
 # FINISHING
 # The flow's own final report and GDS merge run on the routed ECO database,
 # which takes the place of its fill stage.
-eco-final: eco-route
-	$(ECO_STAGE) final --after route --inputs $(FLOW_RESULTS)/6_final.sdc \
+eco-final: eco-antennas
+	$(ECO_STAGE) final --after antennas --inputs $(FLOW_RESULTS)/6_final.sdc \
 		--results $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds -- bash -c '\
-		cp $(ECO_WORK)/route/3_routed.odb $(ECO_RESULTS)/6_1_fill.odb && \
+		cp $(ECO_WORK)/antennas/4_antennas.odb $(ECO_RESULTS)/6_1_fill.odb && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
 			FLOORPLAN_DATA=$(FLOW_WORK)/floorplan do-6_report do-gds'
@@ -129,3 +139,28 @@ eco-signoff: eco-final
 eco-ci: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q model/test_model.py
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+# PICTURE
+# The ECO build's layout with every added cell marked.
+define ECO_MARKS_TCL
+read_db $(ECO_RESULTS)/6_final.odb
+write_def $(ECO_WORK)/picture.def
+set block [ord::get_db_block]
+set units [expr {double([$$block getDbUnitsPerMicron])}]
+set cells [open $(ECO_WORK)/cells.txt]
+set marks [open $(ECO_WORK)/marks.txt w]
+foreach line [split [string trim [read $$cells]] "\n"] {
+  lassign [regexp -all -inline {\S+} $$line] kind name master
+  if {$$kind ne "added" || [string match *fill* $$master]} continue
+  set box [[$$block findInst $$name] getBBox]
+  puts $$marks "[expr {[$$box xMin] / $$units}] [expr {[$$box yMin] / $$units}] [expr {[$$box xMax] / $$units}] [expr {[$$box yMax] / $$units}]"
+}
+close $$marks
+endef
+
+.PHONY: eco-picture
+eco-picture:
+	$(file >$(ECO_WORK)/marks.tcl,$(ECO_MARKS_TCL))
+	openroad -exit -no_init $(ECO_WORK)/marks.tcl > $(ECO_WORK)/marks.log 2>&1
+	klayout -b -r scripts/layout_picture.py -rd def=$(ECO_WORK)/picture.def -rd png=$(ECO_WORK)/layout.png \
+		-rd lefs="$(PICTURE_LEFS)" -rd marks=$(ECO_WORK)/marks.txt
