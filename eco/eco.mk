@@ -42,7 +42,7 @@ export ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_H
 eco-cones: eco-synth
 	$(ECO_STAGE) cones --after synth --inputs eco/eco.mk eco/registers.tcl eco/cones.tcl $(BASE_FINAL) \
 		--results $(ECO_WORK)/cones/cones.txt -- bash -c '\
-		mkdir -p $(ECO_WORK)/cones && cd $(ECO_WORK)/cones && \
+		rm -rf $(ECO_WORK)/cones && mkdir -p $(ECO_WORK)/cones && cd $(ECO_WORK)/cones && \
 		ECO_BASE=$(BASE_FINAL) ECO_BASE_REGISTERS=base_registers.txt \
 			openroad -exit -no_init $(CURDIR)/eco/registers.tcl > registers.log 2>&1 && \
 		ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ECO_BASE_REGISTERS=base_registers.txt \
@@ -53,7 +53,7 @@ eco-cones: eco-synth
 eco-netlist: eco-cones
 	$(ECO_STAGE) netlist --after cones --inputs eco/netlist.tcl $(FLOW_RESULTS)/3_3_scan_chains.txt \
 		--results $(ECO_WORK)/netlist/1_netlist.odb -- bash -c '\
-		mkdir -p $(ECO_WORK)/netlist && cd $(ECO_WORK)/netlist && \
+		rm -rf $(ECO_WORK)/netlist && mkdir -p $(ECO_WORK)/netlist && cd $(ECO_WORK)/netlist && \
 		ECO_BASE=$(BASE_FINAL) ECO_CONES=../cones/cones.txt ECO_CHAINS=$(FLOW_RESULTS)/3_3_scan_chains.txt ECO_OUT=. \
 			openroad -exit -no_init $(CURDIR)/eco/netlist.tcl > netlist.log 2>&1; \
 		status=$$?; grep "^eco" netlist.log; tail -3 netlist.log | grep -i error; exit $$status'
@@ -62,7 +62,7 @@ eco-netlist: eco-cones
 eco-place: eco-netlist
 	$(ECO_STAGE) place --after netlist --inputs eco/place.tcl scripts/load_design.tcl flow/sdc/func.sdc flow/scripts/parasitics.tcl \
 		--results $(ECO_WORK)/place/2_placed.odb -- bash -c '\
-		mkdir -p $(ECO_WORK)/place && cd $(ECO_WORK)/place && cp ../netlist/cells.txt ../netlist/touched_nets.txt . && \
+		rm -rf $(ECO_WORK)/place && mkdir -p $(ECO_WORK)/place && cd $(ECO_WORK)/place && cp ../netlist/cells.txt ../netlist/touched_nets.txt . && \
 		DCA_ODB=../netlist/1_netlist.odb DCA_SDC=$(CURDIR)/flow/sdc/func.sdc DCA_PARASITICS=placement ECO_OUT=. \
 			SLEW_MARGIN=15 CAP_MARGIN=15 $(ECO_OPENROAD) $(CURDIR)/eco/place.tcl > place.log 2>&1; \
 		status=$$?; grep "^eco place" place.log; tail -3 place.log | grep -i error; exit $$status'
@@ -71,7 +71,7 @@ eco-place: eco-netlist
 eco-route: eco-place
 	$(ECO_STAGE) route --after place --inputs eco/route.tcl eco/routing.tcl flow/scripts/fastroute.tcl \
 		--results $(ECO_WORK)/route/3_routed.odb -- bash -c '\
-		mkdir -p $(ECO_WORK)/route && cd $(ECO_WORK)/route && cp ../place/touched_nets.txt . && \
+		rm -rf $(ECO_WORK)/route && mkdir -p $(ECO_WORK)/route && cd $(ECO_WORK)/route && cp ../place/touched_nets.txt . && \
 		ECO_ODB=../place/2_placed.odb ECO_OUT=. ECO_FASTROUTE=$(CURDIR)/flow/scripts/fastroute.tcl \
 			$(ECO_OPENROAD) $(CURDIR)/eco/route.tcl > route.log 2>&1; \
 		status=$$?; grep "^eco route\|Number of violations" route.log | tail -4; tail -3 route.log | grep -i error; exit $$status'
@@ -80,7 +80,7 @@ eco-route: eco-place
 eco-antennas: eco-route
 	$(ECO_STAGE) antennas --after route --inputs eco/antennas.tcl \
 		--results $(ECO_WORK)/antennas/4_antennas.odb -- bash -c '\
-		mkdir -p $(ECO_WORK)/antennas && cd $(ECO_WORK)/antennas && \
+		rm -rf $(ECO_WORK)/antennas && mkdir -p $(ECO_WORK)/antennas && cd $(ECO_WORK)/antennas && \
 		ECO_ODB=../route/3_routed.odb ECO_OUT=. ECO_FASTROUTE=$(CURDIR)/flow/scripts/fastroute.tcl \
 			$(ECO_OPENROAD) $(CURDIR)/eco/antennas.tcl > antennas.log 2>&1; \
 		status=$$?; grep "^eco antennas\|ANT-0002" antennas.log; tail -3 antennas.log | grep -i error; exit $$status'

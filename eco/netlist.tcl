@@ -149,40 +149,190 @@ foreach register $registers {
 }
 
 # STARTING PLACES
-# Each new cell starts at the mean of the cells that its nets reach, nets of
-# more than 16 pins aside, and the detailed placer legalizes it later.
+# A cone's gates start at its register, so that each cone stays compact,
+# and the detailed placer legalizes them later. A new flop starts beside the
+# clock peer nearest to the loads that its input registers already drive,
+# so the kept-class bit sits with the scorer's copy of the count.
 set moving [concat $new_registers $new_cells]
-lassign [center [dict get $register_insts [lindex [lindex $registers 0] 0]]] x y
+set new_set [dict create]
 foreach inst $moving {
-  $inst setLocation $x $y
+  dict set new_set [$inst getName] 1
 }
-for {set sweep 0} {$sweep < 30} {incr sweep} {
-  foreach inst $moving {
-    set sum_x 0.0
-    set sum_y 0.0
-    set n 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
-        continue
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Nets that carry a base register's output through plain buffers.
+proc buffered_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $::new_set [$inst getName]]
+          && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL" && [$output getNet] ni $found} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
       }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lassign [center [$other getInst]] other_x other_y
-          set sum_x [expr {$sum_x + $other_x}]
-          set sum_y [expr {$sum_y + $other_y}]
+    }
+  }
+  return $found
+}
+
+set owner [dict create]
+set sources [dict create]
+foreach register $registers {
+  set name [lindex $register 0]
+  set inst [dict get $register_insts $name]
+  set queue [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {![dict exists $new_set [$driver getName]] || [$driver findITerm CLK] ne "NULL"} {
+      if {![dict exists $new_set [$driver getName]]} {
+        dict lappend sources $name $net
+      }
+      continue
+    }
+    if {![dict exists $owner [$driver getName]]} {
+      dict set owner [$driver getName] $name
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+}
+
+set starts [dict create]
+foreach register $registers {
+  lassign $register name master kind pins
+  set inst [dict get $register_insts $name]
+  if {$kind ne "new"} {
+    dict set starts $name [center $inst]
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set n 0
+  foreach net [lsort -unique [dict get $sources $name]] {
+    foreach tree_net [buffered_nets $net] {
+      foreach iterm [$tree_net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $new_set [[$iterm getInst] getName]]} {
+          lassign [$iterm getAvgXY] - x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
           incr n
         }
       }
     }
-    if {$n > 0} {
-      $inst setLocation [expr {int($sum_x / $n)}] [expr {int($sum_y / $n)}]
+  }
+  set best ""
+  foreach peer_name [lindex [dict get $pins CLK] 1] {
+    set peer [$block findInst $peer_name]
+    lassign [center $peer] x y
+    set reach [expr {$n ? abs($x - $sum_x / $n) + abs($y - $sum_y / $n) : 0}]
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach $x $y]
     }
   }
+  dict set starts $name [lrange $best 1 2]
+}
+foreach inst $new_registers {
+  lassign [dict get $starts [$inst getName]] x y
+  $inst setLocation $x $y
+}
+foreach inst $new_cells {
+  lassign [dict get $starts [dict get $owner [$inst getName]]] x y
+  $inst setLocation $x $y
 }
 foreach inst $moving {
   $inst setPlacementStatus PLACED
 }
+
+# TAPS
+# A new gate takes a base register's output from the net of its buffer
+# tree that passes nearest. Where that net still passes over 300 um away,
+# the gate is fed through a buffer beside the net's nearest pin, so that the
+# signed-off net only gains a short stub (in the first trial of this ECO a
+# direct load put 190 fF on a scorer step flop and took 0.9 ns from the
+# class memory's write data paths).
+set taps 0
+set far [dict create]
+set reach_limit [expr {300 * $units}]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $new_set [$driver getName]] || [$driver findITerm CLK] eq "NULL"} {
+      continue
+    }
+    lassign [center $inst] x y
+    set best ""
+    foreach tree_net [buffered_nets $net] {
+      foreach other [$tree_net getITerms] {
+        if {[dict exists $new_set [[$other getInst] getName]]} {
+          continue
+        }
+        lassign [$other getAvgXY] - other_x other_y
+        set reach [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $reach < [lindex $best 0]} {
+          set best [list $reach $tree_net $other_x $other_y]
+        }
+      }
+    }
+    lassign $best reach tree_net pin_x pin_y
+    if {$tree_net ne $net} {
+      attach $iterm $tree_net
+      incr taps
+    }
+    if {$reach > $reach_limit} {
+      dict lappend far [$tree_net getName] [list $iterm $pin_x $pin_y]
+    }
+  }
+}
+set buffer_master [$db findMaster sg13g2_buf_2]
+set isolated 0
+dict for {name loads} $far {
+  set tree_net [$block findNet $name]
+  lassign [lindex $loads 0] - pin_x pin_y
+  set buffer [odb::dbInst_create $block $buffer_master eco_isolation_[incr isolated]]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend moving $buffer
+  dict set new_set [$buffer getName] 1
+  attach [$buffer findITerm A] $tree_net
+  set output [odb::dbNet_create $block eco_net_[incr count]]
+  [$buffer findITerm X] connect $output
+  touch $output
+  foreach load $loads {
+    attach [lindex $load 0] $output
+  }
+}
+puts "eco: $taps gate inputs tap a buffered copy of their register output, $isolated through a buffer of their own"
 
 # CLOCK AND RESET
 # A new flop joins the nearest leaf of its own tree (the leaves of the base

@@ -11,6 +11,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 
 def content_hash(previous, patterns):
@@ -59,7 +60,13 @@ def main():
     os.makedirs(args.folder, exist_ok=True)
     if os.path.exists(hash_file):
         os.remove(hash_file)
-    if subprocess.call(command) != 0:
+    start = time.time()
+    status = subprocess.call(command)
+    seconds = time.time() - start
+    with open(os.path.join(args.folder, "times.txt"), "a") as stream:
+        stream.write(f"{args.stage} {seconds:.0f} s, exit {status}\n")
+    print(f"stage {args.stage}: {seconds:.0f} s")
+    if status != 0:
         sys.exit(f"stage {args.stage} failed")
     missing = [path for path in args.results if not os.path.exists(path)]
     if missing:
