@@ -14,6 +14,7 @@ import hashlib
 import json
 import os
 import sys
+import time
 
 RESULTS = "results/ihp-sg13g2/dubbo_dca/base"
 
@@ -92,10 +93,12 @@ def main():
             json.dump(recorded, stream, indent=1)
         return
 
-    # Each kept stage is dated one second after the newest input and after
-    # the stage before it.
-    stamp = max(os.path.getmtime(path) for _, inputs, _ in STAGES
-                for pattern in inputs for path in glob.glob(os.path.join(root, pattern)))
+    # Each kept stage is dated one second after the stage before it, from
+    # the present, so that its results are newer than any file that the flow
+    # made from them in an earlier build (clock_period.txt, which synthesis
+    # depends on, made the flow redo every stage after a checkout moved).
+    stamp = max([time.time()] + [os.path.getmtime(path) for _, inputs, _ in STAGES
+                                 for pattern in inputs for path in glob.glob(os.path.join(root, pattern))])
     keep = True
     for name, _, _ in STAGES:
         files = results_of(args.work, name)
