@@ -216,6 +216,13 @@ The streams are AXI4-Stream on ``clk``, and ``tready`` does not wait for
 The inputs stall while fewer than four of the eight record entries are free,
 so no record is dropped.
 
+Every input but ``cand_tready`` lands in a flop. ``cand_tready`` selects the
+candidate FIFO's head register and drives its pop logic and the enables of
+its entry clock gates in the same cycle, so the path from the pin to those
+gates is the block's worst setup path: -0.651 ns at the routed start of
+release 1.1 and +0.090 ns after the route ECO, against the 3.2 ns budget. A
+chip that drives ``cand_tready`` later than the budget breaks it first.
+
 ================  ==========  =====  ===========  ======
 interface         ports       edge   clock        budget
 ================  ==========  =====  ===========  ======

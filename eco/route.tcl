@@ -7,6 +7,13 @@ set out $::env(ECO_OUT)
 source $::env(ECO_FASTROUTE)
 source [file join [file dirname [info script]] routing.tcl]
 
+# GAPS
+# The removed gates leave sites that neither a new cell nor a kept filler
+# covers. An empty site between two cells breaks the NWell spacing (NW.b at
+# sign-off in the first ECO build), so every gap is filled before routing.
+filler_placement -prefix eco_gap_fill_ {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+
 set stream [open $out/touched_nets.txt]
 set touched [split [string trim [read $stream]] "\n"]
 close $stream

@@ -10,21 +10,22 @@ about 41,000 logic cells.
 
 ![Layout of release 1.1](runs/layout-small.png)
 
-Release 1.1 is commit `2a7680f`, and it is the first signed-off release:
-`signoff run signoff/dubbo_dca.toml --release` ends in `SIGNOFF PASS` on its
-own clean build, made by `make signoff` on 8 threads in a fresh clone beside
-this checkout with an empty build folder (`runs/release-1.1.rst`). Every
-figure below is that build's. Nothing is pending in `signoff/pending`, and
-the project's own checks pass. Release 1.0 (`c89ee7d`) was not signed off:
-two SRAM input pins missed the slew limit and two registers the capacitance
-limit at the slow corner, and its register skew missed the specification's
-0.45 ns (`runs/release-1.0.rst`).
+Release 1.2 is commit `@COMMIT@`. It holds two builds, each signed off on
+its own clean build (`make signoff SIGNOFF_ARGS=--release` on 8 threads in a
+fresh clone beside this checkout, `runs/release-1.2.rst`):
 
-After release 1.1 the route ECO repeats a repair that stops on RSZ-0074
-without buffering, instead of ending the build (run trial 7; release 1.1
-needed one ECO round and did not meet the stop). No clean build has run
-this change, and the release's own flow has a line in its place that
-changed nothing.
+- the base, release 1.1's design, rebuilt from the frozen RTL and flow with
+  the same netlist, LEF, Liberty and SDC as release 1.1 (`2a7680f`,
+  `runs/release-1.1.rst`), and
+- the MIN_COUNT ECO build, which adds the `MIN_COUNT` register (0x34) as a
+  functional ECO on the base's routed database (`eco/`), with ports, pins,
+  outline, placement, clock tree and the TopMetal1 grid kept. Only this
+  build has the register, and release 1.1's design reads 0x34 as 0.
+
+`signoff run --release` ends in `SIGNOFF PASS` for both `dubbo_dca` and
+`dubbo_dca-min_count`, nothing is pending in `signoff/pending`, and the
+project's own checks pass on both builds. Release 1.0 (`c89ee7d`) was not
+signed off (`runs/release-1.0.rst`).
 
 ## Targets
 
