@@ -322,8 +322,9 @@ Review of the MIN_COUNT ECO
 ---------------------------
 
 The ECO plan was reviewed against the requirements and the released design
-before its first run, by working cases through it. Each row gives the state
-in release 1.2 and the test or run that covers it.
+before its first run, by working cases through it (E1 to E5). E6 and E7 were
+found in the ECO's own runs. Each row gives the test or run of release 1.2
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +387,18 @@ in release 1.2 and the test or run that covers it.
      - ``MIN_COUNT`` has its own address, 0x34, which release 1.1 leaves
        unmapped and reads as 0.
      - bench runs ``registers`` and ``min_count``
+   * - E6
+     - A cone gate loading a signed-off net directly from far away slows the
+       net's own paths: a scorer step flop drove 190 fF to the new class
+       memory enable cone, and ten write-data paths of the class memory
+       missed by up to 0.818 ns (second ECO run).
+     - serious
+     - A gate takes the nearest net of the register's buffer tree, and a
+       load still over 300 um away gets a buffer beside that net.
+     - sign-off slack of the ECO build (+0.084 ns)
+   * - E7
+     - Gates removed from the old cones leave empty sites. Two sites between
+       two cells broke the NWell spacing (NW.b) in the first ECO build.
+     - serious
+     - Every gap is filled before the ECO routes.
+     - sign-off DRC of the ECO build

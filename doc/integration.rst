@@ -6,11 +6,13 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.1 (commit ``2a7680f``, ``runs/release-1.1.rst``) is
-described here, and every figure below is from its build unless a run is
-named. It is signed off: ``signoff run --release`` ends in ``SIGNOFF PASS``
-on its own clean build. The last section lists what is not delivered or not
-checked.
+specifies. Release 1.2 (``runs/release-1.2.rst``)
+holds two builds. The base is release 1.1's design, rebuilt with release
+1.1's views, and is described here with figures from release 1.1's record
+unless a run is named. The MIN_COUNT ECO build adds the ``MIN_COUNT``
+register and has a section of its own below. Both are signed off:
+``signoff run --release`` ends in ``SIGNOFF PASS`` on their own clean
+build. The last section lists what is not delivered or not checked.
 
 Hand-off views
 --------------
@@ -76,6 +78,32 @@ shift, fast  0.011 ps                      2.3 ps
 In all, 1,552 port slacks are compared, and 160 are untimed in both the
 block and the models. Outputs differ most because the writer takes each
 output net as one capacitance, where the block reads its parasitics.
+
+MIN_COUNT ECO build
+-------------------
+
+The ECO build is the base's routed database with the change made in place
+(``eco/``), so the chip sees the same abstract. ``make eco-views`` builds its
+views into ``build/eco/flow/views`` by the base's rules. Its LEF equals
+release 1.1's ``views/dubbo_dca.lef``, which sign-off holds it to. Its timing
+models and SDCs are committed in ``eco/views``, because the netlist changed.
+
+==========================================  ==============  ===========
+figure                                      base            ECO build
+==========================================  ==============  ===========
+setup slack, slow corner                    +0.090 ns       +0.084 ns
+hold slack, fast corner                     +0.029 ns       +0.029 ns
+register skew, slow corner                  0.426 ns        0.428 ns
+mean register insertion (``clk``), slow     1.731 ns        1.744 ns
+SRAM clock lead                             0.511-0.598 ns  0.514 to 0.600 ns
+flops                                       5,190           5,203
+power at the workload, typical              89.2 mW         89.3 mW at the typical corner
+==========================================  ==============  ===========
+
+The 13 new flops are scan flops, the 12 ``MIN_COUNT`` bits in chain 2 (now
+742 flops) and the kept-class bit in chain 6 (730), so the longest chain
+loads in 29.7 us at 40 ns. Software must not rely on
+``MIN_COUNT`` in a base build, where 0x34 reads 0 and ignores writes.
 
 Outline, pins and layers
 ------------------------

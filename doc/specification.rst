@@ -488,7 +488,9 @@ As built
 
 Release 1.1 is commit ``2a7680f``, signed off by ``signoff run --release``
 on its own clean build (``runs/release-1.1.rst``), whose figures are given
-here. The layout is below, with the west band of registration logic between
+here. Release 1.2 (``runs/release-1.2.rst``) rebuilt it with
+the same views and adds the MIN_COUNT ECO build, whose figures stand in the
+last column. The layout is below, with the west band of registration logic between
 ``lb0`` (south) and ``lb1`` (north), the moment column and the class memory
 on the east edge, and the back end and register file in the centre band.
 
@@ -499,33 +501,48 @@ on the east edge, and the back end and register file in the centre band.
 
    * - size or margin
      - release 1.1
+     - MIN_COUNT ECO build
    * - logic cells, placed cells
      - 41,662 and 51,847
+     - 41,699 and 52,099
    * - standard-cell area, utilization after repair
      - 814,165 um2, 61.6%
+     - 816,779 um2, 61.7%
    * - signal wire, vias
      - 2,713 mm, 352,861
+     - 2,761 mm, 355,969
    * - worst setup slack, slow corner
      - +0.090 ns
+     - +0.084 ns
    * - worst hold slack, slow and fast corners
      - +0.076 ns, +0.029 ns
+     - +0.075 ns, +0.029 ns
    * - accumulate loop slack, no exception
      - +0.302 ns
+     - +0.288 ns
    * - mean register insertion of ``clk``, slow corner
      - 1.731 ns
+     - 1.744 ns
    * - register skew of ``clk``, slow corner
      - 0.426 ns
+     - 0.428 ns
    * - SRAM clock lead, slow corner
      - 0.511 to 0.598 ns
+     - 0.514 to 0.600 ns
    * - clock-pin slew, typical corner
      - 103 ps at most
+     - 104 ps, no pin over
    * - ``cfg_clk`` insertion and skew, slow corner
      - 0.43 ns, 0.01 ns
+     - 0.44 ns, 0.02 ns
    * - hold delay cells
+     - 242
      - 242
    * - power at the workload, typical corner
      - 89.2 mW
+     - 89.3 mW at the typical corner
    * - static drop per rail
+     - 0.13% (1.60 mV)
      - 0.13% (1.60 mV)
 
 The clock tree is built by the flow's tree builder with trunk buffers up to

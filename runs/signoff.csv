@@ -15,3 +15,19 @@ dubbo_dca,setup_slack_ns,0.09028
 dubbo_dca,synth_cells,86137
 dubbo_dca,timed_endpoints,26541
 dubbo_dca,wire_length_um,2.7132e+06
+dubbo_dca-min_count,bench_cycles,25110
+dubbo_dca-min_count,bench_pixels_per_kcycle,1000
+dubbo_dca-min_count,bench_record_latency_max,50
+dubbo_dca-min_count,cell_area_um2,816779
+dubbo_dca-min_count,core_area_um2,2.4972e+06
+dubbo_dca-min_count,die_area_um2,2.56704e+06
+dubbo_dca-min_count,excepted_endpoints,312
+dubbo_dca-min_count,exceptions,24
+dubbo_dca-min_count,hold_slack_ns,0.029044
+dubbo_dca-min_count,max_delays_ns,7.142
+dubbo_dca-min_count,period_ns,7.142
+dubbo_dca-min_count,power_mw,89.3374
+dubbo_dca-min_count,setup_slack_ns,0.084365
+dubbo_dca-min_count,synth_cells,86236
+dubbo_dca-min_count,timed_endpoints,26606
+dubbo_dca-min_count,wire_length_um,2.76109e+06

@@ -10,7 +10,7 @@ about 41,000 logic cells.
 
 ![Layout of release 1.1](runs/layout-small.png)
 
-Release 1.2 is commit `@COMMIT@`. It holds two builds, each signed off on
+Release 1.2 holds two builds, each signed off on
 its own clean build (`make signoff SIGNOFF_ARGS=--release` on 8 threads in a
 fresh clone beside this checkout, `runs/release-1.2.rst`):
 
@@ -29,28 +29,32 @@ signed off (`runs/release-1.0.rst`).
 
 ## Targets
 
-| target | specification | release 1.1 |
-|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns |
-| hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) |
-| configuration clock | 20 ns | met |
-| accumulate loop, no exception | slack >= 0 at the slow corner | +0.302 ns, no exception covers it (`make loop-slack`) |
-| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) |
-| record latency | at most 64 cycles | 50 cycles (bench `workload`) |
-| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) |
-| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.60% |
-| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape |
-| static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings |
-| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns |
-| clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over |
-| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) |
-| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 |
-| scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean |
-| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal |
-| size | about 32,000 cells planned | 41,662 logic cells at LAGS 5, 51,847 placed cells, 814,165 um2 |
-| power at the workload | (reported) | 89.2 mW at the typical corner |
+The base column is release 1.1's record, which the base build of release 1.2
+reproduced. The ECO column is release 1.2's build.
+
+| target | specification | base (release 1.1 design) | MIN_COUNT ECO build |
+|---|---|---|---|
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns | setup slack +0.084 ns |
+| hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) | +0.075 ns (slow), +0.029 ns (fast) |
+| configuration clock | 20 ns | met | met |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.302 ns, no exception covers it (`make loop-slack`) | +0.288 ns, no exception |
+| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) | 1000 pairs per 1000 cycles |
+| record latency | at most 64 cycles | 50 cycles (bench `workload`) | 50 cycles |
+| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) | passes on the patched RTL and the ECO netlist |
+| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.60% | unchanged (frozen check) |
+| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check | unchanged (frozen check, LEF equal to the base) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape | routing check passes, TopMetal1 unchanged (frozen check), no TopMetal2 shape |
+| static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings | 0.13% (1.60 mV) |
+| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns | skew 0.428 ns, insertion 1.744 ns, lead 0.514 to 0.600 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over | 104 ps, no pin over |
+| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) | 0.173 ns (`clk`), 0.009 ns (`cfg_clk`) |
+| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 | met: worst 0.525 of 0.595 ns, 296.3 of 300 fF, fanout 8 of 8 |
+| scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
+| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal | built and checked by `make eco-views`, LEF equal to the base, Liberty and SDC in `eco/views` |
+| size | about 32,000 cells planned | 41,662 logic cells at LAGS 5, 51,847 placed cells, 814,165 um2 | 41,699 logic cells, 52,099 placed cells, 816,779 um2 |
+| power at the workload | (reported) | 89.2 mW at the typical corner | 89.3 mW at the typical corner |
+| ECO change (ECO build only) | no start cell moved, a few hundred cells, under 2% of the nets rerouted | -- | 0 cells moved, 336 added, 94 removed, 0 resized, 977 of 51,653 nets rerouted (1.9%) |
 
 ## RTL freeze and outline
 
@@ -79,13 +83,16 @@ skew, insertion and SRAM lead with each gate's insertion and each clock net's
 slew (`make clock-report`), starting utilization,
 the absence of TopMetal2, a four-state simulation after reset, the scan shift
 through all eight chains, and the hand-off views against each other and
-against the block's timing (`make views`).
+against the block's timing (`make views`). They run on the base and on the
+ECO build (`make eco-checks`), where the four-state run takes the patched RTL
+and the scan shift the chains with the new flops.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reciprocal
 proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement,
+lock,design,bench,coverage,mutants`, the same checks on the patched copy of
+the MIN_COUNT ECO (`make eco-ci`), the flow through global placement,
 `signoff run --early` on the placed database, `scripts/check_floorplan.py`
 and the scan shift simulation on the placed netlist.
 
@@ -100,6 +107,11 @@ and the scan shift simulation on the placed netlist.
 | `make views-commit` | copies the LEF, Liberty and SDC views into `views/` |
 | `make signoff` | the full flow, the views, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--release` for a release) |
 | `make scan-check` | scan shift simulation through all eight chains |
+| `make eco-final` | the MIN_COUNT ECO on the base's final database, under `build/eco` |
+| `make eco-views`, `make eco-views-commit` | the ECO build's views in `build/eco/flow/views`, and its Liberty and SDC views copied into `eco/views` |
+| `make eco-signoff` | the ECO build's views, `signoff run signoff/dubbo_dca_min_count.toml` and the own checks on it |
+| `make eco-ci` | the patched copy's model tests and its `lock,design,bench,coverage,mutants` |
+| `make eco-picture` | the ECO build's layout with the added cells marked |
 
 A flow stage is redone when the content of its inputs changes
 (`scripts/stage_dates.py`), so a fresh checkout keeps the results of a build
@@ -117,4 +129,5 @@ folder that it shares.
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, limits and open items |
 | `views/` | the committed hand-off views (LEF, Liberty, SDC) |
+| `eco/` | the MIN_COUNT ECO: the patch, its stages and the ECO build's Liberty and SDC views |
 | `runs/` | run table and records |
