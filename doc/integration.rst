@@ -6,7 +6,7 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.2 (``runs/release-1.2.rst``)
+specifies. Release 1.2 (commit ``2631e0e``, ``runs/release-1.2.rst``)
 holds two builds. The base is release 1.1's design, rebuilt with release
 1.1's views, and is described here with figures from release 1.1's record
 unless a run is named. The MIN_COUNT ECO build adds the ``MIN_COUNT``

@@ -488,7 +488,7 @@ As built
 
 Release 1.1 is commit ``2a7680f``, signed off by ``signoff run --release``
 on its own clean build (``runs/release-1.1.rst``), whose figures are given
-here. Release 1.2 (``runs/release-1.2.rst``) rebuilt it with
+here. Release 1.2 (``2631e0e``, ``runs/release-1.2.rst``) rebuilt it with
 the same views and adds the MIN_COUNT ECO build, whose figures stand in the
 last column. The layout is below, with the west band of registration logic between
 ``lb0`` (south) and ``lb1`` (north), the moment column and the class memory

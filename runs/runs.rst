@@ -252,3 +252,25 @@ routing. Threads is the flow's thread count.
      - --
      - 8
      - ``trial-7.rst``
+   * - release 1.2, base
+     - 2631e0e
+     - sign-off, release 1.1's layout rebuilt with equal views
+     - +0.090 (sign-off)
+     - 0.00 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0
+     - 814,165
+     - 8
+     - ``release-1.2.rst``
+   * - release 1.2, MIN_COUNT ECO
+     - 2631e0e
+     - sign-off, functional ECO on the base's final database
+     - +0.084 (sign-off)
+     - 0.00 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0
+     - 816,779
+     - 8
+     - ``release-1.2.rst``

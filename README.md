@@ -8,10 +8,10 @@ of its class, and sends one 64-bit record per contact. It is one flat hard
 macro, `dubbo_dca`, in IHP SG13G2 at 140 MHz, with eight SRAM macros and
 about 41,000 logic cells.
 
-![Layout of release 1.1](runs/layout-small.png)
+![Layout of release 1.1, the base of release 1.2](runs/layout-small.png)
 
-Release 1.2 holds two builds, each signed off on
-its own clean build (`make signoff SIGNOFF_ARGS=--release` on 8 threads in a
+Release 1.2 is commit `2631e0e`. It holds two builds, both signed off in
+one clean build (`make signoff SIGNOFF_ARGS=--release` on 8 threads in a
 fresh clone beside this checkout, `runs/release-1.2.rst`):
 
 - the base, release 1.1's design, rebuilt from the frozen RTL and flow with
