@@ -415,9 +415,9 @@ gives. In the MIN_COUNT ECO build, a scored contact whose pixel count n is
 below ``MIN_COUNT`` is scored, counted and sent exactly as any other, and its
 class words are not written. The comparison n < ``MIN_COUNT`` is made once,
 when the contact starts scoring, in the same cycle in which it takes k from
-``FORGET``. That cycle lies 25 ``clk`` cycles before its record enters the
-candidate FIFO. With ``MIN_COUNT`` = 0 every scored contact updates its class,
-as in release 1.1. Unscored contacts (det < 0) never write their class.
+``FORGET`` and before it reads its class. With ``MIN_COUNT`` = 0 every scored
+contact updates its class, as in release 1.1. Unscored contacts (det < 0)
+never write their class.
 
 Resets
 ------
