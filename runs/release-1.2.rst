@@ -245,9 +245,11 @@ of the scorer and register file removed (8 threads):
   their double-spacing rule (CTS_NDR) and moved them.
 * With that rule lifted while the router ran and set again after it: the
   same nine nets routed clean in 3.1 minutes, and no untouched net changed
-  shape. The 126 clock nets lost only the taper marks of their wires, which
-  change no shape because the rule's widths are the layers' own. Sign-off's
-  frozen check counted 130 nets rerouted.
+  shape. The 126 clock nets with the rule were written back with their
+  wires marked TAPER in place of the rule, which changes no shape because
+  the rule's widths are the layers' own. Sign-off's frozen check counted
+  130 nets rerouted. The release build did move untouched nets (see
+  `Nets rerouted by the ECO`_).
 
 The ECO therefore routes with the rule lifted, and the ``nets_rerouted``
 goal was set from this trial at 2% of the 51,653 nets. In the first ECO run
@@ -357,8 +359,8 @@ at the nets they serve.
      - 0
    * - nets rerouted
      - at most 1,033 (2%)
-     - 977 (1.9%), of them 126 clock nets whose wires lost only their
-       taper marks
+     - 977 (1.9%): 583 routed by the ECO, 94 removed, 123 with new rule
+       marks only, 177 moved by the router (see below)
    * - ports, pins, pin order, outline, placement, clock tree, TopMetal1
        and TopVia1
      - unchanged
@@ -473,6 +475,73 @@ Before and after
    * - static drop per rail
      - 0.13% (1.60 mV)
      - 0.13% (1.60 mV)
+
+Nets rerouted by the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/route_changes.py`` compares the wiring of every net in two DEF
+files. It was run on the start and final layouts that sign-off's frozen check
+exported (``frozen/start.def`` and ``frozen/final.def``), with the 583 nets
+that ``eco/route.tcl`` removed and routed again (``touched_nets.txt``)::
+
+  python3 scripts/route_changes.py start.def final.def --routed touched_nets.txt
+
+  nets: 51655 in start, 51897 in final (special nets included), 977 changed
+  routed list: 583 nets, 0 of them in neither layout
+  class        meaning                                        routed not routed      total
+  new          net only in the final layout                      336          0        336
+  removed      net only in the start layout                        0         94         94
+  pins+wires   connections and wiring changed                    236          0        236
+  shape        wiring changed in shape                            11        177        188
+  marks        same shapes, other taper or rule marks              0        123        123
+  all                                                            583        394        977
+
+The five classes add up to sign-off's 977. Sign-off writes no list of its
+nets, so the sets were not compared net by net. The 11 routed nets whose
+connections did not change are register outputs that ``eco/netlist.tcl``
+first tapped and then moved onto an isolation buffer, so they kept their
+base loads but were still routed again. DEFs written from the ECO's placed,
+routed and antenna databases place each change in a stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - change
+     - stage
+   * - 94
+     - the nets of the 94 removed gates are gone
+     - netlist
+   * - 123
+     - rule clock nets written back with every wire marked TAPER, same
+       shapes
+     - route
+   * - 171
+     - untouched nets (163 signal, 8 clock nets without a rule) moved by
+       the detailed router while it repaired the ECO's wires
+     - route
+   * - 2
+     - rule clock nets (``clk``, ``clknet_0_u_regs.rdata_clk``) moved by the
+       router while their rule was lifted
+     - route
+   * - 4
+     - three signal nets and ``clknet_1_0_0_u_back_end.u_cand_out.g_entry[4].entry_clk``
+       moved while the antenna stage routed its ten diode nets
+     - antennas
+
+The placement stage and the flow's final stage change no wire (the DEF of
+the antenna stage's database equals sign-off's final DEF). Of the 177
+untouched nets that changed shape, 170 have a changed shape within 1 um of
+an ECO net's shape on the same layer and 175 within 5 um, and the first
+pass of the ECO's detailed route reported 2,379 violations, so the router's
+repair of its new wires is the cause. They changed on Metal2 (155 nets),
+Metal3 (152), Metal4 (86) and Metal5 (26), with 75 um of wire and 281 vias
+added in all, for example a 6.72 um end of a Metal2 wire of ``_009718_``
+moved one track (0.48 um) beside ``eco_net_582``. Two of them
+(``_018976_``, ``_046943_``) lie 14 and 30 um from the nearest ECO wire,
+and why the router moved them was not traced. Whether the new segments of
+``clk`` and ``clknet_0_u_regs.rdata_clk`` keep the rule's spacing was not
+checked, because DRC does not check the rule.
 
 The ECO build's wire grew by 48 mm (1.8%). The 583 nets that it routes
 again, the cone's new nets among them, were routed from a fresh global
