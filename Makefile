@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
+include lp/lp.mk
 
 # MODEL AND CASES
 model: proof
@@ -34,6 +35,7 @@ mutants:
 ci: model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-ci
+	$(MAKE) lp-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -42,18 +44,28 @@ ci: model
 # SIGN-OFF
 # Every level is rebuilt from the RTL, then the hand-off views, the sign-off
 # command and the project's own checks run. The MIN_COUNT ECO build follows
-# on the base's final database, with its own views, sign-off and checks.
-# Each runs to the end before the target fails, so a failing view check
-# still leaves a sign-off report.
+# on the base's final database, with its own views, sign-off and checks. The
+# low-power build runs beside the base on its own threads (lp/lp.mk), once
+# the base's site files and the patched copy exist, and writes its log to
+# build/lp/lp-signoff.log. Each runs to the end before the target fails, so
+# a failing view check still leaves a sign-off report.
 signoff:
-	$(MAKE) final
+	$(MAKE) floorplan eco-src
+	mkdir -p build/lp
 	status=0; \
-	$(MAKE) views-build || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) lp-signoff > build/lp/lp-signoff.log 2>&1 & low_power=$$!; \
+	if $(MAKE) final; then \
+		$(MAKE) views-build || status=1; \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) -k own-checks || status=1; \
+		$(MAKE) scan-check SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+		$(MAKE) eco-signoff || status=1; \
+	else \
+		status=1; \
+	fi; \
+	wait $$low_power || status=1; \
+	grep -h "^SIGNOFF\|^PASS \|^FAIL \|^Error" build/lp/lp-signoff.log; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco build/signoff
+	rm -rf build/flow build/eco build/lp build/signoff

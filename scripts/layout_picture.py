@@ -1,6 +1,7 @@
 # Draws a DEF with its LEF views into a PNG: klayout -b -r scripts/layout_picture.py
-# -rd def=DEF -rd png=PNG -rd lefs="LEF LEF ..." [-rd marks=FILE], where each
-# line of FILE gives a box in microns (x0 y0 x1 y1) to mark in red.
+# -rd def=DEF -rd png=PNG -rd lefs="LEF LEF ..." [-rd marks=FILE] [-rd lines=FILE],
+# where each line of a marks FILE gives a box in microns (x0 y0 x1 y1) to mark
+# in red, and each line of a lines FILE a segment (x0 y0 x1 y1) to draw in blue.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -15,26 +16,39 @@ view = pya.LayoutView()
 index = view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# MARKS
-# Each box is drawn at least 8 um wide, so that a single cell shows.
-marks_file = globals().get("marks", "")
-if marks_file:
+
+def draw(layer_number, color, shapes):
     layout = view.cellview(index).layout()
-    top = layout.top_cell()
-    layer = layout.layer(pya.LayerInfo(1000, 0, "MARKS"))
-    smallest = 8.0
-    with open(marks_file) as stream:
-        for line in stream:
-            x0, y0, x1, y1 = (float(value) for value in line.split())
-            grow_x = max(0.0, (smallest - (x1 - x0)) / 2)
-            grow_y = max(0.0, (smallest - (y1 - y0)) / 2)
-            top.shapes(layer).insert(pya.DBox(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y))
+    layer = layout.layer(pya.LayerInfo(layer_number, 0))
+    for shape in shapes:
+        layout.top_cell().shapes(layer).insert(shape)
     properties = pya.LayerPropertiesNode()
-    properties.source = "1000/0@%d" % (index + 1)
-    properties.fill_color = 0xff0000
-    properties.frame_color = 0xff0000
+    properties.source = "%d/0@%d" % (layer_number, index + 1)
+    properties.fill_color = color
+    properties.frame_color = color
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
+
+
+def numbers(path):
+    with open(path) as stream:
+        return [[float(value) for value in line.split()] for line in stream if line.strip()]
+
+
+# MARKS
+# Each box is drawn at least 8 um wide, so that a single cell shows.
+if globals().get("marks", ""):
+    boxes = []
+    smallest = 8.0
+    for x0, y0, x1, y1 in numbers(marks):
+        grow_x = max(0.0, (smallest - (x1 - x0)) / 2)
+        grow_y = max(0.0, (smallest - (y1 - y0)) / 2)
+        boxes.append(pya.DBox(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y))
+    draw(1000, 0xff0000, boxes)
+
+# LINES
+if globals().get("lines", ""):
+    draw(1001, 0x0050ff, [pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y1)], 2.0) for x0, y0, x1, y1 in numbers(lines)])
 
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
