@@ -38,7 +38,7 @@ lp-place: lp-floorplan
 
 # CLOCK TREE
 lp-cts: lp-place
-	$(LP_STAGE) cts --after place --inputs $(LP_CLOCK_SCRIPTS) flow/scripts/post_cts.tcl 'lp/scripts/*.tcl' \
+	$(LP_STAGE) cts --after place --inputs $(LP_CLOCK_SCRIPTS) flow/scripts/post_cts.tcl lp/scripts/clock_sizing.tcl lp/scripts/post_cts.tcl \
 		--results $(LP_RESULTS)/4_cts.odb -- $(LP_ORFS) do-cts
 
 # ROUTING
@@ -144,7 +144,7 @@ lp-judge:
 		> $(LP_WORK)/judge/clock_$(LP_JUDGE).log 2>&1 || true
 	$(LP_JUDGE_ENV) DCA_ACTIVITY=$(LP_ACTIVITY) DCA_CELL_LIST=$(LP_WORK)/judge/clock_cells_$(LP_JUDGE).tsv \
 		openroad -exit -no_init -threads 4 scripts/clock_power.tcl > $(LP_WORK)/judge/power_$(LP_JUDGE).log 2>&1
-	$(LP_JUDGE_ENV) openroad -exit -no_init -threads 4 lp/scripts/judge.tcl > $(LP_WORK)/judge/timing_$(LP_JUDGE).log 2>&1
+	$(LP_JUDGE_ENV) openroad -exit -no_init -threads 4 lp/judge.tcl > $(LP_WORK)/judge/timing_$(LP_JUDGE).log 2>&1
 	grep -h "^clk \|^cfg_clk\|SRAM clocks lead\|PASS\|FAIL" $(LP_WORK)/judge/clock_$(LP_JUDGE).log
 	grep -h "clock network\|^clk ungated\|window\|u_sum\|correlator.u_product" $(LP_WORK)/judge/power_$(LP_JUDGE).log
 	grep -h "^worst\|^tns\|accumulate loop" $(LP_WORK)/judge/timing_$(LP_JUDGE).log; tail -3 $(LP_WORK)/judge/timing_$(LP_JUDGE).log

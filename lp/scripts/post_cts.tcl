@@ -1,15 +1,15 @@
-# Port budgets count from the built tree's mean arrival, so the SDC is read
-# again now that clock latencies exist.
+# The leaves are sized right after the tree builder, and the base's steps
+# follow unchanged (flow/scripts/post_cts.tcl), so that the splits, the
+# balance and the SRAM feeds work from the sized tree's arrivals. Sizing
+# again after the splits changed no buffer (the split buffers drive long
+# wires round the SRAM strips).
 set ::clock_tree_built 1
 source $::env(DCA_FUNC_SDC)
 estimate_parasitics -placement
-
-# SIZING
-# The tree is sized before the splits and the balance, which work from its
-# arrivals, and the buffers that the splits add are sized with it.
 source $::env(DCA_SCRIPTS)/clock_arrival.tcl
 source [file join [file dirname [info script]] clock_sizing.tcl]
 
+# SIZING
 # The gated trees named here are clocked in at least 15% of the cycles of
 # the workload, so they are sized with the ungated tree. The other gated
 # trees are clocked in under 5% of the cycles and keep the builder's
@@ -30,24 +30,5 @@ global_connect
 estimate_parasitics -placement
 set early_gates [::dca_early_gates 0.05]
 ::dca_size_buffers $buffers $leaf_slew $early_gates
-source $::env(DCA_SCRIPTS)/clock_split.tcl
-::dca_size_buffers [lindex [::dca_sized_tree $sized_gates] 0] $leaf_slew $early_gates
 
-# The SRAMs are hung on the tree last, so that their lead counts from the
-# register mean of the balanced tree.
-source $::env(DCA_SCRIPTS)/clock_balance.tcl
-source $::env(DCA_SCRIPTS)/sram_clocks.tcl
-
-# The balance moves the register mean, which the port budgets count from.
-source $::env(DCA_FUNC_SDC)
-source $::env(DCA_SCRIPTS)/sram_drivers.tcl
-estimate_parasitics -placement
-
-# REPAIR
-repair_timing_helper
-
-source $::env(DCA_SCRIPTS)/delay_chains.tcl
-::dca_remove_delay_chains
-estimate_parasitics -placement
-::dca_repair_hold
-detailed_placement
+source $::env(DCA_SCRIPTS)/post_cts.tcl

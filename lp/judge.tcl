@@ -1,6 +1,6 @@
-# Usage: openroad -exit -no_init lp/scripts/judge.tcl, with DCA_ODB, DCA_SDC
+# Usage: openroad -exit -no_init lp/judge.tcl, with DCA_ODB, DCA_SDC
 # and DCA_PARASITICS as for scripts/timing_report.tcl, which runs first.
-source [file join [file dirname [info script]] ../../scripts/timing_report.tcl]
+source [file join [file dirname [info script]] ../scripts/timing_report.tcl]
 
 # CANDIDATE FIFO ENTRY GATES
 # cand_tready reaches the enables of the entry gates through the write
