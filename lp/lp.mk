@@ -46,10 +46,13 @@ lp-grt: lp-cts
 	$(LP_STAGE) grt --after cts --inputs flow/scripts/pre_global_route.tcl \
 		--results $(LP_RESULTS)/5_1_grt.odb -- $(LP_ORFS) do-grt
 
+# The routed ECO runs through lp/scripts/route_eco.tcl, which works round a
+# crash of the resizer. It is set here rather than in lp/config.mk, whose
+# content every stage from synthesis depends on.
 lp-route: lp-grt
-	$(LP_STAGE) route --after grt --inputs flow/scripts/route_eco.tcl flow/scripts/extract.tcl \
+	$(LP_STAGE) route --after grt --inputs flow/scripts/route_eco.tcl flow/scripts/extract.tcl lp/scripts/route_eco.tcl \
 		--results $(LP_RESULTS)/5_route.odb -- \
-		$(LP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		$(LP_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/lp/scripts/route_eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 lp-final: lp-route
 	$(LP_STAGE) final --after route --results $(LP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds -- \
@@ -72,9 +75,12 @@ lp-views-commit:
 	cd $(LP_VIEWS) && cp $(filter-out dubbo_dca.lef,$(VIEWS_COMMITTED)) $(CURDIR)/lp/views/
 
 # OWN CHECKS
+# As on the base, with the mean clk arrival held within 50 ps of the
+# MIN_COUNT build's at each corner (release 1.2), which this build replaces.
 LP_CHECK_ARGS = CHECK_LOGS=$(LP_FLOW)/checks CHECK_FLOORPLAN=$(LP_FLOW)/floorplan.odb \
 	CHECK_ODB=$(LP_RESULTS)/6_final.odb CHECK_GDS=$(LP_RESULTS)/6_final.gds \
-	CHECK_PARASITICS=build/signoff/dubbo_dca-lp/parasitics XCHECK_DESIGN=build/eco/design.json
+	CHECK_PARASITICS=build/signoff/dubbo_dca-lp/parasitics XCHECK_DESIGN=build/eco/design.json \
+	CHECK_INSERTION_MATCH="slow 1.744 fast 0.779 0.05"
 
 lp-checks:
 	status=0; \
@@ -148,3 +154,17 @@ lp-judge:
 	grep -h "^clk \|^cfg_clk\|SRAM clocks lead\|PASS\|FAIL" $(LP_WORK)/judge/clock_$(LP_JUDGE).log
 	grep -h "clock network\|^clk ungated\|window\|u_sum\|correlator.u_product" $(LP_WORK)/judge/power_$(LP_JUDGE).log
 	grep -h "^worst\|^tns\|accumulate loop" $(LP_WORK)/judge/timing_$(LP_JUDGE).log; tail -3 $(LP_WORK)/judge/timing_$(LP_JUDGE).log
+
+# POWER BY GROUP, TREE AND CELL
+# The MIN_COUNT build and this build, each at its own sign-off extraction
+# and workload activity.
+.PHONY: lp-power
+lp-power:
+	mkdir -p $(LP_WORK)/power
+	for name in dubbo_dca-min_count dubbo_dca-lp; do \
+		DCA_ANNOTATE=1 DCA_ACTIVITY=build/signoff/$$name/activity/activity.tcl DCA_SDC=flow/sdc/func.sdc \
+			DCA_ODB=build/signoff/$$name/layout/final.odb DCA_PARASITICS=build/signoff/$$name/parasitics \
+			DCA_CELL_LIST=$(LP_WORK)/power/$$name.tsv \
+			openroad -exit -no_init -threads 4 scripts/clock_power.tcl > $(LP_WORK)/power/$$name.log 2>&1 || exit 1; \
+		grep -A6 "^group" $(LP_WORK)/power/$$name.log; \
+	done

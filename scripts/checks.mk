@@ -9,6 +9,8 @@ CHECK_GDS ?= $(FLOW_RESULTS)/6_final.gds
 CHECK_SKEW_LIMIT ?= 0.45
 CHECK_INSERTION_LIMIT ?= 1.9
 CHECK_SRAM_EARLY ?= 0.5 0.8
+# A drop-in build matches another build's mean clk arrival (empty: none).
+CHECK_INSERTION_MATCH ?=
 FUNC_SDC = flow/sdc/func.sdc
 SHIFT_SDC = flow/sdc/shift.sdc
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -36,7 +38,7 @@ utilization:
 	$(call run_check,$(PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN),utilization)
 
 clock-report:
-	$(call run_check,DCA_TYPICAL=1 DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
+	$(call run_check,DCA_TYPICAL=1 DCA_SDC=$(FUNC_SDC) DCA_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) DCA_INSERTION_LIMIT=$(CHECK_INSERTION_LIMIT) DCA_SRAM_EARLY_RANGE="$(CHECK_SRAM_EARLY)" DCA_INSERTION_MATCH="$(CHECK_INSERTION_MATCH)" $(CHECK_TIMING) scripts/clock_report.tcl,clock_report)
 
 loop-slack:
 	$(call run_check,DCA_SDC=$(FUNC_SDC) $(CHECK_TIMING) scripts/loop_slack.tcl,loop_slack_func)

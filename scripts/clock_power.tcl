@@ -1,7 +1,8 @@
 # Usage: openroad -exit -no_init scripts/clock_power.tcl, with DCA_ODB,
 # DCA_SDC and DCA_PARASITICS as for timing_report.tcl and DCA_ACTIVITY naming
 # the activity file of a sign-off run (its activity/activity.tcl). Power of
-# the clock network at the typical corner, by tree, by role and by cell.
+# the clock network at the typical corner, by tree, by role and by cell, and
+# the cells and slews of each level of the clk tree.
 proc verdict {passed message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] clock-power: $message"
   exit [expr {$passed ? 0 : 1}]
@@ -31,24 +32,24 @@ if {[catch {source $::env(DCA_ACTIVITY)} message]} {
 set block [ord::get_db_block]
 set cells {}
 foreach port {clk cfg_clk} {
-  set pending [list [list [[$block findBTerm $port] getNet] $port]]
+  set pending [list [list [[$block findBTerm $port] getNet] $port 0]]
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net tree
+    lassign $entry net tree depth
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match *lgcp* $master]} {
-        lappend cells [list $inst $tree gate]
-        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        lappend cells [list $inst $tree gate $depth]
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName] [expr {$depth + 1}]]
         continue
       }
       if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} continue
       set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
       set out_net [$output getNet]
       if {$out_net eq "NULL"} {
-        lappend cells [list $inst $tree load]
+        lappend cells [list $inst $tree load $depth]
         continue
       }
       set role trunk
@@ -57,17 +58,32 @@ foreach port {clk cfg_clk} {
           set role leaf
         }
       }
-      lappend cells [list $inst $tree $role]
-      lappend pending [list $out_net $tree]
+      lappend cells [list $inst $tree $role $depth]
+      lappend pending [list $out_net $tree [expr {$depth + 1}]]
     }
   }
 }
 
 # ACTIVITY OF THE GATED TREES
+# With DCA_ANNOTATE=1 the activity file is this build's own, and every pin
+# takes its activity by name, as in sign-off's power report. Otherwise the
+# file is another build's, and only the gates' rates are carried over.
+set annotate [expr {[info exists ::env(DCA_ANNOTATE)] && $::env(DCA_ANNOTATE)}]
+if {$annotate} {
+  set annotated 0
+  foreach pin [get_pins -hierarchical *] {
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[info exists ::so::activity($name)]} {
+      sta::set_power_pin_activity $pin {*}$::so::activity($name)
+      incr annotated
+    }
+  }
+  puts "activity: $annotated pins annotated by name"
+}
 set clock_density [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
 set rates [dict create clk 1.0 cfg_clk 1.0]
 foreach entry $cells {
-  lassign $entry inst tree role
+  lassign $entry inst tree role depth
   if {$role ne "gate"} continue
   set key "[string map {\\ {}} [$inst getName]].GCLK"
   if {![info exists ::so::activity($key)]} {
@@ -77,7 +93,7 @@ foreach entry $cells {
 }
 foreach entry $cells {
   lassign $entry inst tree role
-  if {[dict exists $rates $tree] && $tree ne "clk" && $tree ne "cfg_clk"} {
+  if {!$annotate && [dict exists $rates $tree] && $tree ne "clk" && $tree ne "cfg_clk"} {
     set rate [dict get $rates $tree]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [$iterm isInputSignal] && $role eq "gate"} continue
@@ -125,5 +141,70 @@ foreach key [lsort [dict keys $by_cell]] {
   lassign [dict get $by_cell $key] count sum
   puts [format "%-8s %-16s %6d %9.3f" {*}$key $count [expr {$sum * 1e3}]]
 }
+# LEVELS
+# Each level of the clk tree with its cells by master and the worst slew at
+# the loads of its outputs, at the slow and typical corners.
+set levels [dict create]
+foreach entry $cells {
+  lassign $entry inst tree role depth
+  if {$tree eq "cfg_clk" || $role eq "load"} continue
+  set master [[$inst getMaster] getName]
+  dict update levels $depth level {
+    if {![info exists level]} { set level [dict create slow 0.0 typ 0.0 masters {}] }
+    dict set level masters $master [expr {[dict exists $level masters $master] ? [dict get $level masters $master] + 1 : 1}]
+    set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      foreach corner {slow typ} {
+        sta::redirect_string_begin
+        report_slews -scenes $corner -digits 4 $pin
+        set text [sta::redirect_string_end]
+        foreach edge {{\^} v} {
+          if {[regexp "$edge \[0-9.eE+-]+:(\[0-9.eE+-]+)" $text -> late]} {
+            dict set level $corner [expr {max([dict get $level $corner], $late)}]
+          }
+        }
+      }
+    }
+  }
+}
+puts [format "\n%-6s %-52s %10s %10s" level cells "slew slow" "slew typ"]
+foreach depth [lsort -integer [dict keys $levels]] {
+  set level [dict get $levels $depth]
+  set names [lmap {master count} [dict get $level masters] { string cat "$count " [string map {sg13g2_ {}} $master] }]
+  puts [format "%-6d %-52s %10.3f %10.3f" $depth [join [lsort $names] ", "] [dict get $level slow] [dict get $level typ]]
+}
+
+# GROUPS
+# Every instance of the block at the same corner and activity, split into
+# the clock network above, macros, sequential cells and the rest.
+set clock_cells [dict create]
+foreach entry $cells {
+  dict set clock_cells [[lindex $entry 0] getName] 1
+}
+set groups [dict create "clock network" 0.0 macros 0.0 sequential 0.0 combinational 0.0]
+foreach inst [sta::network_leaf_instances] {
+  set power [lindex [sta::instance_power $inst $scene] 3]
+  set cell [$inst liberty_cell]
+  if {[dict exists $clock_cells [get_full_name $inst]]} {
+    set group "clock network"
+  } elseif {$cell eq "NULL"} {
+    continue
+  } elseif {[string match RM_* [get_name $cell]]} {
+    set group macros
+  } elseif {[regexp {^sg13g2_(s?df|dl)} [get_name $cell]]} {
+    set group sequential
+  } else {
+    set group combinational
+  }
+  dict set groups $group [expr {[dict get $groups $group] + $power}]
+}
+puts [format "\n%-16s %9s" group mW]
+dict for {group power} $groups {
+  puts [format "%-16s %9.3f" $group [expr {$power * 1e3}]]
+}
+puts [format "%-16s %9.3f" total [expr {[tcl::mathop::+ {*}[dict values $groups]] * 1e3}]]
+
 puts [format "\nclock network %.3f mW at the typical corner, gated trees at the workload's rates" [expr {$total * 1e3}]]
 verdict 1 "[llength $cells] clock cells"

@@ -2,7 +2,9 @@
 # DCA_SDC and DCA_PARASITICS as for timing_report.tcl. Bounds in ns at the
 # slow corner may be given for the register skew (DCA_SKEW_LIMIT), the mean
 # register arrival (DCA_INSERTION_LIMIT) and the lead of the SRAM clocks
-# over that mean (DCA_SRAM_EARLY_RANGE, two numbers).
+# over that mean (DCA_SRAM_EARLY_RANGE, two numbers). DCA_INSERTION_MATCH
+# gives a mean arrival of clk for each corner and a tolerance, for example
+# "slow 1.744 fast 0.779 0.05", which the build must match.
 proc verdict {passed message} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] clock-report: $message"
   exit [expr {$passed ? 0 : 1}]
@@ -65,6 +67,7 @@ proc setting {name} {
 set limit [setting DCA_SKEW_LIMIT]
 set insertion_limit [setting DCA_INSERTION_LIMIT]
 set early_range [setting DCA_SRAM_EARLY_RANGE]
+set match [setting DCA_INSERTION_MATCH]
 set problems {}
 set means {}
 puts [format "%-8s %-5s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max skew]
@@ -84,6 +87,14 @@ foreach clock [all_clocks] {
       set skew [expr {$high - $low}]
       puts [format "%-8s %-5s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner $kind [llength $times] $low $mean $high $skew]
       dict set means $key [list $low $mean $high]
+      if {$match ne "" && $name eq "clk" && $kind eq "registers"} {
+        set tolerance [lindex $match end]
+        set wanted [dict get [lrange $match 0 end-1] $corner]
+        if {abs($mean - $wanted) > $tolerance} {
+          lappend problems [format "clk mean arrival %.3f ns at the %s corner is %.3f ns from %s ns" \
+            $mean $corner [expr {$mean - $wanted}] $wanted]
+        }
+      }
       if {$corner ne "slow" || $kind ne "registers"} continue
       if {$limit ne "" && $skew > $limit} {
         lappend problems [format "%s skew %.3f ns at the slow corner is over %s ns" $name $skew $limit]
@@ -214,4 +225,5 @@ if {[llength $problems]} {
 set bounds [expr {$limit eq "" ? "no skew bound set" : "skew within $limit ns"}]
 if {$insertion_limit ne ""} { append bounds ", mean arrival within $insertion_limit ns" }
 if {$early_range ne ""} { append bounds ", SRAM lead within [join $early_range { to }] ns" }
+if {$match ne ""} { append bounds ", clk mean arrival within [lindex $match end] ns of [lrange $match 0 end-1]" }
 verdict 1 "every clock reaches its registers at both corners, $bounds"
