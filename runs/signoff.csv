@@ -15,6 +15,22 @@ dubbo_dca,setup_slack_ns,0.09028
 dubbo_dca,synth_cells,86137
 dubbo_dca,timed_endpoints,26541
 dubbo_dca,wire_length_um,2.7132e+06
+dubbo_dca-lp,bench_cycles,25110
+dubbo_dca-lp,bench_pixels_per_kcycle,1000
+dubbo_dca-lp,bench_record_latency_max,50
+dubbo_dca-lp,cell_area_um2,787118
+dubbo_dca-lp,core_area_um2,2.4972e+06
+dubbo_dca-lp,die_area_um2,2.56704e+06
+dubbo_dca-lp,excepted_endpoints,312
+dubbo_dca-lp,exceptions,24
+dubbo_dca-lp,hold_slack_ns,0.018919
+dubbo_dca-lp,max_delays_ns,7.142
+dubbo_dca-lp,period_ns,7.142
+dubbo_dca-lp,power_mw,78.7577
+dubbo_dca-lp,setup_slack_ns,0.060995
+dubbo_dca-lp,synth_cells,86236
+dubbo_dca-lp,timed_endpoints,26606
+dubbo_dca-lp,wire_length_um,2.75259e+06
 dubbo_dca-min_count,bench_cycles,25110
 dubbo_dca-min_count,bench_pixels_per_kcycle,1000
 dubbo_dca-min_count,bench_record_latency_max,50
