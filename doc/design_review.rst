@@ -402,3 +402,102 @@ that covers it.
      - serious
      - Every gap is filled before the ECO routes.
      - sign-off DRC of the ECO build
+
+Review of the low-power build
+-----------------------------
+
+The plan for a third build, the MIN_COUNT design implemented anew with its
+clock tree sized for power, was reviewed against the requirements, the
+released flow and the power report of release 1.2's base before any work on
+it (L1 to L8). Each row gives the run that covers it. The release build
+of the three configurations has not run yet, so two rows are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The candidate FIFO's gated trees hold 182 buf_16 and use under
+       0.001 mW at the workload. Sized down, each tree gains 0.12 to 0.16 ns,
+       which takes ``cand_tready`` to the entry-gate enables (+0.084 ns, the
+       worst path) below zero, or the skew over 0.45 ns.
+     - serious
+     - Only the ungated tree and the gated trees clocked in at least 15% of
+       the workload's cycles are sized (window, sums, products, divider and
+       multiplier). Every other gated tree keeps the builder's buffers, and
+       a leaf that feeds such a gate keeps its size unless the gate's
+       registers arrive over 50 ps before the register mean.
+     - CTS and global-route figures of attempts 1 to 4; sign-off slack
+       (+0.061 ns on the multiplier's operand path, so ``cand_tready`` to the
+       entry gates is no longer the worst path) and
+       clock report (skew 0.440 ns) of low-power build 1 (``runs/lp-1.rst``)
+   * - L2
+     - A drop-in replacement with buf_4 leaves gains about 45 ps of
+       insertion, which the chip loses at every output and needs outside
+       every input for hold, and no check of the block sees it.
+     - serious
+     - Mean register insertion within 50 ps of the MIN_COUNT build's is a
+       target, and the Liberty port arcs are compared with ``eco/views``
+       (``scripts/compare_liberty.py``), with the differences in the
+       integration notes.
+     - clock report of low-power build 1 (1.760 and 0.775 ns, held by
+       ``make lp-checks``) and the Liberty comparison in the integration
+       notes
+   * - L3
+     - ``sram_clocks.tcl`` picks each feeder's tap for a 0.2 ns buf_16
+       delay, so a buf_8 or buf_4 feeder at 165 fF would drop the lead of
+       ``mom3`` and ``mom4`` under 0.5 ns.
+     - serious
+     - The SRAM feeders keep buf_16, because they are added after the
+       sizing by the base's script.
+     - each macro's lead in the clock report of low-power build 1 (0.521 to
+       0.643 ns)
+   * - L4
+     - Edits in place to ``flow/config.mk`` or the clock scripts would redo
+       both released builds and could change the base under the MIN_COUNT
+       ECO.
+     - serious
+     - The build's settings and scripts stand in ``lp/``, with a
+       configuration that includes ``flow/config.mk``, results under
+       ``build/lp`` and its own stage list. ``flow/``, ``eco/`` and ``rtl/``
+       are as at release 1.2.
+     - an empty ``git diff 2631e0e -- flow eco rtl``; open until the
+       release build gives the base's and the MIN_COUNT build's view
+       checksums
+   * - L5
+     - Three builds in series take about four hours, so one routed retry
+       passes a session.
+     - serious
+     - Trees are judged at CTS and global route, and the new build runs
+       beside the base in the release build on its own 7 threads.
+     - open: the release build has not run. Low-power build 1 took 70
+       minutes from the RTL to GDS on 7 threads
+   * - L6
+     - 507 load cells (1.8 mW) even out leaf loads, and buf_4 leaves are
+       more sensitive to them than buf_16 leaves.
+     - minor
+     - A load cell on a leaf net becomes the largest inverter whose input
+       pin is no larger than its own. A load cell on a trunk net keeps its
+       cell, because the balance step takes an inverter there for a
+       register (found at CTS in the third attempt).
+     - clock report of low-power build 1 (skew 0.440 ns)
+   * - L7
+     - Power judged at CTS with a default activity counts the gated trees
+       at the clock rate.
+     - minor
+     - ``scripts/clock_power.tcl`` counts each gated tree at its gate's
+       rate in a sign-off workload run. It matched sign-off's clock network
+       power of the MIN_COUNT build (25.04 against 25.0 mW).
+     - attempts at global route; sign-off power of low-power build 1
+       (78.76 mW)
+   * - L8
+     - A second locked limits file that repeated the limits could double
+       entries or fail to load.
+     - minor
+     - ``signoff/dubbo_dca-lp.limits.toml`` holds only the power goal.
+     - ``lock`` group of ``dubbo_dca-lp``

@@ -105,6 +105,57 @@ The 13 new flops are scan flops, the 12 ``MIN_COUNT`` bits in chain 2 (now
 loads in 29.7 us at 40 ns. Software must not rely on
 ``MIN_COUNT`` in a base build, where 0x34 reads 0 and ignores writes.
 
+Low-power build
+---------------
+
+The low-power build (``lp/``) is the MIN_COUNT design implemented anew from
+its RTL on the base's floorplan files, with the leaves of its clock tree
+sized for their loads. It is meant to replace the MIN_COUNT ECO build with
+the same abstract at lower power, and it is not yet released: its figures
+below are those of its development build (``runs/lp-1.rst``), which ran
+``signoff run`` on its own in the main checkout. ``make lp-views`` builds
+its views into ``build/lp/flow/views``. Its LEF equals release 1.1's
+``views/dubbo_dca.lef``, which sign-off holds it to, and its timing models
+and SDCs are committed in ``lp/views``.
+
+==========================================  ===========  ================
+figure                                      ECO build    low-power build
+==========================================  ===========  ================
+setup slack, slow corner                    +0.084 ns    +0.061 ns
+hold slack, fast corner                     +0.029 ns    +0.019 ns
+register skew, slow corner                  0.428 ns     0.440 ns
+mean register insertion (``clk``), slow     1.744 ns     1.760 ns
+mean register insertion (``clk``), fast     0.779 ns     0.775 ns
+SRAM clock lead, slow                       0.514-0.600  0.521-0.643 ns
+flops, chains                               5,203, 8     5,203, 8
+power at the workload, typical              89.3 mW      78.8 mW
+==========================================  ===========  ================
+
+``scripts/compare_liberty.py`` compares the Liberty models of this build
+with the MIN_COUNT build's (``eco/views``), table by table. The mean
+insertion of ``clk`` moves by under 10 ps at each corner, so the chip's
+tree needs no other balance, but single ports move by up to 0.6 ns, because
+the implementation is new and every port register and its wire stand in
+other places. The chip must time the copies against these models, not
+against the MIN_COUNT build's.
+
+=========================================  =========  ===============  ===============
+arcs (func, slow corner)                   tables     mean difference  range
+=========================================  =========  ===============  ===============
+``clk`` clock tree path, max and min       2 each     +31 and -24 ps   --
+input setup to ``clk``                     94         -25 ps           -0.64 to +0.62 ns
+input hold to ``clk``                      92         +20 ps           -0.55 to +0.58 ns
+output delay from ``clk``                  1,022      -65 ps           -0.76 to +0.27 ns
+input setup and hold to ``cfg_clk``        166        under 5 ps       -0.21 to +0.20 ns
+output delay from ``cfg_clk``              476        -5 ps            -0.12 to +0.13 ns
+output slew                                2,996      under 2 ps       -0.03 to +0.01 ns
+=========================================  =========  ===============  ===============
+
+The largest moves are at ``pix_tdata[1]`` (a hold requirement of 1.25 ns
+against 0.71 ns and a setup requirement 0.64 ns smaller) and
+``cand_tdata[59]``. At the fast
+corner every difference is under 0.29 ns.
+
 Outline, pins and layers
 ------------------------
 

@@ -483,6 +483,95 @@ SRAM input whose driver stands over 100 um away, or whose net reaches another
 macro, gets a buffer on the pin row at the point nearest its driver, so that
 the run along the channel has a driver of its own.
 
+Clock tree of the low-power build
+---------------------------------
+
+The low-power build (``lp/``) implements the MIN_COUNT design anew with the
+base's floorplan and flow, and sizes the leaves of its clock tree for their
+loads. The tree builder uses ``sg13g2_buf_16`` for every buffer. In the
+MIN_COUNT build, 1,421 of them drew 23.8 mW of the block's 89.3 mW at the
+workload, and a leaf of that size loads its parent with 15.9 fF, as much as
+five of its registers. The sizing runs on the built tree with the placement
+estimate, before the splits, the balance and the SRAM feeds, which then work
+from its arrivals (``lp/scripts/post_cts.tcl``).
+
+* Trees. The ungated ``clk`` tree and the trees below the gates that the
+  workload enables in at least 15% of the cycles are sized: the window
+  (74%), the correlator sums and products (65%), the divider (21%) and the
+  multiplier's three trees (16%). The other gated trees are enabled in under
+  5% of the cycles and keep their buffers, because sized down they would
+  save nothing and arrive late. The rates are those of the gates' outputs in
+  the MIN_COUNT build's sign-off workload run.
+* Leaves. A buffer whose loads are registers, load cells and early gates is
+  a leaf. It becomes the smallest of ``buf_4``, ``buf_8`` and ``buf_16``
+  whose worst slew at its loads stays within 0.10 ns at the slow corner. A
+  gate is early when its registers arrive over 50 ps before the register
+  mean, so that the delay of a smaller leaf moves them towards the mean. A
+  leaf that drives any other gate keeps its size.
+* Trunk. Every buffer that drives buffers keeps ``buf_16``. The tree is up
+  to twelve buffers deep, and in the first attempt ``buf_4`` everywhere
+  took the register mean from 1.72 to 2.65 ns. A last trunk level of
+  ``buf_8`` (third attempt) slowed one branch at the end of a 432 fF net by
+  0.2 ns and broke the skew.
+* Load cells. A load cell on a leaf net becomes the largest inverter whose
+  input pin is no larger than its own (``buf_16`` to ``inv_4``, ``buf_8`` to
+  ``inv_2``), so that the leaf loads stay close to what the builder set. A
+  load cell on a trunk net keeps its cell, because the balance step takes an
+  inverter there for a register and would delay the trunk as an early leaf.
+* SRAM feeders, split, fanout and stub buffers are added after the sizing
+  by the base's scripts and keep their cells. The feeders' taps are chosen
+  for a ``buf_16`` delay, so a smaller feeder would drop the lead.
+
+The figures below are those of the development build (run low-power build
+1, ``runs/lp-1.rst``), with levels counted in buffers and gates below the
+``clk`` port and the worst slew at the loads of each level from sign-off's
+extraction. Sized leaves stand at levels 5 to 12. Which nets give the
+slews over 0.25 ns at levels 4, 7 and 9 was not traced; every register
+clock pin sees at most 64 ps at the typical corner (sign-off).
+
+=====  ==================================================  =========  =========
+level  cells                                               slew slow  slew typ
+=====  ==================================================  =========  =========
+0      2 buf_16                                            0.051 ns   0.034 ns
+1      3 buf_16                                            0.103 ns   0.072 ns
+2      5 buf_16                                            0.126 ns   0.090 ns
+3      5 buf_16, 2 buf_2, 2 gates                          0.141 ns   0.094 ns
+4      8 buf_16, 2 gates                                   0.268 ns   0.182 ns
+5      13 buf_16, 2 buf_4                                  0.112 ns   0.084 ns
+6      26 buf_16, 2 buf_2, 4 gates                         0.130 ns   0.087 ns
+7      60 buf_16, 31 buf_4, 3 buf_2, 12 gates              0.331 ns   0.272 ns
+8      74 buf_16, 1 buf_8, 47 buf_4, 9 buf_2, 13 gates     0.173 ns   0.138 ns
+9      119 buf_16, 23 buf_8, 44 buf_4, 1 buf_2, 9 gates    0.269 ns   0.224 ns
+10     343 buf_16, 13 buf_8, 117 buf_4, 5 buf_2            0.131 ns   0.101 ns
+11     43 buf_16, 23 buf_8, 377 buf_4                      0.097 ns   0.062 ns
+12     18 buf_4                                            0.085 ns   0.055 ns
+=====  ==================================================  =========  =========
+
+.. list-table:: Power of the clock network at the workload, typical corner
+   :header-rows: 1
+
+   * - tree
+     - MIN_COUNT build
+     - low-power build 1
+   * - ``clk`` ungated
+     - 19.39 mW
+     - 11.26 mW
+   * - window, correlator sums and products
+     - 4.75 mW
+     - 2.89 mW
+   * - divider and multiplier
+     - 0.55 mW
+     - 0.28 mW
+   * - other gated trees
+     - 0.15 mW
+     - 0.14 mW
+   * - ``cfg_clk``
+     - 0.20 mW
+     - 0.20 mW
+   * - clock network, block
+     - 25.0 mW of 89.3 mW
+     - 14.8 mW of 78.8 mW
+
 As built
 --------
 

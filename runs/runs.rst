@@ -274,3 +274,80 @@ routing. Threads is the flow's thread count.
      - 816,779
      - 8
      - ``release-1.2.rst``
+   * - low-power reference
+     - before b005ef7
+     - global route, MIN_COUNT design on the base's floorplan with the base's clock steps
+     - -0.041
+     - --
+     - +0.059
+     - 0
+     - --
+     - --
+     - 7
+     - ``lp-1.rst``
+   * - low-power attempt 2
+     - before b005ef7
+     - global route, register leaves sized
+     - -0.150
+     - --
+     - +0.060
+     - 0
+     - --
+     - --
+     - 7
+     - ``lp-1.rst``
+   * - low-power attempt 3
+     - before b005ef7
+     - global route, with early gates, a buf_8 trunk level and load cells
+     - -1.674
+     - --
+     - +0.055
+     - 0
+     - --
+     - --
+     - 7
+     - ``lp-1.rst``
+   * - low-power attempt 4
+     - 5f59b4d
+     - global route
+     - -0.079
+     - --
+     - +0.060
+     - 0
+     - --
+     - --
+     - 7
+     - ``lp-1.rst``
+   * - low-power build 1, first route
+     - 5f59b4d
+     - routed ECO, stopped by a crash in its third round (signal 11)
+     - -0.028 (ECO's extraction)
+     - -0.03
+     - +0.019 (ECO's extraction)
+     - 0
+     - 0
+     - --
+     - 7
+     - ``lp-1.rst``
+   * - low-power build 1, second route
+     - 5f59b4d, third setup repair without buffer removal
+     - sign-off, failed electrical (6 slew pins, 1 capacitance pin)
+     - +0.116 (sign-off)
+     - 0.00 (sign-off)
+     - +0.013 (sign-off)
+     - 0
+     - 0
+     - 787,034
+     - 7
+     - ``lp-1.rst``
+   * - low-power build 1
+     - 3a50425
+     - sign-off (SIGNOFF PASS, not a release build), 78.76 mW
+     - +0.061 (sign-off)
+     - 0.00 (sign-off)
+     - +0.019 (sign-off)
+     - 0
+     - 0
+     - 787,118
+     - 7
+     - ``lp-1.rst``

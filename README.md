@@ -27,34 +27,45 @@ fresh clone beside this checkout, `runs/release-1.2.rst`):
 project's own checks pass on both builds. Release 1.0 (`c89ee7d`) was not
 signed off (`runs/release-1.0.rst`).
 
+A third build is in development for the next release: the low-power build
+(`lp/`), the MIN_COUNT design implemented anew from its RTL on the base's
+floorplan files, with the leaves of its clock tree sized for their loads,
+as a drop-in replacement for the ECO build with the same abstract.
+Its development build (`runs/lp-1.rst`, commit `3a50425`, 7 threads) ends
+`signoff run signoff/dubbo_dca_lp.toml` in `SIGNOFF PASS` at 78.8 mW
+against 89.3 mW, with the same LEF, and the own checks pass on it. It has
+not yet run in a release build with the other two, so it is not released,
+and its figures below name that run.
+
 ## Targets
 
 The base column is release 1.1's record, which the base build of release 1.2
-reproduced. The ECO column is release 1.2's build.
+reproduced. The ECO column is release 1.2's build, and the low-power column
+is low-power build 1, not yet released.
 
-| target | specification | base (release 1.1 design) | MIN_COUNT ECO build |
-|---|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns | setup slack +0.084 ns |
-| hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) | +0.075 ns (slow), +0.029 ns (fast) |
-| configuration clock | 20 ns | met | met |
-| accumulate loop, no exception | slack >= 0 at the slow corner | +0.302 ns, no exception covers it (`make loop-slack`) | +0.288 ns, no exception |
-| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) | 1000 pairs per 1000 cycles |
-| record latency | at most 64 cycles | 50 cycles (bench `workload`) | 50 cycles |
-| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) | passes on the patched RTL and the ECO netlist |
-| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.60% | unchanged (frozen check) |
-| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check | unchanged (frozen check, LEF equal to the base) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape | routing check passes, TopMetal1 unchanged (frozen check), no TopMetal2 shape |
-| static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings | 0.13% (1.60 mV) |
-| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns | skew 0.428 ns, insertion 1.744 ns, lead 0.514 to 0.600 ns |
-| clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over | 104 ps, no pin over |
-| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) | 0.173 ns (`clk`), 0.009 ns (`cfg_clk`) |
-| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 | met: worst 0.525 of 0.595 ns, 296.3 of 300 fF, fanout 8 of 8 |
-| scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
-| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal | built and checked by `make eco-views`, LEF equal to the base, Liberty and SDC in `eco/views` |
-| size | about 32,000 cells planned | 41,662 logic cells at LAGS 5, 51,847 placed cells, 814,165 um2 | 41,699 logic cells, 52,099 placed cells, 816,779 um2 |
-| power at the workload | (reported) | 89.2 mW at the typical corner | 89.3 mW at the typical corner |
-| ECO change (ECO build only) | no start cell moved, a few hundred cells, under 2% of the nets rerouted | -- | 0 cells moved, 336 added, 94 removed, 0 resized, 977 of 51,653 nets rerouted (1.9%) |
+| target | specification | base (release 1.1 design) | MIN_COUNT ECO build | low-power build 1 |
+|---|---|---|---|---|
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns | setup slack +0.084 ns | setup slack +0.061 ns |
+| hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) | +0.075 ns (slow), +0.029 ns (fast) | +0.081 ns (slow), +0.019 ns (fast) |
+| configuration clock | 20 ns | met | met | met |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.302 ns, no exception covers it (`make loop-slack`) | +0.288 ns, no exception | +0.177 ns, no exception |
+| throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) | 1000 pairs per 1000 cycles | 1000 pairs per 1000 cycles |
+| record latency | at most 64 cycles | 50 cycles (bench `workload`) | 50 cycles | 50 cycles |
+| directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim) | passes on the patched RTL and the ECO netlist | passes on the patched RTL and its netlist |
+| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.60% | unchanged (frozen check) | the base's (same LEF) |
+| pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check | unchanged (frozen check, LEF equal to the base) | the base's (LEF equal to release 1.1's) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape | routing check passes, TopMetal1 unchanged (frozen check), no TopMetal2 shape | routing check passes, no TopMetal2 shape |
+| static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings | 0.13% (1.60 mV) | 0.09% (1.13 mV) |
+| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns | skew 0.428 ns, insertion 1.744 ns, lead 0.514 to 0.600 ns | skew 0.440 ns, insertion 1.760 ns (16 ps over the ECO build's), lead 0.521 to 0.643 ns |
+| clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over | 104 ps, no pin over | 64 ps, no pin over |
+| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) | 0.173 ns (`clk`), 0.009 ns (`cfg_clk`) | 0.215 ns |
+| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 | met: worst 0.525 of 0.595 ns, 296.3 of 300 fF, fanout 8 of 8 | met |
+| scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal | built and checked by `make eco-views`, LEF equal to the base, Liberty and SDC in `eco/views` | built and checked by `make lp-views`, LEF equal to the base, Liberty and SDC in `lp/views` |
+| size | about 32,000 cells planned | 41,662 logic cells at LAGS 5, 51,847 placed cells, 814,165 um2 | 41,699 logic cells, 52,099 placed cells, 816,779 um2 | 41,699 logic cells, 52,043 placed cells, 787,118 um2 |
+| power at the workload | (reported) | 89.2 mW at the typical corner | 89.3 mW at the typical corner | 78.8 mW at the typical corner (goal at most 80.0 mW) |
+| ECO change (ECO build only) | no start cell moved, a few hundred cells, under 2% of the nets rerouted | -- | 0 cells moved, 336 added, 94 removed, 0 resized, 977 of 51,653 nets rerouted (1.9%) | -- |
 
 ## RTL freeze and outline
 
@@ -83,9 +94,11 @@ skew, insertion and SRAM lead with each gate's insertion and each clock net's
 slew (`make clock-report`), starting utilization,
 the absence of TopMetal2, a four-state simulation after reset, the scan shift
 through all eight chains, and the hand-off views against each other and
-against the block's timing (`make views`). They run on the base and on the
+against the block's timing (`make views`). They run on the base, on the
 ECO build (`make eco-checks`), where the four-state run takes the patched RTL
-and the scan shift the chains with the new flops.
+and the scan shift the chains with the new flops, and on the low-power build
+(`make lp-checks`), whose clock report also holds its mean `clk` arrival
+within 50 ps of the ECO build's at both corners.
 
 ## Use
 
@@ -94,7 +107,8 @@ proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
 lock,design,bench,coverage,mutants`, the same checks on the patched copy of
 the MIN_COUNT ECO (`make eco-ci`), the flow through global placement,
 `signoff run --early` on the placed database, `scripts/check_floorplan.py`
-and the scan shift simulation on the placed netlist.
+and the scan shift simulation on the placed netlist, and the lock and
+design checks of the low-power build (`make lp-ci`).
 
 | command | result |
 |---|---|
@@ -112,6 +126,10 @@ and the scan shift simulation on the placed netlist.
 | `make eco-signoff` | the ECO build's views, `signoff run signoff/dubbo_dca_min_count.toml` and the own checks on it |
 | `make eco-ci` | the patched copy's model tests and its `lock,design,bench,coverage,mutants` |
 | `make eco-picture` | the ECO build's layout with the added cells marked |
+| `make lp-final` | the low-power build from the patched RTL to GDS, under `build/lp` |
+| `make lp-signoff` | its views, `signoff run signoff/dubbo_dca_lp.toml` and the own checks on it |
+| `make lp-judge LP_JUDGE=grt` | clock report, clock power and worst paths of its tree at CTS or global route |
+| `make lp-power`, `make lp-picture` | power by group, tree and cell for the ECO and low-power builds, and the layout with the clock tree drawn |
 
 A flow stage is redone when the content of its inputs changes
 (`scripts/stage_dates.py`), so a fresh checkout keeps the results of a build
@@ -130,4 +148,5 @@ folder that it shares.
 | `signoff/` | sign-off configuration, limits and open items |
 | `views/` | the committed hand-off views (LEF, Liberty, SDC) |
 | `eco/` | the MIN_COUNT ECO: the patch, its stages and the ECO build's Liberty and SDC views |
+| `lp/` | the low-power build: its configuration, stages, clock sizing, routed ECO changes and Liberty and SDC views |
 | `runs/` | run table and records |
