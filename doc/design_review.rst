@@ -409,8 +409,7 @@ Review of the low-power build
 The plan for a third build, the MIN_COUNT design implemented anew with its
 clock tree sized for power, was reviewed against the requirements, the
 released flow and the power report of release 1.2's base before any work on
-it (L1 to L8). Each row gives the run that covers it. The release build
-of the three configurations has not run yet, so two rows are open.
+it (L1 to L8). Each row gives the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -466,17 +465,18 @@ of the three configurations has not run yet, so two rows are open.
        configuration that includes ``flow/config.mk``, results under
        ``build/lp`` and its own stage list. ``flow/``, ``eco/`` and ``rtl/``
        are as at release 1.2.
-     - an empty ``git diff 2631e0e -- flow eco rtl``; open until the
-       release build gives the base's and the MIN_COUNT build's view
-       checksums
+     - an empty ``git diff 2631e0e ec5afd5 -- flow eco rtl``, and release
+       1.3's build, whose base and MIN_COUNT views, GDS and SPEF included,
+       have release 1.2's checksums (``runs/release-1.3.rst``)
    * - L5
      - Three builds in series take about four hours, so one routed retry
        passes a session.
      - serious
      - Trees are judged at CTS and global route, and the new build runs
        beside the base in the release build on its own 7 threads.
-     - open: the release build has not run. Low-power build 1 took 70
-       minutes from the RTL to GDS on 7 threads
+     - release 1.3's build: the three builds with their sign-off runs and
+       own checks took 115 minutes together, the low-power build 77
+       minutes from the RTL to GDS on 7 threads beside the base's 60
    * - L6
      - 507 load cells (1.8 mW) even out leaf loads, and buf_4 leaves are
        more sensitive to them than buf_16 leaves.

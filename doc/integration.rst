@@ -6,13 +6,20 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.2 (commit ``2631e0e``, ``runs/release-1.2.rst``)
-holds two builds. The base is release 1.1's design, rebuilt with release
+specifies. Release 1.3 (commit ``ec5afd5``, ``runs/release-1.3.rst``)
+holds three builds. The base is release 1.1's design, rebuilt with release
 1.1's views, and is described here with figures from release 1.1's record
-unless a run is named. The MIN_COUNT ECO build adds the ``MIN_COUNT``
-register and has a section of its own below. Both are signed off:
-``signoff run --release`` ends in ``SIGNOFF PASS`` on their own clean
-build. The last section lists what is not delivered or not checked.
+unless a run is named. The MIN_COUNT ECO build of release 1.2 adds the
+``MIN_COUNT`` register, and the low-power build implements the same design
+anew at lower power. Each has a section of its own below. All three are
+signed off: ``signoff run --release`` ends in ``SIGNOFF PASS`` for each on
+one clean build, which repeated release 1.2's two builds view for view.
+The chip should take the low-power build. It has the ``MIN_COUNT`` register,
+which resets to 0 and then leaves every class update as in the base, the
+same abstract, and 78.8 mW at the workload against 89.2 mW for the base and
+89.3 mW for the ECO build. Its timing models differ by port from the other
+two, so the chip times it against ``lp/views``. The last section lists what is not delivered or
+not checked.
 
 Hand-off views
 --------------
@@ -110,13 +117,12 @@ Low-power build
 
 The low-power build (``lp/``) is the MIN_COUNT design implemented anew from
 its RTL on the base's floorplan files, with the leaves of its clock tree
-sized for their loads. It is meant to replace the MIN_COUNT ECO build with
-the same abstract at lower power, and it is not yet released: its figures
-below are those of its development build (``runs/lp-1.rst``), which ran
-``signoff run`` on its own in the main checkout. ``make lp-views`` builds
-its views into ``build/lp/flow/views``. Its LEF equals release 1.1's
+sized for their loads. It replaces the MIN_COUNT ECO build with the same
+abstract and the same function at lower power, and is released in release
+1.3. ``make lp-views`` builds its views into
+``build/lp/flow/views``. Its LEF equals release 1.1's
 ``views/dubbo_dca.lef``, which sign-off holds it to, and its timing models
-and SDCs are committed in ``lp/views``.
+and SDCs are committed in ``lp/views``. The figures below are release 1.3's.
 
 ==========================================  ===========  ================
 figure                                      ECO build    low-power build
@@ -155,6 +161,35 @@ The largest moves are at ``pix_tdata[1]`` (a hold requirement of 1.25 ns
 against 0.71 ns and a setup requirement 0.64 ns smaller) and
 ``cand_tdata[59]``. At the fast
 corner every difference is under 0.29 ns.
+
+Every port of the low-power models stays within the budgets that the chip
+was given. ``compare_liberty.py --budgets signoff/dubbo_dca.limits.toml``
+holds each setup and hold requirement and each clock-to-output delay (at the
+10 fF port load) of one model to the port budgets in the limits file, with
+the clock uncertainty added, and counts each budget from the block's mean
+register insertion (from ``make lp-checks``' clock report), taken 5% late or
+early, whichever is worse for the check. The smallest slacks of the four
+``func`` models (``lp/views``, release 1.3) are:
+
+=========================  ======  ================  ================  ================================
+interface                  budget  setup, slow       hold, fast        port
+=========================  ======  ================  ================  ================================
+pixel stream inputs        2.9 ns  +2.585 ns         +0.086 ns         ``pix_tdata[4]``, ``pix_tdata[1]``
+pixel stream ``tready``    2.9 ns  +2.832 ns         +0.168 ns         ``pix_tready``
+contact map inputs         3.6 ns  +1.952 ns         +0.284 ns         ``map_tdata[0]``, ``map_tdata[1]``
+contact map ``tready``     3.6 ns  +2.275 ns         +0.136 ns         ``map_tready``
+``cand_tready``            3.2 ns  +0.037 ns         +0.176 ns         ``cand_tready``
+candidate outputs          3.2 ns  +2.380 ns         +0.034 ns         ``cand_tdata[32]``, ``cand_tdata[11]``
+register port inputs       9 ns    +9.894 ns         +0.092 ns         ``reg_wdata[22]``, ``reg_req``
+register port outputs      9 ns    +10.086 ns        +0.109 ns         ``reg_rdata[9]``, ``reg_rdata[20]``
+=========================  ======  ================  ================  ================================
+
+The worst setup slack is at the slow corner and the worst hold slack at the
+fast corner for every interface. ``cand_tready`` has the least setup margin,
+as in the block's own timing. The shift models pass the same check at the
+50% shift budgets. ``rst_n`` and ``cfg_rst_n`` have no budget in the limits
+and are left out. A limits file with the candidate budget raised to 3.3 ns
+makes the check fail on ``cand_tready`` (-0.063 ns).
 
 Outline, pins and layers
 ------------------------
@@ -331,9 +366,13 @@ Not delivered or not checked
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
-Release 1.1 has no open miss, and ``signoff/pending`` is empty. Its
-thinnest margins are setup (+0.090 ns at the slow corner, on ``cand_tready``
-to the candidate FIFO's entry gates), hold at the fast corner (+0.029 ns)
-and the register skew (0.426 ns of the specification's 0.45 ns). Against
-release 1.0 the east pins stand 1.26 um lower (the LEF gives each pin), and
-the Liberty and SDC views are rebuilt.
+Release 1.3 has no open miss in any of its three builds, and
+``signoff/pending`` is empty. The base's thinnest margins are setup
+(+0.090 ns at the slow corner, on ``cand_tready`` to the candidate FIFO's
+entry gates), hold at the fast corner (+0.029 ns) and the register skew
+(0.426 ns of the specification's 0.45 ns). The low-power build's are the
+register skew (0.440 ns), hold at the fast corner (+0.019 ns) and
+``cand_tready``'s setup against its budget in the models (+0.037 ns).
+
+Against release 1.0 the east pins of every build stand 1.26 um lower (the
+LEF gives each pin), and the Liberty and SDC views are rebuilt.

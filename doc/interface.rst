@@ -375,7 +375,7 @@ ignored.
      - ``MIN_COUNT``
      - RW
      - 0
-     - [11:0] m. A scored contact of fewer than m pixels leaves its class unchanged (see Class update below). MIN_COUNT ECO build only: in release 1.1's build 0x34 is unmapped and reads 0.
+     - [11:0] m. A scored contact of fewer than m pixels leaves its class unchanged (see Class update below). MIN_COUNT ECO and low-power builds only: in release 1.1's build 0x34 is unmapped and reads 0.
 
 Class words
 ~~~~~~~~~~~
@@ -411,9 +411,9 @@ Class update
 ~~~~~~~~~~~~
 
 Every scored contact (det >= 0) updates its class, as ``specification.rst``
-gives. In the MIN_COUNT ECO build, a scored contact whose pixel count n is
-below ``MIN_COUNT`` is scored, counted and sent exactly as any other, and its
-class words are not written. The comparison n < ``MIN_COUNT`` is made once,
+gives. In the MIN_COUNT ECO and low-power builds, a scored contact whose
+pixel count n is below ``MIN_COUNT`` is scored, counted and sent exactly as
+any other, and its class words are not written. The comparison n < ``MIN_COUNT`` is made once,
 when the contact starts scoring, in the same cycle in which it takes k from
 ``FORGET`` and before it reads its class. With ``MIN_COUNT`` = 0 every scored
 contact updates its class, as in release 1.1. Unscored contacts (det < 0)
@@ -467,9 +467,9 @@ Requests that meet
      - the second contact is scored against the written words if the write's ``CLASS_HI`` access reaches the memory before the scorer reads that class for the second contact, else against the first contact's update. The first contact's update never overwrites a word written after its read.
    * - back-to-back contacts of one class
      - each contact reads its class after the previous contact's write has completed
-   * - back-to-back contacts of one class, the first under ``MIN_COUNT`` (ECO build)
+   * - back-to-back contacts of one class, the first under ``MIN_COUNT`` (ECO and low-power builds)
      - the first leaves its class unchanged, so the second is scored against the words that the first read, unless a register write to that class reaches the memory between them, as in the row for such a write
-   * - a ``MIN_COUNT`` write while a contact is being scored (ECO build)
+   * - a ``MIN_COUNT`` write while a contact is being scored (ECO and low-power builds)
      - the contact keeps the comparison made when it started scoring. The written value applies to every contact that starts scoring after the write is executed in the ``clk`` domain, and a contact that starts scoring in the cycle of the write still compares with the old value. Since the request crosses clocks, the port cannot place the write against one cycle, so the order is free for a contact that starts scoring within a request's crossing time of the write.
    * - a geometry write while frames are pending
      - the register takes the value at once and reads it back; registration uses it from the next scan, after a flush or reset

@@ -522,12 +522,15 @@ from its arrivals (``lp/scripts/post_cts.tcl``).
   by the base's scripts and keep their cells. The feeders' taps are chosen
   for a ``buf_16`` delay, so a smaller feeder would drop the lead.
 
-The figures below are those of the development build (run low-power build
-1, ``runs/lp-1.rst``), with levels counted in buffers and gates below the
-``clk`` port and the worst slew at the loads of each level from sign-off's
-extraction. Sized leaves stand at levels 5 to 12. Which nets give the
-slews over 0.25 ns at levels 4, 7 and 9 was not traced; every register
-clock pin sees at most 64 ps at the typical corner (sign-off).
+The figures below are those of low-power build 1 (``runs/lp-1.rst``),
+which release 1.3's build repeated view for view (``runs/release-1.3.rst``),
+with levels counted in buffers and gates below the ``clk`` port and the
+worst slew at the loads of each level from sign-off's extraction. Sized
+leaves stand at levels 5 to 12. The 0.268 ns at level 4 is the correlator's
+product gate, a size-1 gate driving the root buffer of its tree 195 um away.
+Which nets give the slews over 0.25 ns at levels 7 and 9 was not traced.
+Every register clock pin sees at most 64 ps at the typical corner
+(sign-off).
 
 =====  ==================================================  =========  =========
 level  cells                                               slew slow  slew typ
@@ -579,7 +582,8 @@ Release 1.1 is commit ``2a7680f``, signed off by ``signoff run --release``
 on its own clean build (``runs/release-1.1.rst``), whose figures are given
 here. Release 1.2 (``2631e0e``, ``runs/release-1.2.rst``) rebuilt it with
 the same views and adds the MIN_COUNT ECO build, whose figures stand in the
-last column. The layout is below, with the west band of registration logic between
+second column. Release 1.3 (``ec5afd5``, ``runs/release-1.3.rst``) rebuilt
+both with the same views and adds the low-power build, in the last column. The layout is below, with the west band of registration logic between
 ``lb0`` (south) and ``lb1`` (north), the moment column and the class memory
 on the east edge, and the back end and register file in the centre band.
 
@@ -591,48 +595,63 @@ on the east edge, and the back end and register file in the centre band.
    * - size or margin
      - release 1.1
      - MIN_COUNT ECO build
+     - low-power build
    * - logic cells, placed cells
      - 41,662 and 51,847
      - 41,699 and 52,099
+     - 41,699 and 52,043
    * - standard-cell area, utilization after repair
      - 814,165 um2, 61.6%
      - 816,779 um2, 61.7%
+     - 787,118 um2, 60.5%
    * - signal wire, vias
      - 2,713 mm, 352,861
      - 2,761 mm, 355,969
+     - 2,753 mm, 355,643
    * - worst setup slack, slow corner
      - +0.090 ns
      - +0.084 ns
+     - +0.061 ns
    * - worst hold slack, slow and fast corners
      - +0.076 ns, +0.029 ns
      - +0.075 ns, +0.029 ns
+     - +0.081 ns, +0.019 ns
    * - accumulate loop slack, no exception
      - +0.302 ns
      - +0.288 ns
+     - +0.177 ns
    * - mean register insertion of ``clk``, slow corner
      - 1.731 ns
      - 1.744 ns
+     - 1.760 ns
    * - register skew of ``clk``, slow corner
      - 0.426 ns
      - 0.428 ns
+     - 0.440 ns
    * - SRAM clock lead, slow corner
      - 0.511 to 0.598 ns
      - 0.514 to 0.600 ns
+     - 0.521 to 0.643 ns
    * - clock-pin slew, typical corner
      - 103 ps at most
      - 104 ps, no pin over
+     - 64 ps, no pin over
    * - ``cfg_clk`` insertion and skew, slow corner
      - 0.43 ns, 0.01 ns
      - 0.44 ns, 0.02 ns
+     - 0.43 ns, 0.01 ns
    * - hold delay cells
      - 242
      - 242
+     - 273
    * - power at the workload, typical corner
      - 89.2 mW
      - 89.3 mW at the typical corner
+     - 78.8 mW
    * - static drop per rail
      - 0.13% (1.60 mV)
      - 0.13% (1.60 mV)
+     - 0.09% (1.13 mV)
 
 The clock tree is built by the flow's tree builder with trunk buffers up to
 200 um apart and leaf clusters of 8, and then split, balanced and given its
@@ -643,7 +662,11 @@ alternating every 37.8 um, which are the block's supply pins.
 Every target is met in release 1.1. The margins are thin in three places:
 setup (+0.090 ns, on ``cand_tready`` to the candidate FIFO's entry gates),
 hold at the fast corner (+0.029 ns) and the register skew (0.426 ns of
-0.45 ns). Release 1.0 missed two targets: two SRAM inputs of ``mom0`` saw 0.65 ns of
+0.45 ns). Every target is met in the low-power build too, whose margins are
+thinnest at the register skew (0.440 ns), hold at the fast corner
+(+0.019 ns), the class memory's output ``A_DOUT[43]`` (63.0 of 64 fF) and
+``mom0``'s ``B_ADDR[4]`` (0.589 of 0.595 ns of slew). Release 1.0 missed
+two targets: two SRAM inputs of ``mom0`` saw 0.65 ns of
 slew against 0.595 ns and the slot register ``read_slot[1]`` drove 327.5 fF
 against 300 fF, which the ECO now buffers by name, and the register skew was
 0.489 ns.

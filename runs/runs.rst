@@ -351,3 +351,16 @@ routing. Threads is the flow's thread count.
      - 787,118
      - 7
      - ``lp-1.rst``
+   * - release 1.3, three builds
+     - ec5afd5
+     - sign-off of the base, MIN_COUNT ECO and low-power builds in one clean
+       build (SIGNOFF PASS under ``--release``), the first two equal to
+       release 1.2 and the third to low-power build 1, at 78.76 mW
+     - +0.061 (low-power; +0.090 base, +0.084 ECO)
+     - 0.00 (sign-off)
+     - +0.019 (low-power; +0.029 both others)
+     - 0
+     - 0
+     - 787,118 (low-power)
+     - 8 and 7
+     - ``release-1.3.rst``

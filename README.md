@@ -10,40 +10,39 @@ about 41,000 logic cells.
 
 ![Layout of release 1.1, the base of release 1.2](runs/layout-small.png)
 
-Release 1.2 is commit `2631e0e`. It holds two builds, both signed off in
-one clean build (`make signoff SIGNOFF_ARGS=--release` on 8 threads in a
-fresh clone beside this checkout, `runs/release-1.2.rst`):
+Release 1.3 is commit `ec5afd5`. It holds three builds, all signed off in
+one clean build (`make signoff SIGNOFF_ARGS=--release` in a fresh clone
+beside this checkout, the low-power build on 7 threads beside the other two
+on 8, `runs/release-1.3.rst`):
 
 - the base, release 1.1's design, rebuilt from the frozen RTL and flow with
-  the same netlist, LEF, Liberty and SDC as release 1.1 (`2a7680f`,
-  `runs/release-1.1.rst`), and
-- the MIN_COUNT ECO build, which adds the `MIN_COUNT` register (0x34) as a
-  functional ECO on the base's routed database (`eco/`), with ports, pins,
-  outline, placement, clock tree and the TopMetal1 grid kept. Only this
-  build has the register, and release 1.1's design reads 0x34 as 0.
+  the same views as release 1.1 (`2a7680f`, `runs/release-1.1.rst`),
+- the MIN_COUNT ECO build of release 1.2, which adds the `MIN_COUNT`
+  register (0x34) as a functional ECO on the base's routed database
+  (`eco/`), with ports, pins, outline, placement, clock tree and the
+  TopMetal1 grid kept, rebuilt with release 1.2's views
+  (`runs/release-1.2.rst`), and
+- the low-power build (`lp/`), the MIN_COUNT design implemented anew from
+  its RTL on the base's floorplan files, with the leaves of its clock tree
+  sized for their loads. It has the same abstract and function as the ECO
+  build at 78.8 mW against 89.3 mW at the workload (`runs/lp-1.rst`).
 
-`signoff run --release` ends in `SIGNOFF PASS` for both `dubbo_dca` and
-`dubbo_dca-min_count`, nothing is pending in `signoff/pending`, and the
-project's own checks pass on both builds. Release 1.0 (`c89ee7d`) was not
-signed off (`runs/release-1.0.rst`).
-
-A third build is in development for the next release: the low-power build
-(`lp/`), the MIN_COUNT design implemented anew from its RTL on the base's
-floorplan files, with the leaves of its clock tree sized for their loads,
-as a drop-in replacement for the ECO build with the same abstract.
-Its development build (`runs/lp-1.rst`, commit `3a50425`, 7 threads) ends
-`signoff run signoff/dubbo_dca_lp.toml` in `SIGNOFF PASS` at 78.8 mW
-against 89.3 mW, with the same LEF, and the own checks pass on it. It has
-not yet run in a release build with the other two, so it is not released,
-and its figures below name that run.
+`signoff run --release` ends in `SIGNOFF PASS` for `dubbo_dca`,
+`dubbo_dca-min_count` and `dubbo_dca-lp`, nothing is pending in
+`signoff/pending`, and the project's own checks pass on all three builds.
+The chip should take the low-power build: `MIN_COUNT` resets to 0, which
+leaves every class update as in the base, and its LEF is release 1.1's, but
+its Liberty and SDC views (`lp/views`) differ by port from the other two,
+so the chip times it against them (integration notes). Release 1.0
+(`c89ee7d`) was not signed off (`runs/release-1.0.rst`).
 
 ## Targets
 
-The base column is release 1.1's record, which the base build of release 1.2
-reproduced. The ECO column is release 1.2's build, and the low-power column
-is low-power build 1, not yet released.
+The base column is release 1.1's record and the ECO column release 1.2's
+build, which release 1.3's build reproduced view for view. The low-power
+column is release 1.3's build, which gave the figures of low-power build 1.
 
-| target | specification | base (release 1.1 design) | MIN_COUNT ECO build | low-power build 1 |
+| target | specification | base (release 1.1 design) | MIN_COUNT ECO build | low-power build |
 |---|---|---|---|---|
 | compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.090 ns | setup slack +0.084 ns | setup slack +0.061 ns |
 | hold, all corners | 0.05 ns uncertainty | +0.076 ns (slow corner), +0.029 ns (fast) | +0.075 ns (slow), +0.029 ns (fast) | +0.081 ns (slow), +0.019 ns (fast) |
@@ -58,8 +57,8 @@ is low-power build 1, not yet released.
 | static IR drop | 3% per rail | 0.13% (1.60 mV), fed at assumed TopMetal2 crossings | 0.13% (1.60 mV) | 0.09% (1.13 mV) |
 | clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.426 ns, insertion 1.731 ns, lead 0.511 to 0.598 ns | skew 0.428 ns, insertion 1.744 ns, lead 0.514 to 0.600 ns | skew 0.440 ns, insertion 1.760 ns (16 ps over the ECO build's), lead 0.521 to 0.643 ns |
 | clock-pin slew | at most 150 ps at the typical corner | 103 ps, no pin over | 104 ps, no pin over | 64 ps, no pin over |
-| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) | 0.173 ns (`clk`), 0.009 ns (`cfg_clk`) | 0.215 ns |
-| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 | met: worst 0.525 of 0.595 ns, 296.3 of 300 fF, fanout 8 of 8 | met |
+| port skew | within 0.5 ns of the mean | 0.176 ns (`clk`), 0.007 ns (`cfg_clk`) | 0.173 ns (`clk`), 0.009 ns (`cfg_clk`) | 0.215 ns (`clk`) |
+| slew, capacitance, fanout | Liberty's limits | met: worst 0.556 of 0.595 ns, 296.4 of 300 fF, fanout 4 of 8 | met: worst 0.525 of 0.595 ns, 296.3 of 300 fF, fanout 8 of 8 | met: worst 0.589 of 0.595 ns (`mom0` `B_ADDR[4]`), 63.0 of 64 fF (class memory `A_DOUT[43]`), fanout 8 of 8 |
 | scan | full scan, eight chains | 5,190 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes | 5,203 flops in 8 chains, shift simulation passes |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed and rebuilt equal | built and checked by `make eco-views`, LEF equal to the base, Liberty and SDC in `eco/views` | built and checked by `make lp-views`, LEF equal to the base, Liberty and SDC in `lp/views` |
@@ -130,6 +129,7 @@ design checks of the low-power build (`make lp-ci`).
 | `make lp-signoff` | its views, `signoff run signoff/dubbo_dca_lp.toml` and the own checks on it |
 | `make lp-judge LP_JUDGE=grt` | clock report, clock power and worst paths of its tree at CTS or global route |
 | `make lp-power`, `make lp-picture` | power by group, tree and cell for the ECO and low-power builds, and the layout with the clock tree drawn |
+| `python3 scripts/compare_liberty.py` | two Liberty models compared arc by arc, or with `--budgets` one model held to the port budgets of a limits file |
 
 A flow stage is redone when the content of its inputs changes
 (`scripts/stage_dates.py`), so a fresh checkout keeps the results of a build
