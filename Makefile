@@ -13,6 +13,7 @@ include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
 include lp/lp.mk
+include g150/g150.mk
 
 # MODEL AND CASES
 model: proof
@@ -36,6 +37,7 @@ ci: model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-ci
 	$(MAKE) lp-ci
+	$(MAKE) g150-ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -17,7 +17,8 @@ block, as AXI4-Stream allows: it selects the candidate FIFO's head register
 and drives the FIFO's pop logic and the enables of its entry clock gates in
 the cycle in which it arrives. Its 3.2 ns input budget therefore leaves less
 than a cycle of logic, and it is the block's worst setup path (see
-``integration.rst``).
+``integration.rst``). In the 150 MHz grade it selects only the head register,
+``cand_tvalid`` and the FIFO's read side (see Candidate stream).
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +240,11 @@ One record leaves for every contact, in the order of the contacts' last
 pixels. ``cand_tvalid`` stays high until the transfer, and the record does not
 change while it waits. The FIFO holds eight records. The front end holds when
 fewer than four are free, so no record is ever dropped.
+
+In the 150 MHz grade the free entries are counted as if the head record
+stayed in a cycle that takes it, so the front end may hold one cycle longer
+after a transfer. Records leave at most one in 32 cycles, so this costs no
+throughput, and the stream is otherwise the same in every build.
 
 .. list-table:: Record (``cand_tdata``)
    :header-rows: 1

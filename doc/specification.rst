@@ -575,6 +575,79 @@ level  cells                                               slew slow  slew typ
      - 25.0 mW of 89.3 mW
      - 14.8 mW of 78.8 mW
 
+The 150 MHz grade
+-----------------
+
+The grade (``g150/``) is the MIN_COUNT design with a speed patch of its own
+(``g150/speed.patch``, applied to the patched copy after
+``eco/min_count.patch``), implemented on the base's floorplan files with the
+low-power build's clock sizing and closed at 6.666 ns. Function, register
+map, record format and the stream rules of ``interface.rst`` are those of the
+MIN_COUNT build, and the testbench, model and cases are the same.
+
+Clocking
+~~~~~~~~
+
+``clk`` runs at 6.666 ns in ``func``. ``cfg_clk``, the shift clocks, the
+uncertainties, the derates and the port budgets of the pixel, map, candidate
+and register ports are unchanged, so each input and output keeps its budget
+in nanoseconds and the logic behind it loses 0.476 ns. The scan ports keep
+half of each clock's period (3.333 ns on ``clk``), and the bound on the
+crossings and resets is one compute period (6.666 ns), which is still under
+two receiving cycles. The clock tree targets are those of the base (mean
+insertion at most 1.9 ns, skew at most 0.45 ns, clock-pin slew at most
+150 ps typical).
+
+The SRAM lead window follows from the read and hold paths at the slow corner.
+
+* Read. A lead L leaves 6.666 + L - 1.05 x 5.40 - 0.21 = 0.786 + L ns for
+  the DOUT wire and the capture flop's setup (0.2 to 0.35 ns). At L = 0.5 ns
+  this is 1.29 ns, about 1.0 ns of wire as at 7.142 ns, because the lead is
+  added and not taken from the period.
+* Hold. The input hold of 0.85 to 1.38 ns does not depend on the period, so
+  the floor of 0.5 ns stays, and the delay cells cover the rest.
+* Write. Address and data from f1 must meet the macros' (negative) setup
+  with the lead taken off the cycle, which leaves over 5 ns at L = 0.8 ns.
+
+The window therefore stays 0.5 to 0.8 ns.
+
+Schedule
+~~~~~~~~
+
+The speed patch adds no stage to any schedule.
+
+* Record latency. The back end's fixed schedule of 38 cycles from the drain
+  to the record is unchanged, and the testbench reads 50 cycles from the map
+  transfer of the last entry, 14 under the 64 allowed.
+* Same-class contacts. The scorer writes its class's last word in step 42
+  (counted from the drain), and a contact drained 32 cycles later reads its
+  class in its own step 13, which is step 45 of the first. The statistics
+  unit is free from step 31, and its multiplier issues (steps 23 to 27 and
+  34 to 36) stay where they were. The two steps between write and read are
+  all that an added multiplier stage could take, since it would move the
+  write by two dependent products, to step 44, so none was added.
+
+Speed patch
+~~~~~~~~~~~
+
+* Candidate FIFO. ``cand_tready`` selects only the head register,
+  ``cand_tvalid``, the read pointer and the occupancy count. A new record is
+  written to the queue whenever the head is held, so the entry-gate enables
+  come from registered state. When the head is taken from an empty queue,
+  the record also goes straight to the head and the read pointer passes over
+  its entry. The room signal counts the head as held in a cycle that takes
+  it, which keeps one more entry in reserve.
+* Multiplier operands. The statistics unit selects its b operand a step
+  ahead of each issue into a register of its own (33 bits, clock-gated),
+  and its a selects are flops decoded a step ahead. Its sources settle at
+  least one step before their issue, while the reciprocal on the a side
+  settles only in its first issue step, so the a operand keeps its select.
+* Accumulate loop. Each lane's adder is built from 8-bit blocks added with
+  and without a carry in and picked by the carry of the block below. The
+  loop still holds one select, one add and the write register, with no
+  exception. Synthesis maps a plain add as a ripple carry over the whole
+  width, the loop's worst path at global route.
+
 As built
 --------
 

@@ -223,6 +223,11 @@ Every figure of ``runs/lp-1.rst`` therefore holds for the release, and the
 power report of ``make lp-power`` on this build equals the development
 build's line by line.
 
+The table is written from the three manifests by ``scripts/checksum_table.py``
+(``python3 scripts/checksum_table.py base=build/flow/views/manifest.txt ...``).
+It replaces a typed table whose base ``dubbo_dca.pg.v`` entry ended in 0
+instead of d.
+
 .. list-table:: View checksums (sha256, first 16 digits)
    :header-rows: 1
 
@@ -239,7 +244,7 @@ build's line by line.
      - ``25a7263be97b879e``
      - ``acb7415467c7faf5``
    * - ``dubbo_dca.pg.v``
-     - ``3ba0560a25a73030``
+     - ``3ba0560a25a7303d``
      - ``d16e45d17f834dda``
      - ``f8a1f68d5e085c95``
    * - ``dubbo_dca_slow.spef``

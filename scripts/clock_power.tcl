@@ -65,20 +65,45 @@ foreach port {clk cfg_clk} {
 }
 
 # ACTIVITY OF THE GATED TREES
-# With DCA_ANNOTATE=1 the activity file is this build's own, and every pin
-# takes its activity by name, as in sign-off's power report. Otherwise the
-# file is another build's, and only the gates' rates are carried over.
-set annotate [expr {[info exists ::env(DCA_ANNOTATE)] && $::env(DCA_ANNOTATE)}]
-if {$annotate} {
+# With DCA_ANNOTATE=1 every pin takes its activity by name, as in sign-off's
+# power report. Otherwise the file is another build's, and only the gates'
+# rates are carried over. For a build of another netlist, DCA_ANNOTATE=registers
+# takes by name only the pins of flops and macros, whose names the netlists
+# share, and leaves the logic to the activity propagated from them, and
+# DCA_ACTIVITY_SCALE moves the workload to another clock period.
+set annotate [expr {[info exists ::env(DCA_ANNOTATE)] ? $::env(DCA_ANNOTATE) : 0}]
+set activity_scale [expr {[info exists ::env(DCA_ACTIVITY_SCALE)] ? $::env(DCA_ACTIVITY_SCALE) : 1.0}]
+# A flop's name carries the type that synthesis gave it ($_DFF_PN0_,
+# $_DFFE_PN0P_), which another netlist may change, so in that mode the type
+# is left out of the match.
+proc ::register_key {name} {
+  regsub {\$_[A-Z0-9_]+\.} $name . name
+  return $name
+}
+if {$annotate eq "registers"} {
+  foreach name [array names ::so::activity] {
+    set ::so::register_activity([::register_key $name]) $::so::activity($name)
+  }
+}
+if {$annotate ne "0"} {
   set annotated 0
   foreach pin [get_pins -hierarchical *] {
     set name [string map {\\ {} / .} [get_full_name $pin]]
-    if {[info exists ::so::activity($name)]} {
-      sta::set_power_pin_activity $pin {*}$::so::activity($name)
-      incr annotated
+    if {$annotate eq "registers"} {
+      set cell [[$pin instance] liberty_cell]
+      if {$cell eq "NULL" || ![regexp {^(sg13g2_(s?df|dl)|RM_)} [get_name $cell]]} continue
+      set key [::register_key $name]
+      if {![info exists ::so::register_activity($key)]} continue
+      lassign $::so::register_activity($key) density duty
+    } elseif {[info exists ::so::activity($name)]} {
+      lassign $::so::activity($name) density duty
+    } else {
+      continue
     }
+    sta::set_power_pin_activity $pin [expr {$density * $activity_scale}] $duty
+    incr annotated
   }
-  puts "activity: $annotated pins annotated by name"
+  puts "activity: $annotated pins annotated by name, rates scaled by $activity_scale"
 }
 set clock_density [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
 set rates [dict create clk 1.0 cfg_clk 1.0]
@@ -87,13 +112,17 @@ foreach entry $cells {
   if {$role ne "gate"} continue
   set key "[string map {\\ {}} [$inst getName]].GCLK"
   if {![info exists ::so::activity($key)]} {
-    verdict 0 "the activity file has no rate for $key"
+    if {$annotate eq "0"} {
+      verdict 0 "the activity file has no rate for $key"
+    }
+    puts "activity: no rate for $key, so its tree takes the activity propagated from its enable"
+    continue
   }
   dict set rates [$inst getName] [expr {[lindex $::so::activity($key) 0] / $clock_density}]
 }
 foreach entry $cells {
   lassign $entry inst tree role
-  if {!$annotate && [dict exists $rates $tree] && $tree ne "clk" && $tree ne "cfg_clk"} {
+  if {$annotate eq "0" && [dict exists $rates $tree] && $tree ne "clk" && $tree ne "cfg_clk"} {
     set rate [dict get $rates $tree]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [$iterm isInputSignal] && $role eq "gate"} continue
@@ -133,8 +162,9 @@ foreach entry $cells {
 puts [format "%-58s %6s %6s %9s" tree rate cells mW]
 foreach name [lsort [dict keys $by_tree]] {
   lassign [dict get $by_tree $name] count sum
-  set rate [expr {[dict exists $rates $name] ? [dict get $rates $name] : 1.0}]
-  puts [format "%-58s %6.3f %6d %9.3f" $name $rate $count [expr {$sum * 1e3}]]
+  set key [lindex $name 0]
+  set rate [expr {[dict exists $rates $key] ? [format %.3f [dict get $rates $key]] : "-"}]
+  puts [format "%-58s %6s %6d %9.3f" $name $rate $count [expr {$sum * 1e3}]]
 }
 puts [format "\n%-8s %-16s %6s %9s" role cell cells mW]
 foreach key [lsort [dict keys $by_cell]] {
