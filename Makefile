@@ -49,14 +49,17 @@ ci: model
 # on the base's final database, with its own views, sign-off and checks. The
 # low-power build runs beside the base on its own threads (lp/lp.mk), once
 # the base's site files and the patched copy exist, and writes its log to
-# build/lp/lp-signoff.log. Each runs to the end before the target fails, so
-# a failing view check still leaves a sign-off report.
+# build/lp/lp-signoff.log. The 150 MHz grade (g150/g150.mk) starts when the
+# base's layout is done, so that at most three flows share the machine, and
+# writes its log to build/g150/g150-signoff.log. Each runs to the end before
+# the target fails, so a failing view check still leaves a sign-off report.
 signoff:
 	$(MAKE) floorplan eco-src
-	mkdir -p build/lp
-	status=0; \
+	mkdir -p build/lp build/g150
+	status=0; grade=; \
 	$(MAKE) lp-signoff > build/lp/lp-signoff.log 2>&1 & low_power=$$!; \
 	if $(MAKE) final; then \
+		$(MAKE) g150-signoff > build/g150/g150-signoff.log 2>&1 & grade=$$!; \
 		$(MAKE) views-build || status=1; \
 		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) -k own-checks || status=1; \
@@ -66,7 +69,9 @@ signoff:
 		status=1; \
 	fi; \
 	wait $$low_power || status=1; \
+	if [ -n "$$grade" ]; then wait $$grade || status=1; else status=1; fi; \
 	grep -h "^SIGNOFF\|^PASS \|^FAIL \|^Error" build/lp/lp-signoff.log; \
+	grep -h "^SIGNOFF\|^PASS \|^FAIL \|^Error" build/g150/g150-signoff.log; \
 	exit $$status
 
 clean:

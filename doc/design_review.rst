@@ -501,3 +501,90 @@ it (L1 to L8). Each row gives the run that covers it.
      - minor
      - ``signoff/dubbo_dca-lp.limits.toml`` holds only the power goal.
      - ``lock`` group of ``dubbo_dca-lp``
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan for a fourth build, the low-power build's design closed at
+6.666 ns with a speed patch of its own and a power goal of 85.7 mW, was
+reviewed against the requirements, the released project and the kit's
+Liberty before work on it (G1 to G8). Each row gives the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Under the workload the bench holds ``cand_tready`` high. With a
+       registered ready, the head record taken in cycle t is seen as taken
+       only at the end of t+1, so ``cand_tdata`` still shows it in t+1 and
+       it is sent twice.
+     - serious
+     - ``cand_tready`` stays combinational. It selects only the head
+       register (through ``dca_late_select``), ``cand_tvalid`` and the read
+       side, and the entry-gate enables and the room flag come from
+       registered state.
+     - the bench's twelve runs on the patched RTL (``make g150-ci``) and on
+       the netlist (sign-off's ``gatesim`` of ``dubbo_dca-150``,
+       ``runs/g150-2.rst``)
+   * - G2
+     - Release 1.1's operands read -1.487 ns at placement and signed off at
+       +0.090 ns, so a gate at placement sends to the RTL classes that the
+       flow closes.
+     - serious
+     - Classes are listed and judged at global route (``make g150-judge``),
+       and placement figures are not used.
+     - trials 1 to 5 (``runs/g150-1.rst``) and the routed build's sign-off
+       figures (``runs/g150-2.rst``)
+   * - G3
+     - Scaling gives 84.4 mW against 85.7 mW, and a stage of 153 flops
+       across the lanes costs about 1.0 mW.
+     - minor
+     - Power at the workload is judged at global route in every trial, with
+       the judged netlist's own activity. The speed patch adds 36 flops, 33
+       of them behind a clock gate, and no stage.
+     - power column of ``runs/g150-1.rst`` (85.0 to 85.7 mW at global
+       route) and ``power_mw`` at sign-off
+   * - G4
+     - With a 0.5 ns lead, 6.666 + 0.5 - 1.05 x 5.40 - 0.21 = 1.29 ns is left
+       for the DOUT wire and the capture flop's setup, not 0.6 ns.
+     - minor
+     - The window is derived in the specification (the 150 MHz grade) and
+       stays 0.5 to 0.8 ns, with hold setting its floor.
+     - SRAM read paths' slack at sign-off and each macro's lead in
+       ``make clock-report``, which now lists every macro clock pin
+   * - G5
+     - The scorer has about two cycles of schedule to spare against the
+       32-cycle spacing, so one added multiplier stage would let a
+       same-class contact read its class before the update is written.
+     - minor
+     - The speed patch adds no stage. The b operand is selected a step
+       ahead into a register, and the issue steps stay where they were.
+     - the directed run's back-to-back same-class contacts on the patched
+       RTL and netlist, and the bounds in the specification
+   * - G6
+     - Including the base's limits after a file with one clock entry makes
+       the period depend on the order of a list.
+     - minor, not taken
+     - The locked ``signoff/dubbo_dca-150.limits.toml`` repeats every limit
+       and stands alone.
+     - ``lock`` and ``sdc`` groups of ``dubbo_dca-150``
+   * - G7
+     - A fourth build adds about 96 minutes to the release build.
+     - minor
+     - ``make signoff`` starts the grade when the base's layout is done, so
+       that at most three flows share the machine.
+     - the release 1.4 build's stage times (not yet run)
+   * - G8
+     - Counting only sequential cells still lets a register on a trunk net
+       delay its whole subtree.
+     - minor
+     - Such a register is delayed by buffers ahead of its own clock pin.
+     - the balance's log (45 registers on trunk nets judged at their own
+       pins in trial 3) and the clock report of the routed build

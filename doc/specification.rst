@@ -636,7 +636,10 @@ Speed patch
   come from registered state. When the head is taken from an empty queue,
   the record also goes straight to the head and the read pointer passes over
   its entry. The room signal counts the head as held in a cycle that takes
-  it, which keeps one more entry in reserve.
+  it, which keeps one more entry in reserve. The head's select is one
+  ``sg13g2_mux2_1`` per bit behind the wrapper ``dca_late_select``, because
+  synthesis otherwise merged it into the queue's read mux, and the gate that
+  then took ``cand_tready`` drove a long wire to the register.
 * Multiplier operands. The statistics unit selects its b operand a step
   ahead of each issue into a register of its own (33 bits, clock-gated),
   and its a selects are flops decoded a step ahead. Its sources settle at
@@ -647,6 +650,33 @@ Speed patch
   loop still holds one select, one add and the write register, with no
   exception. Synthesis maps a plain add as a ripple carry over the whole
   width, the loop's worst path at global route.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaves are sized as in the low-power build, and the base's splits,
+SRAM feeds and hold repair follow. The balance is this build's own
+(``g150/scripts/clock_balance.tcl``), with the base's procedures.
+
+* Each clock gate more than 20 um from the root buffer of its tree is
+  placed beside it before any arrival is judged
+  (``g150/scripts/gate_placement.tcl``). The correlator's product gate stood
+  187 um away.
+* Only the clock pins of edge-triggered registers count as registers, so a
+  load cell is never taken for one. A leaf net drives registers only. A
+  register on a trunk net, which also drives buffers or gates, is judged on
+  its own and delayed by buffers ahead of its own clock pin, so that its
+  subtree does not move.
+* Leaves are held within 0.12 ns of the register mean, against 0.18 ns in
+  the base, because at 6.666 ns early capture registers cost the loop and
+  the increments about 0.2 ns at global route.
+* A gate whose registers arrive more than 80 ps after the mean takes its
+  clock from an earlier net of its branch, as a late leaf's driver does,
+  and the gate pass that delays early gates runs again after the leaf pass
+  against the new mean.
+* Case analysis on ``scan_en`` is lifted around every ``repair_design``
+  after placement (``g150/scripts/scan_enable.tcl``), since the tool skips
+  a net that case analysis holds constant.
 
 As built
 --------

@@ -31,6 +31,7 @@ foreach library [[ord::get_db] getLibs] {
 # pin, in ns, by clock, corner and kind of sink.
 set arrivals {}
 set slow_arrival {}
+set macro_arrival {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {![$clock is_propagated]} {
@@ -56,6 +57,9 @@ foreach clock [all_clocks] {
     }
     if {$kind eq "registers" && [dict exists $latest slow]} {
       dict set slow_arrival $pin [dict get $latest slow]
+    }
+    if {$kind eq "macros" && $name eq "clk"} {
+      dict set macro_arrival [get_full_name $pin] $latest
     }
   }
 }
@@ -120,6 +124,11 @@ foreach corner {slow fast} {
   set least [expr {$mean - $high}]
   set most [expr {$mean - $low}]
   puts [format "SRAM clocks lead the register mean by %.3f to %.3f ns at the %s corner" $least $most $corner]
+  foreach pin [lsort [dict keys $macro_arrival]] {
+    if {[dict exists $macro_arrival $pin $corner]} {
+      puts [format "  %-52s lead %.3f ns" $pin [expr {$mean - [dict get $macro_arrival $pin $corner]}]]
+    }
+  }
   if {$corner eq "slow" && $early_range ne ""} {
     lassign $early_range floor ceiling
     if {$least < $floor || $most > $ceiling} {

@@ -180,11 +180,11 @@ puts "clock balance: [llength $trunk_registers] registers on trunk nets, $trunk_
 eval [::dca_base_text $base_balance "# A late leaf's driver moves" "# LONG REGISTER STUBS"]
 
 # LATE GATES
-# A gate whose registers arrive on average more than the leaf window after
+# A gate whose registers arrive on average more than DCA_BALANCE_WINDOW after
 # the mean takes its clock from an earlier net of its branch, chosen as for a
 # late leaf's driver. In trial 3 the scorer's contact gate and the class
-# register gate stood at 2.10 and 2.07 ns against a mean of 1.84 ns, and the
-# gate pass only ever delays.
+# register gate stood at 2.10 and 2.07 ns against a mean of 1.84 ns at
+# global route, and the gate pass only ever delays.
 proc ::dca_earlier_gate_net {gate excess branch_nets reach} {
   set clock_net [[$gate findITerm CLK] getNet]
   set branch [::dca_branch $clock_net]
@@ -222,7 +222,7 @@ foreach gate [$block getInsts] {
     expr {[dict exists $register_pins [sta::sta_to_db_pin $pin]] ? $pin : [continue]}
   }]
   set gate_mean [::dca_mean_arrival $pins]
-  if {$gate_mean eq "" || $gate_mean - $mean <= $leaf_window} continue
+  if {$gate_mean eq "" || $gate_mean - $mean <= $::env(DCA_BALANCE_WINDOW)} continue
   set target [::dca_earlier_gate_net $gate [expr {$gate_mean - $mean}] $branch_nets $reach]
   if {$target eq ""} {
     puts [format "clock balance: gate %s late by %.3f ns, no earlier net in reach" [$gate getName] [expr {$gate_mean - $mean}]]
