@@ -364,3 +364,58 @@ routing. Threads is the flow's thread count.
      - 787,118 (low-power)
      - 8 and 7
      - ``release-1.3.rst``
+   * - 150 MHz trial 1
+     - --
+     - global route, MIN_COUNT design at 6.666 ns
+     - -0.560
+     - -1.41
+     - +0.060
+     - 0
+     - --
+     - 790,115
+     - 7
+     - ``g150-1.rst``
+   * - 150 MHz trial 2
+     - --
+     - global route, speed patch 1
+     - -0.665
+     - -10.11
+     - -0.048
+     - 0
+     - --
+     - 810,465
+     - 7
+     - ``g150-1.rst``
+   * - 150 MHz trial 3
+     - --
+     - global route, speed patch 2, this build's clock scripts
+     - -0.355
+     - -4.77
+     - +0.056
+     - 0
+     - --
+     - 797,525
+     - 7
+     - ``g150-1.rst``
+   * - 150 MHz trial 4
+     - 7dd0f05
+     - global route, leaf window 0.12 ns
+     - -1.356
+     - -59.51
+     - +0.059
+     - 0
+     - --
+     - 797,415
+     - 7
+     - ``g150-1.rst``
+   * - 150 MHz trial 5
+     - 7f2e760
+     - global route, speed patch 3
+     - -0.723
+     - -10.81
+     - +0.061
+     - 0
+     - --
+     - 808,295
+     - 7
+     - ``g150-1.rst``
