@@ -60,12 +60,18 @@ g150-grt: g150-cts
 		--results $(G150_RESULTS)/5_1_grt.odb -- $(G150_ORFS) do-grt
 
 # The routed ECO is the low-power build's, with the case analysis on scan_en
-# lifted around its repairs. It is set here rather than in g150/config.mk,
-# whose content every stage from synthesis depends on.
+# lifted around its repairs, and it runs in a session of its own on the
+# routed database (g150/scripts/route_session.tcl). Both are set here rather
+# than in g150/config.mk, whose content every stage from synthesis depends on.
 g150-route: g150-grt
 	$(G150_STAGE) route --after grt --inputs flow/scripts/route_eco.tcl flow/scripts/extract.tcl lp/scripts/route_eco.tcl \
-		g150/scripts/route_eco.tcl g150/scripts/scan_enable.tcl --results $(G150_RESULTS)/5_route.odb -- \
-		$(G150_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/g150/scripts/route_eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		g150/scripts/route_eco.tcl g150/scripts/scan_enable.tcl g150/scripts/route_session.tcl \
+		--results $(G150_RESULTS)/5_route.odb -- bash -c '\
+		rm -f $(G150_RESULTS)/5_2_route_eco.done && \
+		$(G150_ORFS) POST_DETAIL_ROUTE_TCL= do-5_2_route && \
+		$(G150_ORFS) RUN_SCRIPT=$(CURDIR)/g150/scripts/route_session.tcl RUN_LOG_NAME_STEM=5_2_route_eco run && \
+		test -f $(G150_RESULTS)/5_2_route_eco.done && \
+		$(G150_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 g150-final: g150-route
 	$(G150_STAGE) final --after route --results $(G150_RESULTS)/6_final.odb $(G150_RESULTS)/6_final.gds -- \

@@ -36,6 +36,16 @@ its Liberty and SDC views (`lp/views`) differ by port from the other two,
 so the chip times it against them (integration notes). Release 1.0
 (`c89ee7d`) was not signed off (`runs/release-1.0.rst`).
 
+A fourth build, the 150 MHz grade (`g150/`, `signoff/dubbo_dca_150.toml`),
+is in development and not signed off. It is the MIN_COUNT design with a
+speed patch of its own (`g150/speed.patch`), on the base's floorplan files
+and the low-power build's clock sizing, at 6.666 ns and a power goal of
+85.7 mW. Five trials at global route (`runs/g150-1.rst`) closed the
+multiplier operands, `cand_tready` and the clock tree, and left the
+accumulate loop, the scorer's variance increment and one increment product
+below zero on weak gates at the end of long wires. The routed builds are in
+`runs/g150-2.rst`. A 150 MHz chip has no signed-off build yet.
+
 ## Targets
 
 The base column is release 1.1's record and the ECO column release 1.2's
@@ -106,8 +116,10 @@ proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
 lock,design,bench,coverage,mutants`, the same checks on the patched copy of
 the MIN_COUNT ECO (`make eco-ci`), the flow through global placement,
 `signoff run --early` on the placed database, `scripts/check_floorplan.py`
-and the scan shift simulation on the placed netlist, and the lock and
-design checks of the low-power build (`make lp-ci`).
+and the scan shift simulation on the placed netlist, the lock and
+design checks of the low-power build (`make lp-ci`), and the lock, design,
+bench, coverage and mutant checks of the 150 MHz grade's patched copy
+(`make g150-ci`).
 
 | command | result |
 |---|---|
@@ -129,6 +141,10 @@ design checks of the low-power build (`make lp-ci`).
 | `make lp-signoff` | its views, `signoff run signoff/dubbo_dca_lp.toml` and the own checks on it |
 | `make lp-judge LP_JUDGE=grt` | clock report, clock power and worst paths of its tree at CTS or global route |
 | `make lp-power`, `make lp-picture` | power by group, tree and cell for the ECO and low-power builds, and the layout with the clock tree drawn |
+| `make g150-grt`, `make g150-final` | the 150 MHz grade from the patched RTL to global route or to GDS, under `build/g150` |
+| `make g150-judge` | endpoints below zero by class, worst paths, clock report and power at the workload of its global route (or `G150_JUDGE=cts`) |
+| `make g150-signoff`, `make g150-ci` | its views, `signoff run signoff/dubbo_dca_150.toml` and the own checks on it, and its patched copy's `lock,design,bench,coverage,mutants` |
+| `python3 scripts/checksum_table.py` | a record's view checksum table from the views' manifests |
 | `python3 scripts/compare_liberty.py` | two Liberty models compared arc by arc, or with `--budgets` one model held to the port budgets of a limits file |
 
 A flow stage is redone when the content of its inputs changes
@@ -149,4 +165,5 @@ folder that it shares.
 | `views/` | the committed hand-off views (LEF, Liberty, SDC) |
 | `eco/` | the MIN_COUNT ECO: the patch, its stages and the ECO build's Liberty and SDC views |
 | `lp/` | the low-power build: its configuration, stages, clock sizing, routed ECO changes and Liberty and SDC views |
+| `g150/` | the 150 MHz grade: its speed patch, configuration, SDC, stages and clock scripts |
 | `runs/` | run table and records |
