@@ -530,9 +530,9 @@ covers it.
        register (through ``dca_late_select``), ``cand_tvalid`` and the read
        side, and the entry-gate enables and the room flag come from
        registered state.
-     - the bench's twelve runs on the patched RTL (``make g150-ci``) and on
-       the netlist (sign-off's ``gatesim`` of ``dubbo_dca-150``,
-       ``runs/g150-2.rst``)
+     - the bench's twelve runs on the patched RTL (``make g150-ci``); the
+       netlist runs (sign-off's ``gatesim`` of ``dubbo_dca-150``) wait for
+       the grade's first sign-off
    * - G2
      - Release 1.1's operands read -1.487 ns at placement and signed off at
        +0.090 ns, so a gate at placement sends to the RTL classes that the
@@ -540,8 +540,8 @@ covers it.
      - serious
      - Classes are listed and judged at global route (``make g150-judge``),
        and placement figures are not used.
-     - trials 1 to 5 (``runs/g150-1.rst``) and the routed build's sign-off
-       figures (``runs/g150-2.rst``)
+     - trials 1 to 5 (``runs/g150-1.rst``) and the routed ECO's rounds
+       (``runs/g150-2.rst``), after which one lane is left below zero
    * - G3
      - Scaling gives 84.4 mW against 85.7 mW, and a stage of 153 flops
        across the lanes costs about 1.0 mW.
@@ -550,15 +550,16 @@ covers it.
        the judged netlist's own activity. The speed patch adds 36 flops, 33
        of them behind a clock gate, and no stage.
      - power column of ``runs/g150-1.rst`` (85.0 to 85.7 mW at global
-       route) and ``power_mw`` at sign-off
+       route); ``power_mw`` at sign-off is not yet measured
    * - G4
      - With a 0.5 ns lead, 6.666 + 0.5 - 1.05 x 5.40 - 0.21 = 1.29 ns is left
        for the DOUT wire and the capture flop's setup, not 0.6 ns.
      - minor
      - The window is derived in the specification (the 150 MHz grade) and
        stays 0.5 to 0.8 ns, with hold setting its floor.
-     - SRAM read paths' slack at sign-off and each macro's lead in
-       ``make clock-report``, which now lists every macro clock pin
+     - each macro's lead at global route (0.555 to 0.696 ns in trial 5,
+       from ``make clock-report``, which now lists every macro clock pin);
+       the SRAM read paths at sign-off are not yet measured
    * - G5
      - The scorer has about two cycles of schedule to spare against the
        32-cycle spacing, so one added multiplier stage would let a
@@ -567,7 +568,8 @@ covers it.
      - The speed patch adds no stage. The b operand is selected a step
        ahead into a register, and the issue steps stay where they were.
      - the directed run's back-to-back same-class contacts on the patched
-       RTL and netlist, and the bounds in the specification
+       RTL (``make g150-ci``) and the bounds in the specification; the
+       netlist run waits for the grade's first sign-off
    * - G6
      - Including the base's limits after a file with one clock entry makes
        the period depend on the order of a list.
@@ -587,4 +589,5 @@ covers it.
      - minor
      - Such a register is delayed by buffers ahead of its own clock pin.
      - the balance's log (45 registers on trunk nets judged at their own
-       pins in trial 3) and the clock report of the routed build
+       pins in trial 3) and the clock report at global route (skew
+       0.433 ns in trial 5)

@@ -581,7 +581,8 @@ The 150 MHz grade
 The grade (``g150/``) is the MIN_COUNT design with a speed patch of its own
 (``g150/speed.patch``, applied to the patched copy after
 ``eco/min_count.patch``), implemented on the base's floorplan files with the
-low-power build's clock sizing and closed at 6.666 ns. Function, register
+low-power build's clock sizing, for 6.666 ns. It is in development and not
+yet closed (``runs/g150-1.rst``, ``runs/g150-2.rst``). Function, register
 map, record format and the stream rules of ``interface.rst`` are those of the
 MIN_COUNT build, and the testbench, model and cases are the same.
 

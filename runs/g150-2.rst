@@ -54,7 +54,49 @@ and ended with no violation::
    [INFO DRT-0199]   Number of violations = 0.
 
 The grade's route stage therefore routes first and runs the routed ECO in a
-session of its own on ``5_2_route.odb`` (``g150/scripts/route_session.tcl``).
+session of its own on ``5_2_route.odb`` (``g150/scripts/route_session.tcl``,
+commit ``29665cf``). Routed attempt 4, ``make g150-route`` with that stage,
+repeated the replay's rounds figure for figure and passed every incremental
+route.
 The base runs the ECO in the routing session because the router once misread
 its own wires from a saved database (DRT-1010 and about 300,000 shorts in
 ECO 1). The replay showed no DRT-1010.
+
+The replay went on through the rounds, on the ECO's own extraction with its
+margin of 0.12 ns:
+
+=============  ==========  ==========  ========  ===============
+stage          setup (ns)  TNS (ns)    hold (ns) wires rerouted
+=============  ==========  ==========  ========  ===============
+routed         -0.802      -10.65      +0.019    --
+round 1        -0.613      -6.94       +0.021    252
+round 2        -0.552      -5.96       +0.021    13
+=============  ==========  ==========  ========  ===============
+
+Rounds 2 and 3 stopped on RSZ-0074 and repeated without buffering, as the
+base's ECO provides for. After round 2 every endpoint below zero is in one
+lane, ``sab_lane.total[16]`` to ``total[31]`` (16 endpoints, -0.552 ns on
+``total[27]``), and the next worst are the scorer's ``plus_b`` at +0.103 ns
+and the candidate FIFO's ``queued[2]`` at +0.126 ns. The replay was stopped
+in round 3, once the route stage had been changed and started again.
+
+Why one lane
+------------
+
+The ab lane belongs in the channel between ``mom2`` (y 957 to 1094 um, pins
+up) and the class memory (y 1278 um), where its capture registers stand
+(y 1074 to 1130 um in trial 5). Its four select flops and part of its write
+registers are placed elsewhere: in trial 5 the select flops stand at
+y 692 to 711 um, in the channel between ``mom0`` and ``mom1`` with the other
+lanes' select flops, and the write registers reach down to y 692 um, so the
+lane's select and carries cross ``mom1`` and ``mom2`` on Metal5 (the select
+flop's first buffer drove 274 fF). The released low-power build has the same
+split (select flops at y 714 to 1115 um, write registers from y 903 um), where
+7.142 ns left the loop +0.177 ns. The select flops of every lane are fed by
+one copy of the slot compares, whose other loads are the lower lanes, and
+the placer pulls the ab lane's flops towards them. Where that copy stands
+was not measured. This is the cause of the loop's last 0.55 ns, and the
+next change is to hold the ab lane's logic in its own channel, either by
+computing the selects a stage earlier and registering them twice, the second
+time in each lane, or by a placement region for the lane.
+

@@ -419,3 +419,27 @@ routing. Threads is the flow's thread count.
      - 808,295
      - 7
      - ``g150-1.rst``
+   * - 150 MHz routed attempts 1 to 3
+     - 7f2e760
+     - detailed route, then a router crash (signal 11 in pin access) in the
+       routed ECO's first incremental route, the same in all three
+     - -0.802 (ECO start)
+     - -10.65
+     - +0.019
+     - 0
+     - 0 (before the ECO)
+     - --
+     - 7
+     - ``g150-2.rst``
+   * - 150 MHz replay of the routed ECO
+     - 7f2e760
+     - routed ECO rounds 1 and 2 in a session of their own on the saved
+       routed database, no violation after each incremental route
+     - -0.552 (ECO extraction)
+     - -5.96
+     - +0.021
+     - 0
+     - 0
+     - --
+     - 7
+     - ``g150-2.rst``
