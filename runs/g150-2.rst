@@ -56,8 +56,11 @@ and ended with no violation::
 The grade's route stage therefore routes first and runs the routed ECO in a
 session of its own on ``5_2_route.odb`` (``g150/scripts/route_session.tcl``,
 commit ``29665cf``). Routed attempt 4, ``make g150-route`` with that stage,
-repeated the replay's rounds figure for figure and passed every incremental
-route.
+repeated the replay's rounds figure for figure, passed every incremental
+route and ended the stage in 51 minutes. Its third round, without buffering
+after RSZ-0074, ended at -0.587 ns (TNS -6.46 ns, hold +0.021 ns, no slew
+or capacitance miss), with the same 16 endpoints of ``sab_lane`` below zero
+and ``plus_b[24]`` next at +0.099 ns.
 The base runs the ECO in the routing session because the router once misread
 its own wires from a saved database (DRT-1010 and about 300,000 shorts in
 ECO 1). The replay showed no DRT-1010.
@@ -71,7 +74,10 @@ stage          setup (ns)  TNS (ns)    hold (ns) wires rerouted
 routed         -0.802      -10.65      +0.019    --
 round 1        -0.613      -6.94       +0.021    252
 round 2        -0.552      -5.96       +0.021    13
+round 3        -0.587      -6.46       +0.021    0
 =============  ==========  ==========  ========  ===============
+
+Round 3 is routed attempt 4's, through the new route stage.
 
 Rounds 2 and 3 stopped on RSZ-0074 and repeated without buffering, as the
 base's ECO provides for. After round 2 every endpoint below zero is in one

@@ -443,3 +443,15 @@ routing. Threads is the flow's thread count.
      - --
      - 7
      - ``g150-2.rst``
+   * - 150 MHz routed attempt 4
+     - 29665cf
+     - route stage with the routed ECO in a session of its own, three
+       rounds, no crash
+     - -0.587 (ECO extraction)
+     - -6.46
+     - +0.021
+     - 0
+     - 0
+     - --
+     - 7
+     - ``g150-2.rst``

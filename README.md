@@ -41,10 +41,12 @@ is in development and not signed off. It is the MIN_COUNT design with a
 speed patch of its own (`g150/speed.patch`), on the base's floorplan files
 and the low-power build's clock sizing, at 6.666 ns and a power goal of
 85.7 mW. Five trials at global route (`runs/g150-1.rst`) closed the
-multiplier operands, `cand_tready` and the clock tree, and left the
-accumulate loop, the scorer's variance increment and one increment product
-below zero on weak gates at the end of long wires. The routed builds are in
-`runs/g150-2.rst`. A 150 MHz chip has no signed-off build yet.
+multiplier operands, `cand_tready` and the clock tree. Routed, with the
+routed ECO in a session of its own (the detailed router crashed when it ran
+in the routing session), only the ab lane's accumulate loop is below zero
+(-0.587 ns on the ECO's extraction), because that lane's selects are placed
+across two SRAM strips from its capture registers (`runs/g150-2.rst`). A
+150 MHz chip has no signed-off build yet.
 
 ## Targets
 
