@@ -530,9 +530,9 @@ covers it.
        register (through ``dca_late_select``), ``cand_tvalid`` and the read
        side, and the entry-gate enables and the room flag come from
        registered state.
-     - the bench's twelve runs on the patched RTL (``make g150-ci``); the
-       netlist runs (sign-off's ``gatesim`` of ``dubbo_dca-150``) wait for
-       the grade's first sign-off
+     - the bench's twelve runs on the patched RTL (``make g150-ci``) and on
+       the netlist of routed attempt 4 (``gatesim``, 24 of 24,
+       ``runs/g150-2.rst``)
    * - G2
      - Release 1.1's operands read -1.487 ns at placement and signed off at
        +0.090 ns, so a gate at placement sends to the RTL classes that the
@@ -550,16 +550,17 @@ covers it.
        the judged netlist's own activity. The speed patch adds 36 flops, 33
        of them behind a clock gate, and no stage.
      - power column of ``runs/g150-1.rst`` (85.0 to 85.7 mW at global
-       route); ``power_mw`` at sign-off is not yet measured
+       route) and ``power_mw`` of routed attempt 4 (83.85 mW,
+       ``runs/g150-2.rst``)
    * - G4
      - With a 0.5 ns lead, 6.666 + 0.5 - 1.05 x 5.40 - 0.21 = 1.29 ns is left
        for the DOUT wire and the capture flop's setup, not 0.6 ns.
      - minor
      - The window is derived in the specification (the 150 MHz grade) and
        stays 0.5 to 0.8 ns, with hold setting its floor.
-     - each macro's lead at global route (0.555 to 0.696 ns in trial 5,
-       from ``make clock-report``, which now lists every macro clock pin);
-       the SRAM read paths at sign-off are not yet measured
+     - each macro's lead (0.554 to 0.673 ns in routed attempt 4, from
+       ``make clock-report``, which now lists every macro clock pin) and
+       its sign-off, where no SRAM read path is below zero
    * - G5
      - The scorer has about two cycles of schedule to spare against the
        32-cycle spacing, so one added multiplier stage would let a
@@ -568,8 +569,8 @@ covers it.
      - The speed patch adds no stage. The b operand is selected a step
        ahead into a register, and the issue steps stay where they were.
      - the directed run's back-to-back same-class contacts on the patched
-       RTL (``make g150-ci``) and the bounds in the specification; the
-       netlist run waits for the grade's first sign-off
+       RTL (``make g150-ci``) and on the netlist of routed attempt 4, and
+       the bounds in the specification
    * - G6
      - Including the base's limits after a file with one clock entry makes
        the period depend on the order of a list.

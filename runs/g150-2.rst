@@ -106,3 +106,74 @@ next change is to hold the ab lane's logic in its own channel, either by
 computing the selects a stage earlier and registering them twice, the second
 time in each lane, or by a placement region for the lane.
 
+Sign-off of routed attempt 4
+----------------------------
+
+``make g150-signoff`` on routed attempt 4 built the views and ran
+``signoff run signoff/dubbo_dca_150.toml`` and the own checks. Sign-off
+failed on the loop alone, and on the two groups that wait for the grade to
+close::
+
+   FAIL  slack        35 of 36 items passed, 80 s
+           fail setup/func/slow_1p08V_125C: -0.5868 ns (at least 0), u_moment_bank.sab_lane.select[0]$_DFF_PN0_/Q to u_moment_bank.sab_lane.total[27]$_DFF_PN0_/D; 16 of 10926 endpoints miss, by 6.464 ns in all
+   ERROR rebuilt      1 of 2 items passed, 0 s
+           error run: rebuilt.committed: there is no file g150/views/dubbo_dca_*.lib
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_pixels_per_kcycle=1000 bench_record_latency_max=50 ... cell_area_um2=8.0913e+05 wire_length_um=2.7474e+06 power_mw=83.845 period_ns=6.666 setup_slack_ns=-0.5868 hold_slack_ns=0.020895
+   SIGNOFF FAIL dubbo_dca-150 (not signed off): 28 passed; failed: slack, rebuilt, record; not applicable: frozen, levels, faults
+
+Every other group passed, among them ``gatesim`` (24 of 24, the bench's runs
+on the final netlist), ``electrical``, ``clocks``, ``equiv``, ``power``,
+``ir``, ``drc``, ``lvs`` and ``goals`` (4 of 4), and the LEF was rebuilt
+equal to release 1.1's. Of the own checks the four-state run, utilization,
+TopMetal2 and the scan shift through all eight chains passed, and the clock
+report and loop slack failed::
+
+   clk      slow  registers    5153    1.604    1.772    2.102    0.498
+   SRAM clocks lead the register mean by 0.554 to 0.673 ns at the slow corner
+   FAIL clock-report: clk skew 0.498 ns at the slow corner is over 0.45 ns
+   FAIL loop-slack: worst setup slack -0.587 ns is negative
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - routed attempt 4
+   * - setup slack, slow corner
+     - at least 0
+     - -0.587 ns (16 endpoints in ``sab_lane``)
+   * - hold slack
+     - at least 0
+     - +0.021 ns
+   * - power at the workload
+     - at most 85.7 mW
+     - 83.85 mW
+   * - register skew, slow corner
+     - at most 0.45 ns
+     - 0.498 ns (0.433 ns at global route)
+   * - mean register insertion, slow corner
+     - at most 1.9 ns
+     - 1.772 ns
+   * - SRAM clock lead, slow corner
+     - 0.5 to 0.8 ns
+     - 0.554 to 0.673 ns
+   * - throughput, record latency
+     - 1,000 pairs per 1,000 cycles, at most 64 cycles
+     - 1,000, 50 cycles (netlist and RTL)
+   * - standard-cell area, wire
+     - --
+     - 809,130 um2, 2,747 mm
+
+The misses stand in ``signoff/pending``. A later ``signoff run --only
+lock,design`` of the same configuration without ``--out`` emptied its
+report folder, so this record keeps the run's lines from its log only.
+
+Not checked
+-----------
+
+* Why the detailed router crashes in pin access in the routing session was
+  not traced.
+* The skew's rise from 0.433 ns at global route to 0.498 ns at sign-off was
+  not traced to its registers.
+

@@ -445,13 +445,13 @@ routing. Threads is the flow's thread count.
      - ``g150-2.rst``
    * - 150 MHz routed attempt 4
      - 29665cf
-     - route stage with the routed ECO in a session of its own, three
-       rounds, no crash
-     - -0.587 (ECO extraction)
+     - sign-off (SIGNOFF FAIL on slack, rebuilt and record), the routed ECO
+       in a session of its own, 83.85 mW
+     - -0.587 (sign-off)
      - -6.46
-     - +0.021
+     - +0.021 (sign-off)
      - 0
      - 0
-     - --
+     - 809,130
      - 7
      - ``g150-2.rst``

@@ -44,9 +44,12 @@ and the low-power build's clock sizing, at 6.666 ns and a power goal of
 multiplier operands, `cand_tready` and the clock tree. Routed, with the
 routed ECO in a session of its own (the detailed router crashed when it ran
 in the routing session), only the ab lane's accumulate loop is below zero
-(-0.587 ns on the ECO's extraction), because that lane's selects are placed
-across two SRAM strips from its capture registers (`runs/g150-2.rst`). A
-150 MHz chip has no signed-off build yet.
+(-0.587 ns at sign-off, 16 endpoints), because that lane's selects are
+placed across two SRAM strips from its capture registers. Its sign-off
+fails on that slack alone, besides the views and record rows that wait for
+the grade to close, at 83.85 mW, and its register skew of 0.498 ns misses
+the 0.45 ns target (`runs/g150-2.rst`, `signoff/pending`). A 150 MHz chip
+has no signed-off build yet.
 
 ## Targets
 
