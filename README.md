@@ -28,8 +28,8 @@ on 8, `runs/release-1.3.rst`):
   build at 78.8 mW against 89.3 mW at the workload (`runs/lp-1.rst`).
 
 `signoff run --release` ends in `SIGNOFF PASS` for `dubbo_dca`,
-`dubbo_dca-min_count` and `dubbo_dca-lp`, nothing is pending in
-`signoff/pending`, and the project's own checks pass on all three builds.
+`dubbo_dca-min_count` and `dubbo_dca-lp`, no row of `signoff/pending`
+names them, and the project's own checks pass on all three builds.
 The chip should take the low-power build: `MIN_COUNT` resets to 0, which
 leaves every class update as in the base, and its LEF is release 1.1's, but
 its Liberty and SDC views (`lp/views`) differ by port from the other two,
