@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=directed",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=min_count +stalls +seed=2",
       "+test=registers",
       "+test=classes",
       "+test=offsets",

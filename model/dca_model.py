@@ -50,6 +50,7 @@ REG_CONTACTS = 0x24
 REG_CANDIDATES = 0x28
 REG_UNSCORED = 0x2C
 REG_FRAMES = 0x30
+REG_MIN_COUNT = 0x34
 
 REGISTER_NAMES = {
     REG_ID: 'ID',
@@ -65,6 +66,7 @@ REGISTER_NAMES = {
     REG_CANDIDATES: 'CANDIDATES',
     REG_UNSCORED: 'UNSCORED',
     REG_FRAMES: 'FRAMES',
+    REG_MIN_COUNT: 'MIN_COUNT',
 }
 
 ID_BASE = 0x0DCA0100
@@ -75,6 +77,7 @@ STATUS_SWEEP = 0x4
 STATUS_IDLE = 0x8
 GEOMETRY_RESET = (256 << 16) | 256
 FORGET_RESET = 4
+MIN_COUNT_RESET = 0
 
 # record fields, as (lsb, width)
 RECORD_N = (0, 12)
@@ -123,6 +126,7 @@ def reset_values(lags=LAGS_DEFAULT):
         REG_CANDIDATES: 0,
         REG_UNSCORED: 0,
         REG_FRAMES: 0,
+        REG_MIN_COUNT: MIN_COUNT_RESET,
     }
 
 
@@ -368,6 +372,7 @@ class Block:
         self.height = 256
         self.offset = (0, 0)
         self.forget = FORGET_RESET
+        self.min_count = MIN_COUNT_RESET
         self.class_index = 0
         self.class_low = 0
         self.class_high = 0
@@ -568,7 +573,7 @@ class Block:
         base = 4 * class_id
         words = self.class_memory[base:base + 4]
         scored, candidate = score(moments, class_fields(words))
-        if scored:
+        if scored and sums[0] >= self.min_count:
             self.class_memory[base:base + 4] = update_class(words, moments, self.forget)
         record = pack_record(sums[0], moments.mean_a, moments.mean_b, slot, class_id, candidate,
                              not scored, sums[6])
@@ -610,6 +615,8 @@ class Block:
             return self.unscored
         if address == REG_FRAMES:
             return self.frames
+        if address == REG_MIN_COUNT:
+            return self.min_count
         return 0
 
     def reg_write(self, address, data):
@@ -637,6 +644,8 @@ class Block:
                 self.offset = (dx, dy)
         elif address == REG_FORGET:
             self.forget = data & 0xF
+        elif address == REG_MIN_COUNT:
+            self.min_count = data & 0xFFF
         elif address == REG_CLASS_INDEX:
             self.class_index = data & 0x3F
         elif address == REG_CLASS_LO:

@@ -122,6 +122,34 @@ def test_negative_determinant():
     assert block.reg_read(dca.REG_UNSCORED) == 1
 
 
+def test_min_count_keeps_small_contacts_out_of_the_class():
+    words = dca.pack_class(400 * 256, 300 * 256, 900, 900, 100, 144)
+    sums = {n: [n, 410 * n, 290 * n, 410 * 410 * n + n, 290 * 290 * n, 410 * 290 * n, False]
+            for n in (4, 5)}
+    plain = dca.Block()
+    gated = dca.Block()
+    gated.reg_write(dca.REG_MIN_COUNT, 5)
+    for block in (plain, gated):
+        block.class_memory[0:4] = words
+        block._score(9, 0, list(sums[4]))
+    assert gated.class_memory[0:4] == words
+    assert plain.class_memory[0:4] != words
+    assert gated.records == plain.records
+    for address in (dca.REG_CONTACTS, dca.REG_CANDIDATES, dca.REG_UNSCORED):
+        assert gated.reg_read(address) == plain.reg_read(address)
+
+    # n equal to MIN_COUNT is not below it
+    gated._score(9, 0, list(sums[5]))
+    plain.class_memory[0:4] = words
+    plain._score(9, 0, list(sums[5]))
+    assert gated.class_memory[0:4] == plain.class_memory[0:4] != words
+
+    gated.reg_write(dca.REG_MIN_COUNT, 0)
+    gated.class_memory[0:4] = words
+    gated._score(9, 0, [1, 410, 290, 410 * 410, 290 * 290, 410 * 290, False])
+    assert gated.class_memory[0:4] != words
+
+
 def test_zero_determinant_is_scored():
     entry = dca.class_fields(dca.pack_class(300 * 256, 200 * 256, 3, 0, 2, 144))
     assert dca.score(contact(302 * 256, 201 * 256), entry) == (True, False)
@@ -352,6 +380,20 @@ def test_registers():
     block.class_memory[0] = 1
     block.reset()
     assert block.class_memory[0] == 1
+
+
+def test_min_count_register():
+    block = dca.Block()
+    assert block.reg_read(dca.REG_MIN_COUNT) == 0
+    block.reg_write(dca.REG_MIN_COUNT, 0xFFFFFFFF)
+    assert block.reg_read(dca.REG_MIN_COUNT) == 0xFFF
+    block.reg_write(dca.REG_MIN_COUNT | 3, 0xABCD1234)
+    assert block.reg_read(dca.REG_MIN_COUNT | 2) == 0x234
+    block.reg_write(0x38, 7)
+    assert block.reg_read(0x38) == 0
+    assert block.reg_read(dca.REG_FORGET) == dca.FORGET_RESET
+    block.reset()
+    assert block.reg_read(dca.REG_MIN_COUNT) == 0
 
 
 # GENERATOR

@@ -16,6 +16,7 @@ module dca_back_end (
   input  logic [31:0] drain_sab,
 
   input  logic [3:0]  forget_k,
+  input  logic [11:0] min_count,
 
   input  logic        cm_req,
   input  logic        cm_we,
@@ -113,6 +114,7 @@ module dca_back_end (
   logic        model_hold;
   logic        model_en;
   logic        model_we;
+  logic        model_keep;
   logic [5:0]  model_addr;
   logic [63:0] model_wdata;
   logic [63:0] model_rdata;
@@ -124,6 +126,7 @@ module dca_back_end (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .forget_k     (forget_k),
+    .min_count    (min_count),
     .score_start  (score_start),
     .count        (count),
     .slot         (slot),
@@ -142,6 +145,7 @@ module dca_back_end (
     .model_hold   (model_hold),
     .model_en     (model_en),
     .model_we     (model_we),
+    .model_keep   (model_keep),
     .model_addr   (model_addr),
     .model_wdata  (model_wdata),
     .model_rdata  (model_rdata),
@@ -156,6 +160,7 @@ module dca_back_end (
     .model_hold  (model_hold),
     .model_en    (model_en),
     .model_we    (model_we),
+    .model_keep  (model_keep),
     .model_addr  (model_addr),
     .model_wdata (model_wdata),
     .model_rdata (model_rdata),

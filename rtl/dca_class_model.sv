@@ -7,6 +7,7 @@ module dca_class_model (
   input  logic        model_hold,
   input  logic        model_en,
   input  logic        model_we,
+  input  logic        model_keep,
   input  logic [5:0]  model_addr,
   input  logic [63:0] model_wdata,
   output logic [63:0] model_rdata,
@@ -70,13 +71,15 @@ module dca_class_model (
 
   assign writing = (model_en & model_we) | (grant & pending_we);
 
+  // A contact that keeps its class runs its write steps with mem_en low, so
+  // the words stay unchanged while mem_we and the write data move as usual.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en   <= 1'b0;
       mem_we   <= 1'b0;
       mem_addr <= '0;
     end else begin
-      mem_en   <= model_en | grant;
+      mem_en   <= (model_en & ~(model_we & model_keep)) | grant;
       mem_we   <= writing;
       mem_addr <= model_en ? model_addr : pending_index;
     end

@@ -20,6 +20,7 @@ module dca_regs #(
   output logic [7:0]  offset_wr_dx,
   output logic [7:0]  offset_wr_dy,
   output logic [3:0]  forget_k,
+  output logic [11:0] min_count,
   output logic        cm_req,
   output logic        cm_we,
   output logic [5:0]  cm_index,
@@ -54,6 +55,7 @@ module dca_regs #(
   localparam logic [5:0] WORD_CANDIDATES  = 6'h0A;
   localparam logic [5:0] WORD_UNSCORED    = 6'h0B;
   localparam logic [5:0] WORD_FRAMES      = 6'h0C;
+  localparam logic [5:0] WORD_MIN_COUNT   = 6'h0D;
 
   localparam logic [31:0] ID_VALUE = {24'h0DCA01, 8'(LAGS)};
 
@@ -191,10 +193,14 @@ module dca_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forget_k    <= 4'd4;
+      min_count   <= 12'd0;
       class_index <= 6'd0;
     end else begin
       if (write && word == WORD_FORGET) begin
         forget_k <= wdata[3:0];
+      end
+      if (write && word == WORD_MIN_COUNT) begin
+        min_count <= wdata[11:0];
       end
       if (write && word == WORD_CLASS_INDEX) begin
         class_index <= wdata[5:0];
@@ -327,6 +333,7 @@ module dca_regs #(
       WORD_CANDIDATES:  read_value = candidates;
       WORD_UNSCORED:    read_value = unscored;
       WORD_FRAMES:      read_value = frames;
+      WORD_MIN_COUNT:   read_value = {20'd0, min_count};
       default:          read_value = '0;
     endcase
   end

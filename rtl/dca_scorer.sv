@@ -4,6 +4,7 @@ module dca_scorer (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [3:0]  forget_k,
+  input  logic [11:0] min_count,
 
   input  logic        score_start,
   input  logic [11:0] count,
@@ -27,6 +28,7 @@ module dca_scorer (
   output logic        model_hold,
   output logic        model_en,
   output logic        model_we,
+  output logic        model_keep,    // leave the class words unchanged
   output logic [5:0]  model_addr,
   output logic [63:0] model_wdata,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -115,6 +117,7 @@ module dca_scorer (
   logic [3:0]  class_q;
   logic        taint_q;
   logic [3:0]  shift_k;
+  logic        class_kept;
 
   dca_clock_gate u_contact_gate (
     .clk     (clk),
@@ -125,17 +128,19 @@ module dca_scorer (
 
   always_ff @(posedge contact_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= '0;
-      slot_q  <= '0;
-      class_q <= '0;
-      taint_q <= '0;
-      shift_k <= '0;
+      count_q    <= '0;
+      slot_q     <= '0;
+      class_q    <= '0;
+      taint_q    <= '0;
+      shift_k    <= '0;
+      class_kept <= 1'b0;
     end else begin
-      count_q <= count;
-      slot_q  <= slot;
-      class_q <= class_id;
-      taint_q <= taint;
-      shift_k <= forget_k;
+      count_q    <= count;
+      slot_q     <= slot;
+      class_q    <= class_id;
+      taint_q    <= taint;
+      shift_k    <= forget_k;
+      class_kept <= (count < min_count);
     end
   end
 
@@ -268,6 +273,7 @@ module dca_scorer (
   assign model_hold = step != '0;
   assign model_en   = reading | (writing & scored);
   assign model_we   = writing;
+  assign model_keep = class_kept;
 
   always_comb begin
     model_addr  = {class_q, 2'd0};

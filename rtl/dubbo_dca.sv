@@ -108,6 +108,7 @@ module dubbo_dca #(
   logic [7:0]  offset_dx;
   logic [7:0]  offset_dy;
   logic [3:0]  forget_k;
+  logic [11:0] min_count;
   logic        flush_busy;
   logic        idle;
   logic        sweep_busy;
@@ -143,6 +144,7 @@ module dubbo_dca #(
     .offset_wr_dx    (offset_wr_dx),
     .offset_wr_dy    (offset_wr_dy),
     .forget_k        (forget_k),
+    .min_count       (min_count),
     .cm_req          (cm_req),
     .cm_we           (cm_we),
     .cm_index        (cm_index),
@@ -260,6 +262,7 @@ module dubbo_dca #(
     .drain_sbb       (drain_sbb),
     .drain_sab       (drain_sab),
     .forget_k        (forget_k),
+    .min_count       (min_count),
     .cm_req          (cm_req),
     .cm_we           (cm_we),
     .cm_index        (cm_index),

@@ -17,6 +17,7 @@ module dubbo_dca_tb;
   localparam logic [7:0] OPCODE_FLUSH  = 8'h08;
   localparam logic [7:0] OPCODE_END    = 8'h09;
   localparam logic [7:0] OPCODE_WIDLE  = 8'h0A;
+  localparam logic [7:0] OPCODE_WSENT  = 8'h0B;
 
   localparam int COMMAND_DEPTH = 1 << 20;
   localparam int STREAM_DEPTH  = 1 << 20;
@@ -32,6 +33,7 @@ module dubbo_dca_tb;
   localparam logic [7:0] ADDRESS_CLASS_LO    = 8'h1C;
   localparam logic [7:0] ADDRESS_CLASS_HI    = 8'h20;
   localparam logic [7:0] ADDRESS_CONTACTS    = 8'h24;
+  localparam logic [7:0] ADDRESS_MIN_COUNT   = 8'h34;
 
   localparam logic [31:0] STATUS_IDLE  = 32'h8;
   localparam logic [31:0] FORGET_RESET = 32'h4;
@@ -104,6 +106,7 @@ module dubbo_dca_tb;
 
   // RUN SETTINGS
   string       test_name = "";
+  string       cases_folder = "tests/cases/";
   int unsigned seed = 1;
   real         period_ns = 7.142;
   real         cfg_phase_ns = 0.0;
@@ -442,7 +445,7 @@ module dubbo_dca_tb;
 
   // COMMAND FILE
   task automatic load_commands();
-    string   file_name = {"tests/cases/", test_name, ".hex"};
+    string   file_name = {cases_folder, test_name, ".hex"};
     int      handle;
     longint  budget = 100000;
     longint  frame_pairs = 65536;
@@ -478,7 +481,7 @@ module dubbo_dca_tb;
           if (argument[7:0] == ADDRESS_GEOMETRY && data[8:0] >= 16 && data[8:0] <= 256 && data[31:16] >= 4)
             frame_pairs = longint'(data[8:0]) * longint'(data[31:16]);
         end
-        OPCODE_REGR, OPCODE_WREC, OPCODE_WDRAIN:
+        OPCODE_REGR, OPCODE_WREC, OPCODE_WDRAIN, OPCODE_WSENT:
           budget += 300;
         OPCODE_FLUSH:
           budget += 2 * frame_pairs + 5000;
@@ -533,6 +536,9 @@ module dubbo_dca_tb;
           flush_scan();
         OPCODE_WIDLE:
           wait_cycles(int'(argument));
+        OPCODE_WSENT:
+          while (pixel_head < int'(argument) || map_head < int'(data[23:0]))
+            @(posedge clk);
         OPCODE_END: begin
           wait_records();
           wait_cycles(200);
@@ -671,6 +677,7 @@ module dubbo_dca_tb;
   // first cfg_clk cycle after the release
   task automatic compute_reset_in_traffic(real length_ns, int after_pairs, ref int slot);
     register_write(ADDRESS_FORGET, 32'd11);
+    register_write(ADDRESS_MIN_COUNT, 32'd2000);
     append_scan(6, 0, slot);
     wait_pairs_sent(after_pairs);
 
@@ -686,6 +693,7 @@ module dubbo_dca_tb;
 
     register_write(ADDRESS_GEOMETRY, {16'(FRAME_HEIGHT), 16'(FRAME_WIDTH)});
     register_check(ADDRESS_FORGET, FORGET_RESET);
+    register_check(ADDRESS_MIN_COUNT, 32'h0);
     wait_pixels_sent();
     wait_cycles(16);
     flush_scan();
@@ -913,6 +921,7 @@ module dubbo_dca_tb;
 
   task automatic run_test();
     int unsigned hash;
+    string       pattern;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test given");
@@ -921,11 +930,17 @@ module dubbo_dca_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    stalls = test_name == "stalls";
+    void'($value$plusargs("cases=%s", cases_folder));
+    if (cases_folder.len() > 0 && cases_folder[cases_folder.len() - 1] != "/")
+      cases_folder = {cases_folder, "/"};
+    stalls = test_name == "stalls" || $test$plusargs("stalls");
 
+    // Stall mode seeds its patterns and the cfg_clk phase as the stalls test does, so that +stalls +seed=N
+    // gives another case exactly the pattern of the stalls run with that seed.
+    pattern = stalls ? "stalls" : test_name;
     hash = seed * 32'd2654435761;
-    foreach (test_name[index])
-      hash = hash * 31 + int'(test_name[index]);
+    foreach (pattern[index])
+      hash = hash * 31 + int'(pattern[index]);
     cfg_phase_ns = real'(hash % 997) / 997.0 * CFG_PERIOD_NS;
     pixel_random = hash | 32'h1;
     map_random = xorshift(pixel_random ^ 32'h5A5A_0F0F);
