@@ -118,30 +118,45 @@ Correlator
 ~~~~~~~~~~
 
 Over each input frame the correlator sums products of the top 8 bits of the
-samples, se8 = SE[9:2] and bse8 = BSE[9:2], over one region R of SE pixels for
-every lag, so that every lag has the same number of terms:
+samples, se8 = SE[9:2] and bse8 = BSE[9:2], for every lag pair (k, j) with
+k = -h .. h and j = -2 .. 2. A product of SE at (x, y) and BSE at
+(x', y') = (x + k, y + j) enters the sum of its lag pair only when
+(x + x') + 2 (y + y') is a multiple of ``LAGS``:
 
-* R = { (x, y) : h <= x <= W-1-h, 2 <= y <= H-3 }
-* Ch[k] = sum over R of se8(x, y) bse8(x + k, y), for k = -h .. h
-* Cv[j] = sum over R of se8(x, y) bse8(x, y + j), for j = -2 .. 2
-  (Cv[0] equals Ch[0])
+* m = floor((W - 2h) / LAGS)
+* R = { (x, y) : h <= x <= h + m LAGS - 1, 2 <= y <= H-3 }
+* C[k, j] = sum over (x, y) in R with (2x + k + 4y + 2j) mod LAGS = 0 of
+  se8(x, y) bse8(x + k, y + j)
 
-Each sum is an unsigned 40-bit integer. A product is at most 65,025, and R has
-at most 256 x 65,531 pixels, so a sum stays below 1.091e12 < 2^40. Every
-partner of a pixel in R lies inside the frame, so no product is left out.
+Because 2 is invertible modulo an odd ``LAGS``, every SE pixel of R feeds
+exactly one k for each j, and the five k differ. A step therefore needs five
+products instead of 5 ``LAGS``, and every sum has m terms in each row. The
+rule keeps a shifted image exact: the terms of C[k+1, j] are those of
+C[k-1, j] moved by one column, and those of C[k, j+1] are those of
+C[k, j-1] moved by one row. At a whole-pixel offset the two neighbours of
+the peak on either axis then differ only by terms at the edges of R, and the
+fitted fraction is 0. The row term moves each lag's columns from row to row, so
+that every lag takes its terms from every column phase. Every partner of a
+pixel in R lies inside the frame.
+
+Each sum is an unsigned 38-bit integer. A product is at most 65,025 and a sum
+has at most 50 x 65,531 terms, so it stays below 2.131e11 < 2^38.
 
 Subpixel fit
 ~~~~~~~~~~~~
 
-At the end of input frame f each axis is fitted alone, from sums c[k] for
-k = -m .. m (m = h horizontally, 2 vertically):
+At the end of input frame f:
 
-1. k* is the lag with the largest sum. Among equal sums the one with the
-   smaller ``abs(k)`` wins, and then the negative one.
-2. If ``abs(k*) = m`` the fraction is 0. Otherwise num = c[k*+1] - c[k*-1] and
-   den = 2 (2 c[k*] - c[k*-1] - c[k*+1]). If den = 0 the fraction is 0, else it
+1. (k*, j*) is the lag pair with the largest sum. Among equal sums the
+   smaller ``abs(k)`` wins, then the negative k, then the smaller ``abs(j)``,
+   then the negative j.
+2. The horizontal axis is fitted along row j*, with c[i] = C[i, j*], peak
+   p = k* and reach e = h. The vertical axis is fitted along column k*, with
+   c[i] = C[k*, i], p = j* and e = 2.
+3. If ``abs(p) = e`` the fraction is 0. Otherwise num = c[p+1] - c[p-1] and
+   den = 2 (2 c[p] - c[p-1] - c[p+1]). If den = 0 the fraction is 0, else it
    is sign(num) floor(16 abs(num) / den), which lies in -8 .. 8.
-3. The axis offset is 16 k* + fraction, in 1/16 pixel.
+4. The axis offset is 16 p + fraction, in 1/16 pixel.
 
 The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or has
 H < 5 (R is then empty). Output frame f+1 starts D + 1 steps after the last
