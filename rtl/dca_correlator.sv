@@ -1,55 +1,90 @@
-// Frame correlator of SE against BSE over horizontal and vertical lags.
+// Frame correlator of SE against BSE over all lag pairs, one pixel pair in each sum per step and row.
 module dca_correlator #(
   parameter int LAGS = 9
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic               fresh,
+  input  logic                  fresh,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [LAGS*50-1:0] window,
-  input  logic [9:0]         center_se,
+  input  logic [LAGS*50-1:0]    window,
+  input  logic [9:0]            center_se,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic               center_region,
-  input  logic               center_first,
-  input  logic               center_last,
+  input  logic                  center_region,
+  input  logic                  center_first,
+  input  logic                  center_last,
 
-  output logic [LAGS*40-1:0] sums_h,   // lag k at [(k+SPAN)*40 +: 40]
-  output logic [159:0]       sums_v,   // lags -2, -1, +1, +2 from bit 0 up
-  output logic               done      // the last term of the frame is in the sums
+  input  logic [$clog2(LAGS)-1:0] read_position, // window position SPAN - k of the sums to read
+  output logic [5*38-1:0]       read_sums,       // lag j at [(j+2)*38 +: 38]
+  output logic                  done             // the last term of the frame is in the sums
 );
 
-  localparam int SPAN = (LAGS - 1) / 2;
+  localparam int SPAN     = (LAGS - 1) / 2;
+  localparam int POS_BITS = $clog2(LAGS);
+
+  // LATTICE PHASE
+  // phase = (2x + 4y) mod LAGS of the centre pixel. The BSE partner of row
+  // offset j then sits at window position (SPAN + phase + 2j) mod LAGS, which
+  // is the one k with (2x + k + 4y + 2j) mod LAGS = 0.
+  function automatic logic [POS_BITS-1:0] wrap(input int value);
+    return POS_BITS'(((value % LAGS) + LAGS) % LAGS);
+  endfunction
+
+  logic                sample;
+  logic                in_row;         // the previous step was inside R
+  logic [POS_BITS-1:0] phase;
+  logic [POS_BITS-1:0] row_phase;
+  logic [POS_BITS-1:0] phase_now;
+  logic [POS_BITS-1:0] row_phase_now;
+
+  assign sample = fresh & center_region;
+
+  always_comb begin
+    row_phase_now = row_phase;
+    phase_now     = wrap(int'(phase) + 2);
+    if (center_first) begin
+      row_phase_now = wrap(2 * SPAN + 8);
+      phase_now     = row_phase_now;
+    end else if (~in_row) begin
+      row_phase_now = wrap(int'(row_phase) + 4);
+      phase_now     = row_phase_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_row    <= 1'b0;
+      phase     <= '0;
+      row_phase <= '0;
+    end else if (fresh) begin
+      in_row <= center_region;
+      if (center_region) begin
+        phase     <= phase_now;
+        row_phase <= row_phase_now;
+      end
+    end
+  end
 
   // OPERANDS
-  // The centre SE pixel sits at position SPAN, so BSE at column offset k is
-  // at position SPAN - k, and the rows of position SPAN give the vertical lags.
-  logic [7:0] se_top;
-  logic [7:0] row_top [LAGS];
-  logic [7:0] column_top [4];
+  logic [7:0]          se_top;
+  logic [POS_BITS-1:0] position_now [5];
+  logic [7:0]          partner [5];
 
   assign se_top = center_se[9:2];
 
-  for (genvar k = 0; k < LAGS; k++) begin : g_row_operand
-    assign row_top[k] = window[(5*(LAGS-1-k)+2)*10+2 +: 8];
+  for (genvar j = 0; j < 5; j++) begin : g_operand
+    assign position_now[j] = wrap(SPAN + int'(phase_now) + 2 * (j - 2));
+    assign partner[j]      = window[(5*int'(position_now[j])+j)*10+2 +: 8];
   end
 
-  assign column_top[0] = window[(5*SPAN+0)*10+2 +: 8];
-  assign column_top[1] = window[(5*SPAN+1)*10+2 +: 8];
-  assign column_top[2] = window[(5*SPAN+3)*10+2 +: 8];
-  assign column_top[3] = window[(5*SPAN+4)*10+2 +: 8];
-
   // PRODUCTS
-  logic        sample;
-  logic        product_clk;
-  logic [15:0] product_h [LAGS];
-  logic [15:0] product_v [4];
-  logic        product_valid;
-  logic        product_last;
-  logic [LAGS+3:0] restart;   // one copy of the first-product flag for each sum
-
-  assign sample = fresh & center_region;
+  logic                product_clk;
+  logic [15:0]         product [5];
+  logic [POS_BITS-1:0] product_position [5];
+  logic                product_valid;
+  logic                product_first;
+  logic                product_last;
 
   dca_clock_gate u_product_gate (
     .clk     (clk),
@@ -60,31 +95,19 @@ module dca_correlator #(
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < LAGS; k++) begin
-        product_h[k] <= 16'd0;
+      for (int j = 0; j < 5; j++) begin
+        product[j]          <= 16'd0;
+        product_position[j] <= '0;
       end
-      for (int j = 0; j < 4; j++) begin
-        product_v[j] <= 16'd0;
-      end
+      product_first <= 1'b0;
       product_last  <= 1'b0;
     end else begin
-      for (int k = 0; k < LAGS; k++) begin
-        product_h[k] <= se_top * row_top[k];
+      for (int j = 0; j < 5; j++) begin
+        product[j]          <= se_top * partner[j];
+        product_position[j] <= position_now[j];
       end
-      for (int j = 0; j < 4; j++) begin
-        product_v[j] <= se_top * column_top[j];
-      end
+      product_first <= center_first;
       product_last  <= center_last;
-    end
-  end
-
-  // A single flag would load all 560 sum bits and cost a fanout tree in front
-  // of the 40-bit adders, so each sum has its own copy next to it.
-  (* keep *) always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart <= '0;
-    end else begin
-      restart <= {(LAGS+4){center_first}};
     end
   end
 
@@ -97,32 +120,59 @@ module dca_correlator #(
   end
 
   // SUMS
-  logic        sum_clk;
-  logic [39:0] sum_h [LAGS];
-  logic [39:0] sum_v [4];
+  // One adder per row offset j reads the sum of its product's position
+  // through a mux, which the subpixel fit shares between frames. A sum is
+  // stale from the first product of a frame until its own first term, and
+  // reads as 0 until then.
+  logic [37:0] sum [LAGS][5];
+  logic        stale [LAGS][5];
+  logic        write [LAGS][5];
+  logic        sum_clk [LAGS][5];
+  logic [POS_BITS-1:0] select [5];
+  logic [37:0] operand [5];
+  logic [37:0] total [5];
 
-  dca_clock_gate u_sum_gate (
-    .clk     (clk),
-    .enable  (product_valid),
-    .scan_en (scan_en),
-    .gclk    (sum_clk)
-  );
+  for (genvar j = 0; j < 5; j++) begin : g_adder
+    assign select[j]  = product_valid ? product_position[j] : read_position;
+    assign operand[j] = stale[select[j]][j] ? 38'd0 : sum[select[j]][j];
+    assign total[j]   = operand[j] + 38'(product[j]);
+    assign read_sums[j*38 +: 38] = operand[j];
+  end
 
-  always_ff @(posedge sum_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < LAGS; k++) begin
-        sum_h[k] <= 40'd0;
+  for (genvar p = 0; p < LAGS; p++) begin : g_position
+    for (genvar j = 0; j < 5; j++) begin : g_row
+      assign write[p][j] = product_valid & (product_position[j] == POS_BITS'(p));
+
+      dca_clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (write[p][j]),
+        .scan_en (scan_en),
+        .gclk    (sum_clk[p][j])
+      );
+
+      logic [37:0] value;
+      logic        empty;
+
+      always_ff @(posedge sum_clk[p][j] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 38'd0;
+        end else begin
+          value <= product_first ? 38'(product[j]) : total[j];
+        end
       end
-      for (int j = 0; j < 4; j++) begin
-        sum_v[j] <= 40'd0;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          empty <= 1'b0;
+        end else if (product_valid & product_first) begin
+          empty <= ~write[p][j];
+        end else if (write[p][j]) begin
+          empty <= 1'b0;
+        end
       end
-    end else begin
-      for (int k = 0; k < LAGS; k++) begin
-        sum_h[k] <= (restart[k] ? 40'd0 : sum_h[k]) + 40'(product_h[k]);
-      end
-      for (int j = 0; j < 4; j++) begin
-        sum_v[j] <= (restart[LAGS+j] ? 40'd0 : sum_v[j]) + 40'(product_v[j]);
-      end
+
+      assign sum[p][j]   = value;
+      assign stale[p][j] = empty;
     end
   end
 
@@ -132,14 +182,6 @@ module dca_correlator #(
     end else begin
       done <= product_valid & product_last;
     end
-  end
-
-  for (genvar k = 0; k < LAGS; k++) begin : g_sum_h
-    assign sums_h[k*40 +: 40] = sum_h[k];
-  end
-
-  for (genvar j = 0; j < 4; j++) begin : g_sum_v
-    assign sums_v[j*40 +: 40] = sum_v[j];
   end
 
 endmodule

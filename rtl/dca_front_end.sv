@@ -182,9 +182,9 @@ module dca_front_end #(
   );
 
   // CORRELATOR AND FIT
-  logic [LAGS*40-1:0] sums_h;
-  logic [159:0]       sums_v;
-  logic               sums_done;
+  logic [$clog2(LAGS)-1:0] read_position;
+  logic [5*38-1:0]         read_sums;
+  logic                    sums_done;
 
   dca_correlator #(
     .LAGS (LAGS)
@@ -198,23 +198,23 @@ module dca_front_end #(
     .center_region (center_region),
     .center_first  (center_first),
     .center_last   (center_last),
-    .sums_h        (sums_h),
-    .sums_v        (sums_v),
+    .read_position (read_position),
+    .read_sums     (read_sums),
     .done          (sums_done)
   );
 
   dca_subpixel #(
     .LAGS (LAGS)
   ) u_subpixel (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (sums_done),
-    .frame_broken (frame_broken),
-    .sums_h       (sums_h),
-    .sums_v       (sums_v),
-    .fit_write    (fit_write),
-    .fit_dx       (fit_dx),
-    .fit_dy       (fit_dy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (sums_done),
+    .frame_broken  (frame_broken),
+    .read_position (read_position),
+    .read_sums     (read_sums),
+    .fit_write     (fit_write),
+    .fit_dx        (fit_dx),
+    .fit_dy        (fit_dy)
   );
 
   // RESAMPLING
