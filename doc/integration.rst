@@ -306,7 +306,9 @@ clock and at least 40 ns, which comes to 40 ns for both.
   streams stop at once and stay not ready for 256 ``clk`` cycles after
   release while the moment bank clears. A waiting register request is
   acknowledged after the reset with ``reg_rdata`` = 0, and not executed
-  unless it already was.
+  unless it already was. A class that a contact was updating when ``rst_n``
+  fell may be left partly updated, so software rewrites that class (or every
+  class in use, if it cannot tell which) before the next scan.
 * ``cfg_rst_n`` alone resets the request path of the register port and drops
   ``reg_ack`` at once. A request in flight is executed once or not at all and
   never acknowledged, so the chip's requester should share ``cfg_rst_n``.
@@ -339,10 +341,24 @@ Port timing
 The register port is a four-phase level handshake on ``cfg_clk``. The
 requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until
 ``reg_ack`` rises, then lowers ``reg_req`` and may raise the next request once
-``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high. The
-levels cross into ``clk`` and back through two-flop synchronizers, so a
-request takes about eight ``cfg_clk`` cycles (160 ns), and a class memory
-access can wait up to 64 more ``clk`` cycles (457 ns) behind the scorer.
+``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high.
+
+The levels cross into ``clk`` and back through two-flop synchronizers.
+Counted from the ``cfg_clk`` edge that raises ``reg_req``, the input and
+request flops take edges 1 and 2, and the ``clk`` half (two synchronizer
+flops, capture, the register file's done and the acknowledge level) takes 4 to
+5 ``clk`` cycles (29 to 36 ns). The acknowledge level therefore arrives
+between edges 3 and 4, and its synchronizer and ``reg_ack`` take edges 4 to 6.
+A ``CLASS_LO`` read or a ``CLASS_HI`` write with the scorer idle spends five
+more ``clk`` cycles (36 ns) in the class memory, which moves ``reg_ack`` to
+edge 8. A request raised on the first edge after ``reg_ack`` falls can wait
+one more cycle, because the acknowledge level falls 14 to 21 ns after the
+request level, close to a ``cfg_clk`` edge. So ``reg_ack`` rises at most 7
+cycles (140 ns) after ``reg_req``, or 9 (180 ns) for those class accesses,
+and falls 2 cycles after ``reg_req`` falls. A handshake in which ``reg_req``
+falls on the edge after ``reg_ack`` rises takes at most 10 cycles (200 ns), or
+12 (240 ns). A class memory access can wait up to 64 more ``clk`` cycles
+(457 ns) behind the scorer.
 
 The streams are AXI4-Stream on ``clk``, and ``tready`` does not wait for
 ``tvalid``. A waiting record holds ``cand_tvalid`` high and does not change.

@@ -193,7 +193,8 @@ same raster order, and has no frame marker. Entry k of a scan is paired with
 the k-th pixel pair that leaves registration. Registration holds two rows and
 a few columns, so map entries are taken about two rows after the matching
 pixel pairs. Only entries with ``in contact`` set are accumulated, and
-``last pixel`` counts only on such an entry.
+``last pixel`` counts only on such an entry. A contact's class is that of its
+last entry.
 
 The block accepts one pixel pair and one map entry every cycle while both
 streams are offered, ``cand_tready`` is high and the candidate FIFO has four
@@ -217,6 +218,10 @@ The block predicts the markers from its position (x, y) in the input frame.
   ``STATUS.MARKER``, marks the frame broken, and the rest of the frame is
   filled with padding pairs while input pairs are dropped up to the next
   start of frame.
+
+``STATUS.MARKER`` is set once for each error. The pairs dropped after it, up
+to the next start of frame or flush, do not set it again, even after software
+has cleared it.
 
 A broken frame still takes exactly W x H map entries, so the map stays paired
 with the pixels. Records of contacts that end in the broken frame after the
@@ -284,10 +289,11 @@ throughput, and the stream is otherwise the same in every build.
 Latency
 ~~~~~~~
 
-With ``cand_tready`` high, a record leaves at most 64 cycles after the map
-transfer of its contact's last entry, and so within 64 cycles of the contact's
-last accumulated pixel. This holds when contact ends are 32 or more cycles
-apart.
+With ``cand_tready`` high, a record leaves at most 64 cycles after the later
+of the map transfer of its contact's last entry and the transfer of the pixel
+pair whose step lets that entry's pixel leave registration, and so within 64
+cycles of the contact's last accumulated pixel. This holds when contact ends
+are 32 or more cycles apart.
 
 Register port
 -------------
@@ -297,12 +303,18 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until
 ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls after
 that. ``reg_rdata`` is valid while ``reg_ack`` is high, and 0 after a write.
 A new request may be raised once ``reg_ack`` is low. The registers live in
-the ``clk`` domain, so a request takes about eight ``cfg_clk`` cycles. A class
-memory access can wait for up to 64 further ``clk`` cycles while the scorer
-holds the memory for one contact. It then goes ahead of the next contact.
+the ``clk`` domain. Counted in ``cfg_clk`` cycles from the edge that raises
+``reg_req``, ``reg_ack`` rises at most 7 cycles later, or 9 for a
+``CLASS_LO`` read or a ``CLASS_HI`` write with the scorer idle, and it falls
+2 cycles after the edge that lowers ``reg_req``. A handshake in which
+``reg_req`` falls on the edge after ``reg_ack`` rises therefore takes at most
+10 cycles, or 12 for those class accesses. A class memory access can wait
+for up to 64 further ``clk`` cycles while the scorer holds the memory for one
+contact. It then goes ahead of the next contact.
 
 Unmapped addresses read 0, and writes to them or to read-only fields are
-ignored.
+ignored. Bits outside the listed fields read 0, are ignored on write and take
+no part in the range checks.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -326,7 +338,7 @@ ignored.
      - ``STATUS``
      - RO, W1C
      - 0x8
-     - [0] ``MARKER`` sticky marker error (write 1 to clear); [1] ``OVERRUN`` sticky, a contact ended before the previous one left the divider (write 1 to clear); [2] ``SWEEP`` the moment bank is being cleared; [3] ``IDLE`` nothing is pending in registration
+     - [0] ``MARKER`` sticky marker error (write 1 to clear); [1] ``OVERRUN`` sticky, a contact ended before the previous one left the divider (write 1 to clear); [2] ``SWEEP`` the moment bank is being cleared; [3] ``IDLE`` reads 1 from reset or from the end of a flush until the first registration step of the next scan (so it stays 1 while that scan's first pairs wait in the input FIFO or are dropped for want of start of frame), and 0 from that step until the scan's flush ends
    * - 0x0C
      - ``GEOMETRY``
      - RW
@@ -435,9 +447,11 @@ asserted in any order, alone or together, and at any time.
 
 ``rst_n`` alone resets the whole compute domain: the streams, registration,
 the moment bank, statistics, scorer, candidate FIFO, counters and every
-register. It does not clear the class memory. ``pix_tready``, ``map_tready``
-and ``cand_tvalid`` fall at once. After release the moment bank clears its 256
-slots, and both streams stay not ready for those 256 cycles. On the register
+register. It does not clear the class memory, and a reset during a contact's
+class update may leave any of that class's words 0 to 2 updated and the rest
+as they were. ``pix_tready``, ``map_tready`` and ``cand_tvalid`` fall at
+once. After release the moment bank clears its 256 slots, and both streams
+stay not ready for those 256 cycles. On the register
 port, no request is executed while the compute domain is in reset. A request
 that is waiting for its acknowledge when ``rst_n`` falls is ended without being
 executed after the reset: once the compute domain is out of reset, ``reg_ack``
@@ -445,7 +459,8 @@ rises with ``reg_rdata`` = 0. If the compute domain had already executed it
 before ``rst_n`` fell, the order is free: any register that it wrote is reset
 anyway, but a ``CLASS_HI`` write may have reached the class memory. A request
 raised while the compute domain is in reset waits and is executed after the
-release.
+release. A request raised within one ``cfg_clk`` cycle of ``rst_n`` falling is
+either ended with ``reg_rdata`` = 0 or executed after the release.
 
 ``cfg_rst_n`` alone resets the configuration half of the register port and the
 compute-side half that receives requests. ``reg_ack`` falls at once. The

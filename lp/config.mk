@@ -1,7 +1,6 @@
-# The MIN_COUNT design with its clock tree sized for power. Everything not
-# set here is the base's.
+# The design with its clock tree sized for power. Everything not set here is
+# the base's.
 LP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-export VERILOG_FILES = $(sort $(wildcard $(LP_DIR)/../build/eco/src/rtl/*.sv))
 include $(LP_DIR)/../flow/config.mk
 
 export NUM_CORES = 7

@@ -1,21 +1,20 @@
 # LOW-POWER BUILD
-# The MIN_COUNT design (the patched copy in build/eco/src) implemented from
-# its RTL, on the base's floorplan, with its clock tree sized for power. Each
-# stage is kept while the content of its inputs and of every earlier stage's
-# inputs is unchanged (eco/stage.py).
+# The design implemented from its RTL on the base's floorplan, with its clock
+# tree sized for power. Each stage is kept while the content of its inputs
+# and of every earlier stage's inputs is unchanged (scripts/stage.py).
 LP_WORK = $(CURDIR)/build/lp
 LP_FLOW = $(LP_WORK)/flow
 LP_RESULTS = $(LP_FLOW)/results/ihp-sg13g2/dubbo_dca/base
 LP_CONFIG = signoff/dubbo_dca_lp.toml
-LP_STAGE = $(PYTHON) eco/stage.py $(LP_WORK)/stages
+LP_STAGE = $(PYTHON) scripts/stage.py $(LP_WORK)/stages
 LP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/lp/config.mk WORK_HOME=$(LP_FLOW)
 LP_CLOCK_SCRIPTS = $(foreach script,pre_cts sram_clocks clock_arrival clock_split clock_balance sram_drivers delay_chains,flow/scripts/$(script).tcl)
 
 .PHONY: lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final
 
 # SYNTHESIS
-lp-synth: eco-src
-	$(LP_STAGE) synth --inputs '$(ECO_SRC)/rtl/*.sv' lp/config.mk flow/config.mk flow/sdc/func.sdc \
+lp-synth:
+	$(LP_STAGE) synth --inputs 'rtl/*.sv' lp/config.mk flow/config.mk flow/sdc/func.sdc \
 		--results $(LP_RESULTS)/1_synth.odb -- bash -c '\
 		rm -rf $(LP_FLOW) && mkdir -p $(LP_FLOW) && $(LP_ORFS) synth'
 
@@ -75,12 +74,10 @@ lp-views-commit:
 	cd $(LP_VIEWS) && cp $(filter-out dubbo_dca.lef,$(VIEWS_COMMITTED)) $(CURDIR)/lp/views/
 
 # OWN CHECKS
-# As on the base, with the mean clk arrival held within 50 ps of the
-# MIN_COUNT build's at each corner (release 1.2), which this build replaces.
+# As on the base.
 LP_CHECK_ARGS = CHECK_LOGS=$(LP_FLOW)/checks CHECK_FLOORPLAN=$(LP_FLOW)/floorplan.odb \
 	CHECK_ODB=$(LP_RESULTS)/6_final.odb CHECK_GDS=$(LP_RESULTS)/6_final.gds \
-	CHECK_PARASITICS=build/signoff/dubbo_dca-lp/parasitics XCHECK_DESIGN=build/eco/design.json \
-	CHECK_INSERTION_MATCH="slow 1.744 fast 0.779 0.05"
+	CHECK_PARASITICS=build/signoff/dubbo_dca-lp/parasitics XCHECK_DESIGN=design.json
 
 lp-checks:
 	status=0; \
@@ -97,7 +94,7 @@ lp-signoff: lp-final
 	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
-lp-ci: eco-src
+lp-ci:
 	signoff run $(LP_CONFIG) --only lock,design
 
 # PICTURE
@@ -137,7 +134,7 @@ lp-picture:
 # (placement parasitics) or at global route. Gated trees are counted at the
 # rates of a sign-off run's workload (LP_ACTIVITY).
 LP_JUDGE ?= cts
-LP_ACTIVITY ?= build/signoff/dubbo_dca-min_count/activity/activity.tcl
+LP_ACTIVITY ?= build/signoff/dubbo_dca/activity/activity.tcl
 LP_JUDGE_ODB = $(LP_RESULTS)/$(if $(filter cts,$(LP_JUDGE)),4_cts.odb,5_1_grt.odb)
 LP_JUDGE_ENV = DCA_ODB=$(LP_JUDGE_ODB) DCA_SDC=flow/sdc/func.sdc \
 	DCA_PARASITICS=$(if $(filter cts,$(LP_JUDGE)),placement,global_routing)
@@ -156,12 +153,12 @@ lp-judge:
 	grep -h "^worst\|^tns\|accumulate loop" $(LP_WORK)/judge/timing_$(LP_JUDGE).log; tail -3 $(LP_WORK)/judge/timing_$(LP_JUDGE).log
 
 # POWER BY GROUP, TREE AND CELL
-# The MIN_COUNT build and this build, each at its own sign-off extraction
-# and workload activity.
+# The base and this build, each at its own sign-off extraction and workload
+# activity.
 .PHONY: lp-power
 lp-power:
 	mkdir -p $(LP_WORK)/power
-	for name in dubbo_dca-min_count dubbo_dca-lp; do \
+	for name in dubbo_dca dubbo_dca-lp; do \
 		DCA_ANNOTATE=1 DCA_ACTIVITY=build/signoff/$$name/activity/activity.tcl DCA_SDC=flow/sdc/func.sdc \
 			DCA_ODB=build/signoff/$$name/layout/final.odb DCA_PARASITICS=build/signoff/$$name/parasitics \
 			DCA_CELL_LIST=$(LP_WORK)/power/$$name.tsv \

@@ -1,6 +1,6 @@
 include = ["signoff/dubbo_dca.limits.toml", "signoff/dubbo_dca-lp.limits.toml", "signoff/dubbo_dca.sources.toml"]
 name = "dubbo_dca-lp"
-design = "build/eco/design.json"
+design = "design.json"
 patience = 4
 
 [vars]
