@@ -73,7 +73,9 @@ module dca_class_model (
 
   // A contact that keeps its class runs its write steps with mem_en low, so
   // the words stay unchanged while mem_we and the write data move as usual.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These registers drive the macro pins and are cleared only at a clock edge,
+  // so a reset never moves an address or enable inside the write window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_en   <= 1'b0;
       mem_we   <= 1'b0;
@@ -87,12 +89,12 @@ module dca_class_model (
 
   dca_clock_gate u_mem_wdata_gate (
     .clk     (clk),
-    .enable  (writing),
+    .enable  (writing | ~rst_n),
     .scan_en (scan_en),
     .gclk    (mem_wdata_clk)
   );
 
-  always_ff @(posedge mem_wdata_clk or negedge rst_n) begin
+  always_ff @(posedge mem_wdata_clk) begin
     if (!rst_n) begin
       mem_wdata <= '0;
     end else begin

@@ -44,6 +44,7 @@ module dca_front_end #(
 
   // INPUT FIFOS
   logic        pix_accept;
+  logic        pix_arrival;
   logic        pix_valid;
   logic [21:0] pix_head;
   logic        pix_pop;
@@ -64,7 +65,8 @@ module dca_front_end #(
     .head_valid (pix_valid),
     .head_data  (pix_head),
     .pop        (pix_pop),
-    .empty      (pix_empty)
+    .empty      (pix_empty),
+    .arrival    (pix_arrival)
   );
 
   // verilator lint_off PINCONNECTEMPTY
@@ -80,7 +82,8 @@ module dca_front_end #(
     .head_valid (map_valid),
     .head_data  (map_head),
     .pop        (map_pop),
-    .empty      ()
+    .empty      (),
+    .arrival    ()
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -113,6 +116,7 @@ module dca_front_end #(
     .pix_valid    (pix_valid),
     .pix_head     (pix_head),
     .pix_empty    (pix_empty),
+    .pix_arrival  (pix_arrival),
     .pix_pop      (pix_pop),
     .pix_accept   (pix_accept),
     .map_valid    (map_valid),

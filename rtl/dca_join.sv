@@ -9,6 +9,7 @@ module dca_join #(
   input  logic        pix_valid,
   input  logic [21:0] pix_head,
   input  logic        pix_empty,
+  input  logic        pix_arrival,
   output logic        pix_pop,
   output logic        pix_accept,
 
@@ -59,14 +60,16 @@ module dca_join #(
 );
 
   localparam int SPAN = (LAGS - 1) / 2;
+  localparam int REGION_END_RESET = SPAN + LAGS * ((256 - 2 * SPAN) / LAGS) - 1;
 
   // GEOMETRY SHADOW
   logic [7:0]  last_column;    // W - 1
   logic [15:0] last_row;       // H - 1
-  logic [7:0]  region_end;     // W - 1 - SPAN
+  logic [7:0]  region_end;     // SPAN + m LAGS - 1
   logic [9:0]  delay_steps;    // D = 2W + SPAN + 1
 
   // SCAN STATE
+  logic        scan_open;      // a pair was accepted since reset or the last flush
   logic        started;
   logic        flushing;
   logic        out_due;
@@ -160,10 +163,12 @@ module dca_join #(
   logic flush_ready;
   logic frame_end;
   logic tail_end;
+  logic flush_end;
 
   assign flush_ready = flushing & pix_empty & ~pad_mode;
   assign frame_end   = column_last & row_last;
   assign tail_end    = tail & (countdown == 10'd1);
+  assign flush_end   = (flush_ready & at_origin & ~started) | (step & tail_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,13 +183,12 @@ module dca_join #(
         tail <= 1'b1;
       end
 
-      if (flush_ready & at_origin & ~started) begin
+      if (flush_end) begin
         flushing <= 1'b0;
       end
 
       if (step & tail_end) begin
-        tail     <= 1'b0;
-        flushing <= 1'b0;
+        tail <= 1'b0;
       end
     end
   end
@@ -231,10 +235,12 @@ module dca_join #(
   end
 
   // DROPPING
+  // A flush that finds no step taken ends at once, and it ends a drop as well,
+  // so the next pair is checked as the first of a new scan.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropping <= 1'b0;
-    end else if (step & tail_end) begin
+    end else if (flush_end) begin
       dropping <= 1'b0;
     end else if (dropping & pix_valid & head_sof) begin
       dropping <= 1'b0;
@@ -242,6 +248,24 @@ module dca_join #(
       dropping <= 1'b1;
     end
   end
+
+  // SCAN OPEN
+  // A scan begins with the first pair taken at the port, stepped or dropped,
+  // and keeps its geometry, lead-in count and output position until its flush
+  // ends. Pairs can wait in the FIFO for many cycles before the first step.
+  logic reload;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_open <= 1'b0;
+    end else if (pix_arrival) begin
+      scan_open <= 1'b1;
+    end else if (flush_end) begin
+      scan_open <= 1'b0;
+    end
+  end
+
+  assign reload = ~scan_open & ~pix_arrival;
 
   // LEAD-IN AND TAIL COUNT
   // One counter serves both, because the lead-in of D steps is always over
@@ -251,7 +275,7 @@ module dca_join #(
       started   <= 1'b0;
       out_due   <= 1'b0;
       countdown <= 10'd0;
-    end else if (idle & ~step) begin
+    end else if (reload) begin
       countdown <= 10'({geo_width, 1'b0}) + 10'(SPAN + 1);
     end else begin
       if (flush_ready & at_origin & started) begin
@@ -278,16 +302,24 @@ module dca_join #(
   end
 
   // GEOMETRY SHADOW LOAD
+  // The region takes the m = floor((W - 2 SPAN) / LAGS) whole groups of LAGS
+  // columns that start at SPAN.
+  logic [8:0] region_width;    // W - 2 SPAN
+  logic [8:0] region_columns;  // m LAGS
+
+  assign region_width   = geo_width - 9'(2 * SPAN);
+  assign region_columns = region_width - (region_width % 9'(LAGS));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_column <= 8'd255;
       last_row    <= 16'd255;
-      region_end  <= 8'(255 - SPAN);
+      region_end  <= 8'(REGION_END_RESET);
       delay_steps <= 10'(512 + SPAN + 1);
-    end else if (idle & ~step) begin
+    end else if (reload) begin
       last_column <= 8'(geo_width - 9'd1);
       last_row    <= geo_height - 16'd1;
-      region_end  <= 8'(geo_width - 9'(SPAN + 1));
+      region_end  <= 8'(region_columns + 9'(SPAN - 1));
       delay_steps <= 10'({geo_width, 1'b0}) + 10'(SPAN + 1);
     end
   end
@@ -306,7 +338,7 @@ module dca_join #(
       out_rows_left <= 16'd255;
       out_row_above <= 2'd0;
       out_first     <= 1'b1;
-    end else if (idle & ~step) begin
+    end else if (reload) begin
       out_column    <= 8'd0;
       out_room      <= 8'(geo_width - 9'd1);
       out_rows_left <= geo_height - 16'd1;

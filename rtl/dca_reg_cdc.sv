@@ -11,6 +11,7 @@ module dca_reg_cdc (
   output logic [31:0] reg_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,       // configuration reset in clk, in step
   output logic        req,
   output logic        we,
   output logic [7:0]  addr,
@@ -131,6 +132,9 @@ module dca_reg_cdc (
   end
 
   // CLK HALF
+  // The configuration reset clears this half only at a clk edge, so the
+  // register file never samples req while it falls. The request level is
+  // already low when the clear ends, as it drops with cfg_rst_n.
   dca_sync u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -142,6 +146,10 @@ module dca_reg_cdc (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      req         <= 1'b0;
+      waiting     <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (!clear_n) begin
       req         <= 1'b0;
       waiting     <= 1'b0;
       acknowledge <= 1'b0;

@@ -11,7 +11,8 @@ module dca_stream_in #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             pop,
-  output logic             empty       // nothing stored and nothing in flight
+  output logic             empty,      // nothing stored and nothing in flight
+  output logic             arrival     // a transfer taken at the last edge lands now
 );
 
   // INPUT REGISTER
@@ -35,6 +36,7 @@ module dca_stream_in #(
   end
 
   assign in_valid = in_tvalid & in_tready;
+  assign arrival  = in_valid;
 
   // STORAGE
   logic [WIDTH-1:0] entry [4];

@@ -3,9 +3,11 @@ module dubbo_dca #(
   parameter int LAGS = 5
 ) (
   input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic        pix_tvalid,
   output logic        pix_tready,
@@ -34,17 +36,31 @@ module dubbo_dca #(
 );
 
   // RESETS
-  logic compute_rst_n;          // rst_n in clk
+  // The clk domain takes both resets in step with clk, because the class
+  // memory keeps its words through rst_n and its inputs must never move
+  // between edges. Only the stream handshakes see rst_n at once.
+  // verilator lint_off SYNCASYNCNET
+  logic compute_rst_n;          // rst_n in clk, asserted in step
+  // verilator lint_on SYNCASYNCNET
+  logic stream_rst_n;           // rst_n in clk, asserted at once
   logic compute_rst_n_cfg;      // rst_n in cfg_clk
   logic config_rst_n;           // cfg_rst_n in cfg_clk
-  logic config_rst_n_clk;       // cfg_rst_n in clk
-  logic port_rst_n;             // clk half of the register crossing
+  logic config_rst_n_clk;       // cfg_rst_n in clk, asserted in step
 
-  dca_reset_sync u_compute_reset (
+  dca_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_compute_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (compute_rst_n)
+  );
+
+  dca_reset_sync u_stream_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (stream_rst_n)
   );
 
   dca_reset_sync u_compute_reset_cfg (
@@ -61,14 +77,23 @@ module dubbo_dca #(
     .rst_n_out (config_rst_n)
   );
 
-  dca_reset_sync u_config_reset_clk (
+  dca_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_config_reset_clk (
     .clk       (clk),
     .rst_n     (cfg_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (config_rst_n_clk)
   );
 
-  assign port_rst_n = compute_rst_n & config_rst_n_clk;
+  // STREAM HANDSHAKES
+  logic pix_ready;
+  logic map_ready;
+  logic cand_valid;
+
+  assign pix_tready  = pix_ready & stream_rst_n;
+  assign map_tready  = map_ready & stream_rst_n;
+  assign cand_tvalid = cand_valid & stream_rst_n;
 
   // REGISTER PORT
   logic        regs_req;
@@ -89,7 +114,8 @@ module dubbo_dca #(
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .clk               (clk),
-    .rst_n             (port_rst_n),
+    .rst_n             (compute_rst_n),
+    .clear_n           (config_rst_n_clk),
     .req               (regs_req),
     .we                (regs_we),
     .addr              (regs_addr),
@@ -181,11 +207,11 @@ module dubbo_dca #(
     .rst_n        (compute_rst_n),
     .scan_en      (scan_en),
     .pix_tvalid   (pix_tvalid),
-    .pix_tready   (pix_tready),
+    .pix_tready   (pix_ready),
     .pix_tdata    (pix_tdata),
     .pix_tuser    (pix_tuser),
     .map_tvalid   (map_tvalid),
-    .map_tready   (map_tready),
+    .map_tready   (map_ready),
     .map_tdata    (map_tdata),
     .geo_width    (geo_width),
     .geo_height   (geo_height),
@@ -269,7 +295,7 @@ module dubbo_dca #(
     .cm_wdata        (cm_wdata),
     .cm_done         (cm_done),
     .cm_rdata        (cm_rdata),
-    .cand_tvalid     (cand_tvalid),
+    .cand_tvalid     (cand_valid),
     .cand_tready     (cand_tready),
     .cand_tdata      (cand_tdata),
     .cand_room       (cand_room),
