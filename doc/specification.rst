@@ -117,29 +117,30 @@ A term whose weight is zero contributes nothing, whatever sample is selected.
 Correlator
 ~~~~~~~~~~
 
-Over each input frame the correlator sums products of the top 8 bits of the
-samples, se8 = SE[9:2] and bse8 = BSE[9:2], for every lag pair (k, j) with
-k = -h .. h and j = -2 .. 2. A product of SE at (x, y) and BSE at
+Over each input frame the correlator sums squared differences of the top 8
+bits of the samples, se8 = SE[9:2] and bse8 = BSE[9:2], for every lag pair
+(k, j) with k = -h .. h and j = -2 .. 2. A pair of SE at (x, y) and BSE at
 (x', y') = (x + k, y + j) enters the sum of its lag pair only when
 (x + x') + 2 (y + y') is a multiple of ``LAGS``:
 
 * m = floor((W - 2h) / LAGS)
 * R = { (x, y) : h <= x <= h + m LAGS - 1, 2 <= y <= H-3 }
-* C[k, j] = sum over (x, y) in R with (2x + k + 4y + 2j) mod LAGS = 0 of
-  se8(x, y) bse8(x + k, y + j)
+* D[k, j] = sum over (x, y) in R with (2x + k + 4y + 2j) mod LAGS = 0 of
+  (se8(x, y) - bse8(x + k, y + j))^2
 
 Because 2 is invertible modulo an odd ``LAGS``, every SE pixel of R feeds
 exactly one k for each j, and the five k differ. A step therefore needs five
-products instead of 5 ``LAGS``, and every sum has m terms in each row. The
-rule keeps a shifted image exact: the terms of C[k+1, j] are those of
-C[k-1, j] moved by one column, and those of C[k, j+1] are those of
-C[k, j-1] moved by one row. At a whole-pixel offset the two neighbours of
-the peak on either axis then differ only by terms at the edges of R, and the
-fitted fraction is 0. The row term moves each lag's columns from row to row, so
-that every lag takes its terms from every column phase. Every partner of a
-pixel in R lies inside the frame.
+squares instead of 5 ``LAGS`` products, and every sum has m terms in each
+row. At the true whole-pixel offset every term is 0, whatever the contrast of
+the texture, so the minimum does not depend on which pixels a lag takes. The
+rule also keeps the fit exact there: the terms of D[k+1, j] are those of
+D[k-1, j] moved by one column, and those of D[k, j+1] are those of D[k, j-1]
+moved by one row, so the two neighbours of the minimum on either axis differ
+only by terms at the edges of R, and the fitted fraction is 0 once the sums
+are large against those terms. Every partner of a pixel in R lies inside the
+frame.
 
-Each sum is an unsigned 38-bit integer. A product is at most 65,025 and a sum
+Each sum is an unsigned 38-bit integer. A term is at most 65,025 and a sum
 has at most 50 x 65,531 terms, so it stays below 2.131e11 < 2^38.
 
 Subpixel fit
@@ -147,23 +148,26 @@ Subpixel fit
 
 At the end of input frame f:
 
-1. (k*, j*) is the lag pair with the largest sum. Among equal sums the
+1. (k*, j*) is the lag pair with the smallest sum. Among equal sums the
    smaller ``abs(k)`` wins, then the negative k, then the smaller ``abs(j)``,
    then the negative j.
-2. The horizontal axis is fitted along row j*, with c[i] = C[i, j*], peak
+2. The horizontal axis is fitted along row j*, with c[i] = D[i, j*], centre
    p = k* and reach e = h. The vertical axis is fitted along column k*, with
-   c[i] = C[k*, i], p = j* and e = 2.
-3. If ``abs(p) = e`` the fraction is 0. Otherwise num = c[p+1] - c[p-1] and
-   den = 2 (2 c[p] - c[p-1] - c[p+1]). If den = 0 the fraction is 0, else it
-   is sign(num) floor(16 abs(num) / den), which lies in -8 .. 8.
+   c[i] = D[k*, i], p = j* and e = 2.
+3. If ``abs(p) = e`` the fraction is 0. Otherwise num = c[p-1] - c[p+1] and
+   den = 2 (c[p-1] + c[p+1] - 2 c[p]). If den = 0 the fraction is 0, else it
+   is sign(num) floor(16 abs(num) / den), which lies in -8 .. 8 because c[p]
+   is the smallest.
 4. The axis offset is 16 p + fraction, in 1/16 pixel.
 
-The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or has
-H < 5 (R is then empty). Output frame f+1 starts D + 1 steps after the last
-input step of frame f, so at least 2W + h + 2 cycles are available and the fit
-needs fewer than 32. The offset found on frame f is therefore used for all of
-frame f+1. Frame 0 of the first scan after reset uses ``OFFSET`` as reset or
-as software wrote it.
+The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or R is
+empty (H < 5, or m = 0). The search takes a column of five sums a cycle and
+the fit about 20 cycles after it, so the offset is written fewer than 32
+cycles after the frame's last term enters the sums. Output frame f+1 starts
+D + 1 steps after the last input step of frame f, which leaves at least
+2W + h + 2 cycles, less the few cycles of the window and the squares. The
+offset found on frame f is therefore used for all of frame f+1. Frame 0 of
+the first scan after reset uses ``OFFSET`` as reset or as software wrote it.
 
 Moment bank
 ~~~~~~~~~~~

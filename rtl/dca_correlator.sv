@@ -1,4 +1,4 @@
-// Frame correlator of SE against BSE over all lag pairs, one pixel pair in each sum per step and row.
+// Frame correlator of SE against BSE: squared differences over all lag pairs, five a step.
 module dca_correlator #(
   parameter int LAGS = 9
 ) (
@@ -73,12 +73,15 @@ module dca_correlator #(
 
   assign se_top = center_se[9:2];
 
+  logic [7:0]          distance [5];
+
   for (genvar j = 0; j < 5; j++) begin : g_operand
     assign position_now[j] = wrap(SPAN + int'(phase_now) + 2 * (j - 2));
     assign partner[j]      = window[(5*int'(position_now[j])+j)*10+2 +: 8];
+    assign distance[j]     = (se_top > partner[j]) ? se_top - partner[j] : partner[j] - se_top;
   end
 
-  // PRODUCTS
+  // SQUARED DIFFERENCES
   logic                product_clk;
   logic [15:0]         product [5];
   logic [POS_BITS-1:0] product_position [5];
@@ -103,7 +106,7 @@ module dca_correlator #(
       product_last  <= 1'b0;
     end else begin
       for (int j = 0; j < 5; j++) begin
-        product[j]          <= se_top * partner[j];
+        product[j]          <= distance[j] * distance[j];
         product_position[j] <= position_now[j];
       end
       product_first <= center_first;

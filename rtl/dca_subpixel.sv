@@ -1,4 +1,4 @@
-// Peak search over all lag pairs and parabolic fit of the correlator sums once per frame.
+// Search for the smallest correlator sum and parabolic fit around it once per frame.
 module dca_subpixel #(
   parameter int LAGS = 9
 ) (
@@ -40,7 +40,7 @@ module dca_subpixel #(
 
   // SEARCH CONTROL
   // Column lags k are visited by growing |k|, negative first, and within a
-  // column the row offsets j in the same order. Only a strictly larger sum
+  // column the row offsets j in the same order. Only a strictly smaller sum
   // replaces the best, which gives the tie rule.
   logic              searching;
   logic signed [3:0] lag;
@@ -66,14 +66,14 @@ module dca_subpixel #(
     end
   end
 
-  // COLUMN MAXIMUM
+  // COLUMN MINIMUM
   // A column's five sums are paired and registered, because the sum mux and
   // three 38-bit compares do not fit one cycle together.
   logic              pair_valid;
   logic signed [3:0] pair_lag;
-  logic [37:0]       near_sum;      // larger of j = 0 and j = -1
+  logic [37:0]       near_sum;      // smaller of j = 0 and j = -1
   logic signed [2:0] near_row;
-  logic [37:0]       far_sum;       // larger of j = 1 and j = -2
+  logic [37:0]       far_sum;       // smaller of j = 1 and j = -2
   logic signed [2:0] far_row;
   logic [37:0]       edge_sum;      // j = 2
 
@@ -89,10 +89,10 @@ module dca_subpixel #(
     end else begin
       pair_valid <= searching & ~start;
       pair_lag   <= lag;
-      near_sum   <= (row_sum[1] > row_sum[2]) ? row_sum[1] : row_sum[2];
-      near_row   <= (row_sum[1] > row_sum[2]) ? -3'sd1 : 3'sd0;
-      far_sum    <= (row_sum[0] > row_sum[3]) ? row_sum[0] : row_sum[3];
-      far_row    <= (row_sum[0] > row_sum[3]) ? -3'sd2 : 3'sd1;
+      near_sum   <= (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
+      near_row   <= (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
+      far_sum    <= (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
+      far_row    <= (row_sum[0] < row_sum[3]) ? -3'sd2 : 3'sd1;
       edge_sum   <= row_sum[4];
     end
   end
@@ -102,10 +102,10 @@ module dca_subpixel #(
   logic [37:0]       column_sum;
   logic signed [2:0] column_row;
 
-  assign inner_sum  = (far_sum > near_sum) ? far_sum : near_sum;
-  assign inner_row  = (far_sum > near_sum) ? far_row : near_row;
-  assign column_sum = (edge_sum > inner_sum) ? edge_sum : inner_sum;
-  assign column_row = (edge_sum > inner_sum) ? 3'sd2 : inner_row;
+  assign inner_sum  = (far_sum < near_sum) ? far_sum : near_sum;
+  assign inner_row  = (far_sum < near_sum) ? far_row : near_row;
+  assign column_sum = (edge_sum < inner_sum) ? edge_sum : inner_sum;
+  assign column_row = (edge_sum < inner_sum) ? 3'sd2 : inner_row;
 
   // PEAK
   logic [37:0]       best;
@@ -118,7 +118,7 @@ module dca_subpixel #(
       best_lag <= 4'sd0;
       best_row <= 3'sd0;
     end else if (pair_valid) begin
-      if ((pair_lag == 4'sd0) | (column_sum > best)) begin
+      if ((pair_lag == 4'sd0) | (column_sum < best)) begin
         best     <= column_sum;
         best_lag <= pair_lag;
         best_row <= column_row;
@@ -194,14 +194,14 @@ module dca_subpixel #(
   end
 
   // FIT DATAPATH
-  // num = c[k+1] - c[k-1] and den = 2 (2 c[k] - c[k-1] - c[k+1]). den is
-  // never below 2 |num| because c[k] is the largest, so floor(16 |num| / den)
+  // num = D[p-1] - D[p+1] and den = 2 (D[p-1] + D[p+1] - 2 D[p]). den is
+  // never below 2 |num| because D[p] is the smallest, so floor(16 |num| / den)
   // takes four steps of long division.
   logic [37:0]       neighbour;
   logic [37:0]       peak;
   logic signed [3:0] peak_lag;
-  logic [40:0]       lower;          // c[k-1], then |num|, then the remainder
-  logic [40:0]       upper;          // c[k+1], then c[k-1] + c[k+1]
+  logic [40:0]       lower;          // D[p+1], then |num|, then the remainder
+  logic [40:0]       upper;          // D[p-1], then D[p-1] + D[p+1]
   logic [40:0]       curve;          // den
   logic              negative;
   logic [3:0]        quotient;
@@ -226,10 +226,10 @@ module dca_subpixel #(
     end else begin
       case (stage)
         LOWER: begin
-          lower <= {3'b000, neighbour};
+          upper <= {3'b000, neighbour};
         end
         UPPER: begin
-          upper <= {3'b000, neighbour};
+          lower <= {3'b000, neighbour};
         end
         SLOPE: begin
           negative <= rise[41];
@@ -237,7 +237,7 @@ module dca_subpixel #(
           upper    <= lower + upper;
         end
         CURVE: begin
-          curve <= {1'b0, peak, 2'b00} - {upper[39:0], 1'b0};
+          curve <= {upper[39:0], 1'b0} - {1'b0, peak, 2'b00};
         end
         DIVIDE_3, DIVIDE_2, DIVIDE_1, DIVIDE_0: begin
           lower    <= trial[41] ? {lower[39:0], 1'b0} : trial[40:0];

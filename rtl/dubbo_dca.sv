@@ -36,15 +36,17 @@ module dubbo_dca #(
 );
 
   // RESETS
-  // The clk domain takes both resets in step with clk, because the class
-  // memory keeps its words through rst_n and its inputs must never move
-  // between edges. Only the stream handshakes see rst_n at once.
+  // Each domain takes both resets in step with its clock, because the class
+  // memory keeps its words through rst_n and the held request through
+  // cfg_rst_n, and their inputs must never move between edges. Only the
+  // stream handshakes and reg_ack see a reset at once.
   // verilator lint_off SYNCASYNCNET
   logic compute_rst_n;          // rst_n in clk, asserted in step
   // verilator lint_on SYNCASYNCNET
   logic stream_rst_n;           // rst_n in clk, asserted at once
-  logic compute_rst_n_cfg;      // rst_n in cfg_clk
-  logic config_rst_n;           // cfg_rst_n in cfg_clk
+  logic compute_rst_n_cfg;      // rst_n in cfg_clk, asserted in step
+  logic config_rst_n;           // cfg_rst_n in cfg_clk, asserted in step
+  logic answer_rst_n;           // cfg_rst_n in cfg_clk, asserted at once
   logic config_rst_n_clk;       // cfg_rst_n in clk, asserted in step
 
   dca_reset_sync #(
@@ -63,18 +65,29 @@ module dubbo_dca #(
     .rst_n_out (stream_rst_n)
   );
 
-  dca_reset_sync u_compute_reset_cfg (
+  dca_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_compute_reset_cfg (
     .clk       (cfg_clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (compute_rst_n_cfg)
   );
 
-  dca_reset_sync u_config_reset (
+  dca_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_config_reset (
     .clk       (cfg_clk),
     .rst_n     (cfg_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (config_rst_n)
+  );
+
+  dca_reset_sync u_answer_reset (
+    .clk       (cfg_clk),
+    .rst_n     (cfg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (answer_rst_n)
   );
 
   dca_reset_sync #(
@@ -96,6 +109,7 @@ module dubbo_dca #(
   assign cand_tvalid = cand_valid & stream_rst_n;
 
   // REGISTER PORT
+  logic        ack_level;
   logic        regs_req;
   logic        regs_we;
   logic [7:0]  regs_addr;
@@ -111,7 +125,7 @@ module dubbo_dca #(
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack),
+    .reg_ack           (ack_level),
     .reg_rdata         (reg_rdata),
     .clk               (clk),
     .rst_n             (compute_rst_n),
@@ -123,6 +137,8 @@ module dubbo_dca #(
     .done              (regs_done),
     .rdata             (regs_rdata)
   );
+
+  assign reg_ack = ack_level & answer_rst_n;
 
   // REGISTERS
   logic [8:0]  geo_width;

@@ -25,7 +25,7 @@ define run_check
 	[ $$status -eq 0 ] && grep -q '^PASS ' $(CHECK_LOGS)/$(2).log
 endef
 
-.PHONY: own-checks xcheck utilization clock-report loop-slack no-topmetal2
+.PHONY: own-checks xcheck utilization clock-report loop-slack no-topmetal2 reset-crossings
 
 own-checks: xcheck utilization clock-report loop-slack no-topmetal2
 
@@ -46,3 +46,11 @@ loop-slack:
 
 no-topmetal2:
 	$(call run_check,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECK_GDS),no_topmetal2)
+
+# Scan inputs are held in functional mode.
+RESET_CROSSINGS_WORK ?= build/checks/reset_crossings
+RESET_CROSSINGS_NETLIST ?=
+RESET_CROSSINGS_OPTIONS = --tie scan_mode=0 --tie scan_en=0
+
+reset-crossings:
+	$(call run_check,$(PYTHON) scripts/check_reset_crossings.py $(RESET_CROSSINGS_OPTIONS) $(if $(RESET_CROSSINGS_NETLIST),--netlist $(RESET_CROSSINGS_NETLIST)) $(RESET_CROSSINGS_WORK),reset_crossings)
