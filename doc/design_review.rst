@@ -502,14 +502,19 @@ it (L1 to L8). Each row gives the run that covers it.
      - ``signoff/dubbo_dca-lp.limits.toml`` holds only the power goal.
      - ``lock`` group of ``dubbo_dca-lp``
 
-Review of the 150 MHz grade
----------------------------
+Review of the registration change
+---------------------------------
 
-The plan for a fourth build, the low-power build's design closed at
-6.666 ns with a speed patch of its own and a power goal of 85.7 mW, was
-reviewed against the requirements, the released project and the kit's
-Liberty before work on it (G1 to G8). Each row gives the test or run that
-covers it.
+The correlator of the plan summed vertical lags only at horizontal lag 0 and
+horizontal lags only at vertical lag 0, and fitted each axis alone, so on a
+texture without long-range correlation the axis along which the image was not
+displaced was fitted from noise (M1). The plan was changed to a search over
+all 25 lag pairs and reviewed against the requirements and the specification
+alone, with a model of the specification's text run on random frames and on
+smooth textures with an oriented grain. The first version summed products on
+the lattice that the specification now gives, and failed as rows M2 to M4 and
+M7 show. Squared differences on the same lattice replaced the products, and
+the rows give that version's figures from the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -520,75 +525,117 @@ covers it.
      - severity
      - fix
      - covered by
-   * - G1
-     - Under the workload the bench holds ``cand_tready`` high. With a
-       registered ready, the head record taken in cycle t is seen as taken
-       only at the end of t+1, so ``cand_tdata`` still shows it in t+1 and
-       it is sent twice.
+   * - M1
+     - BSE equal to SE moved one pixel right on uniform random 128 x 32
+       frames: dx is 16, dy lands anywhere from -32 to +32, the next frame is
+       resampled up to two rows off and mean_b differs from mean_a in every
+       one-pixel contact.
      - serious
-     - ``cand_tready`` stays combinational. It selects only the head
-       register (through ``dca_late_select``), ``cand_tvalid`` and the read
-       side, and the entry-gate enables and the room flag come from
-       registered state.
-     - the bench's twelve runs on the patched RTL (``make g150-ci``) and on
-       the netlist of routed attempt 4 (``gatesim``, 24 of 24,
-       ``runs/g150-2.rst``)
-   * - G2
-     - Release 1.1's operands read -1.487 ns at placement and signed off at
-       +0.090 ns, so a gate at placement sends to the RTL classes that the
-       flow closes.
+     - All 25 lag pairs are summed over the frame, and the fit runs along the
+       row and the column through the 2-D extremum.
+     - bench run ``offsets``: (1, 0), (0, 1), (-1, -1) and (2, -2), OFFSET
+       after each frame and one-pixel contacts of the next frame with
+       mean_b = mean_a
+   * - M2
+     - Products on the lattice take each lag's terms from another fifth of R,
+       so the fit compares sums over different pixels. At (1, 0) a 64 x 16
+       frame missed 16 x the displacement in 50 of 1,000 seeds and a 32 x 16
+       frame in 283 of 1,200, against 0 and 1 for products over every pixel.
      - serious
-     - Classes are listed and judged at global route (``make g150-judge``),
-       and placement figures are not used.
-     - trials 1 to 5 (``runs/g150-1.rst``) and the routed ECO's rounds
-       (``runs/g150-2.rst``), after which one lane is left below zero
-   * - G3
-     - Scaling gives 84.4 mW against 85.7 mW, and a stage of 153 flops
-       across the lanes costs about 1.0 mW.
+     - Squared differences: at the true offset every term is 0 whichever
+       pixels a lag takes. 0 of 1,200 at 32 x 16 and 64 x 16.
+     - model tests of whole-pixel displacements; bench run ``offsets``
+   * - M3
+     - A grain of period 4.47 pixels along (1, 2) or (-2, 1) leaves each lag
+       of the product lattice one phase of it: at 256 x 256 the peak was
+       wrong in 25 of 60 trials, against 0 for products over every pixel.
+     - serious
+     - Squared differences, 0 of 60.
+     - review figures only (not in the testbench)
+   * - M4
+     - Raw products favour the brighter side of an edge, with or without the
+       lattice: a vertical 100/900 step moved by (1, 0) fitted (32, 0), and a
+       field blurred over 4 pixels had about 60% wrong peaks. The plan before
+       the change had the same fault.
+     - serious
+     - Squared differences give (16, 0) and no wrong peak on that field.
+     - review figures only (not in the testbench)
+   * - M5
+     - The specification claimed a fitted fraction of 0 at every whole-pixel
+       offset, but that needs 16 abs(num) < den, which a small R or a smooth
+       texture does not give.
      - minor
-     - Power at the workload is judged at global route in every trial, with
-       the judged netlist's own activity. The speed patch adds 36 flops, 33
-       of them behind a clock gate, and no stage.
-     - power column of ``runs/g150-1.rst`` (85.0 to 85.7 mW at global
-       route) and ``power_mw`` of routed attempt 4 (83.85 mW,
-       ``runs/g150-2.rst``)
-   * - G4
-     - With a 0.5 ns lead, 6.666 + 0.5 - 1.05 x 5.40 - 0.21 = 1.29 ns is left
-       for the DOUT wire and the capture flop's setup, not 0.6 ns.
+     - The claim is qualified.
+     - none needed
+   * - M6
+     - One comparator over 25 sums, then the two fits, takes 32 cycles or
+       more, and W = 16 leaves about 32 after the window and the products.
      - minor
-     - The window is derived in the specification (the 150 MHz grade) and
-       stays 0.5 to 0.8 ns, with hold setting its floor.
-     - each macro's lead (0.554 to 0.673 ns in routed attempt 4, from
-       ``make clock-report``, which now lists every macro clock pin) and
-       its sign-off, where no SRAM read path is below zero
-   * - G5
-     - The scorer has about two cycles of schedule to spare against the
-       32-cycle spacing, so one added multiplier stage would let a
-       same-class contact read its class before the update is written.
+     - The search takes a column of five sums a cycle with a pair of compares
+       registered, and the specification states the budget from the last term.
+     - bench runs at W = 16 (``offsets``, ``stalls``)
+   * - M7
+     - At ``LAGS`` 9 or more and W = 16, m = 0 and R is empty, yet the plan
+       wrote a fit.
      - minor
-     - The speed patch adds no stage. The b operand is selected a step
-       ahead into a register, and the issue steps stay where they were.
-     - the directed run's back-to-back same-class contacts on the patched
-       RTL (``make g150-ci``) and on the netlist of routed attempt 4, and
-       the bounds in the specification
-   * - G6
-     - Including the base's limits after a file with one clock entry makes
-       the period depend on the order of a list.
-     - minor, not taken
-     - The locked ``signoff/dubbo_dca-150.limits.toml`` repeats every limit
-       and stands alone.
-     - ``lock`` and ``sdc`` groups of ``dubbo_dca-150``
-   * - G7
-     - A fourth build adds about 96 minutes to the release build.
+     - No term, no fit: ``OFFSET`` is kept when R is empty (H < 5 or m = 0).
+     - model tests at ``LAGS`` 15
+   * - M8
+     - The Size table came from the product correlator: 25 sums of 38 bits
+       replace 9 of 40, and five squares replace nine products.
      - minor
-     - ``make signoff`` starts the grade when the base's layout is done, so
-       that at most three flows share the machine.
-     - the release 1.4 build's stage times (not yet run)
-   * - G8
-     - Counting only sequential cells still lets a register on a trunk net
-       delay its whole subtree.
+     - The starting utilization is measured on the new netlist in the frozen
+       outline.
+     - ``make utilization`` in ``make signoff``
+
+Review of the reset structure
+-----------------------------
+
+``make reset-crossings`` lists every register, clock gate enable or SRAM
+input that a register cleared asynchronously by another reset can change
+between clock edges. On the RTL before the change it fails with the two
+faults of rows X1 and X2 and the others below, and after it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - ``cfg_rst_n`` falls during a ``CLASS_LO`` read or ``CLASS_HI`` write,
+       a few hundred picoseconds before a ``clk`` edge. ``u_reg_cdc.req``
+       clears at once and the ``dca_regs`` flops that only the compute reset
+       clears (``busy``, ``cm_req``, ``cm_we``, ``CLASS_INDEX``, ``FORGET``)
+       sample it while it changes: the port can hang until ``rst_n``, or a
+       read can become a write.
+     - serious
+     - The ``clk`` half of the register crossing keeps the compute reset and
+       takes ``cfg_rst_n`` as a synchronous clear from a synchronizer that
+       asserts in step.
+     - ``make reset-crossings``
+   * - X2
+     - ``rst_n`` falls during a class write: the class memory's address,
+       enable and data registers clear at slightly different times inside
+       its setup window, so another class's word is written.
+     - serious
+     - Every ``clk`` register takes ``rst_n`` in step with ``clk``, and the
+       class memory's input registers reset synchronously.
+     - ``make reset-crossings``
+   * - X3
+     - ``cfg_rst_n`` clears the request flops of the configuration half at
+       once, so the held address and data can be loaded again between edges
+       while the ``clk`` half samples them.
+     - serious
+     - The configuration half takes ``cfg_rst_n`` in step with ``cfg_clk``,
+       and ``reg_ack`` is masked by a synchronizer asserted at once.
+     - ``make reset-crossings``
+   * - X4
+     - ``reg_ack`` sampled the compute reset in ``cfg_clk`` directly, so it
+       could go metastable at the port when ``rst_n`` fell.
      - minor
-     - Such a register is delayed by buffers ahead of its own clock pin.
-     - the balance's log (45 registers on trunk nets judged at their own
-       pins in trial 3) and the clock report at global route (skew
-       0.433 ns in trial 5)
+     - ``rst_n`` enters ``cfg_clk`` in step too.
+     - ``make reset-crossings``

@@ -191,25 +191,6 @@ as in the block's own timing. The shift models pass the same check at the
 and are left out. A limits file with the candidate budget raised to 3.3 ns
 makes the check fail on ``cand_tready`` (-0.063 ns).
 
-150 MHz grade
--------------
-
-The 150 MHz grade (``g150/``) is in development and not signed off, so a
-chip at 150 MHz has no build to take yet. It keeps the function, register
-map, record format and stream rules, the outline, pins, macros and power
-grid of the base, so its abstract is meant to equal release 1.1's. For the
-chip it changes the following.
-
-* ``clk`` runs at 6.666 ns. The port budgets keep their nanoseconds, the
-  scan budgets are half of each period (3.333 ns on ``clk``) and the
-  crossing bound is one compute period.
-* The free entries of the candidate FIFO are counted as if the head record
-  stayed in a cycle that takes it (interface note), which costs no
-  throughput. Latencies in cycles are those of the other builds.
-* ``cand_tready`` drives one ``sg13g2_mux2_1`` per head bit and the FIFO's
-  read side, so its input load differs from the other builds'.
-* Its timing models and constraints will stand in ``g150/views``.
-
 Outline, pins and layers
 ------------------------
 

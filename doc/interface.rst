@@ -17,8 +17,7 @@ block, as AXI4-Stream allows: it selects the candidate FIFO's head register
 and drives the FIFO's pop logic and the enables of its entry clock gates in
 the cycle in which it arrives. Its 3.2 ns input budget therefore leaves less
 than a cycle of logic, and it is the block's worst setup path (see
-``integration.rst``). In the 150 MHz grade it selects only the head register,
-``cand_tvalid`` and the FIFO's read side (see Candidate stream).
+``integration.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +237,13 @@ pending rows leave registration, taking their map entries, and the block
 becomes idle. ``CTRL.FLUSH`` reads 1 until then. A flush while idle ends at
 once. The next pair accepted after a flush starts a new scan.
 
+A scan begins with the first pixel pair accepted at the pixel port after
+reset or after a flush ends, whether that pair is stepped at once, waits in
+the input FIFO or is dropped. It keeps the geometry that ``GEOMETRY`` held
+then until its flush ends. When a flush ends, a drop in progress ends with it,
+so the next pair accepted is the first pair of a new scan at (0, 0), and a
+pair without start of frame there sets ``STATUS.MARKER``.
+
 Candidate stream
 ----------------
 
@@ -245,11 +251,6 @@ One record leaves for every contact, in the order of the contacts' last
 pixels. ``cand_tvalid`` stays high until the transfer, and the record does not
 change while it waits. The FIFO holds eight records. The front end holds when
 fewer than four are free, so no record is ever dropped.
-
-In the 150 MHz grade the free entries are counted as if the head record
-stayed in a cycle that takes it, so the front end may hold one cycle longer
-after a transfer. Records leave at most one in 32 cycles, so this costs no
-throughput, and the stream is otherwise the same in every build.
 
 .. list-table:: Record (``cand_tdata``)
    :header-rows: 1
@@ -393,7 +394,7 @@ no part in the range checks.
      - ``MIN_COUNT``
      - RW
      - 0
-     - [11:0] m. A scored contact of fewer than m pixels leaves its class unchanged (see Class update below). MIN_COUNT ECO and low-power builds only: in release 1.1's build 0x34 is unmapped and reads 0.
+     - [11:0] m. A scored contact of fewer than m pixels leaves its class unchanged (see Class update below).
 
 Class words
 ~~~~~~~~~~~
@@ -429,46 +430,58 @@ Class update
 ~~~~~~~~~~~~
 
 Every scored contact (det >= 0) updates its class, as ``specification.rst``
-gives. In the MIN_COUNT ECO and low-power builds, a scored contact whose
-pixel count n is below ``MIN_COUNT`` is scored, counted and sent exactly as
-any other, and its class words are not written. The comparison n < ``MIN_COUNT`` is made once,
+gives, except that a scored contact whose pixel count n is below
+``MIN_COUNT`` is scored, counted and sent exactly as any other, and its class
+words are not written. The comparison n < ``MIN_COUNT`` is made once,
 when the contact starts scoring, in the same cycle in which it takes k from
 ``FORGET`` and before it reads its class. With ``MIN_COUNT`` = 0 every scored
-contact updates its class, as in release 1.1. Unscored contacts (det < 0)
+contact updates its class. Unscored contacts (det < 0)
 never write their class.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through reset
-synchronizers in each clock domain that they reach. Each reset must be held
-low for at least two cycles of its own clock and at least 40 ns. They may be
-asserted in any order, alone or together, and at any time.
+Both resets are asynchronous inputs. Each clock domain takes them through
+reset synchronizers on assertion as well as on release, so every register
+and every SRAM input of a domain changes only at that domain's clock edges.
+Only ``pix_tready``, ``map_tready`` and ``cand_tvalid`` follow ``rst_n`` at
+once, and only ``reg_ack`` follows ``cfg_rst_n`` at once. Each reset must be
+held low for at least two cycles of its own clock and at least 40 ns, and
+both clocks must run while either reset is low. The resets may be asserted in
+any order, alone or together, and at any time.
 
-``rst_n`` alone resets the whole compute domain: the streams, registration,
-the moment bank, statistics, scorer, candidate FIFO, counters and every
-register. It does not clear the class memory, and a reset during a contact's
-class update may leave any of that class's words 0 to 2 updated and the rest
-as they were. ``pix_tready``, ``map_tready`` and ``cand_tvalid`` fall at
-once. After release the moment bank clears its 256 slots, and both streams
-stay not ready for those 256 cycles. On the register
+``rst_n`` alone resets the whole compute domain two ``clk`` edges after it
+falls: the streams, registration, the moment bank, statistics, scorer,
+candidate FIFO, counters and every register. ``pix_tready``, ``map_tready``
+and ``cand_tvalid`` fall at once, so no transfer is made after ``rst_n``
+falls. It does not clear the class memory. A class word that a scored
+contact or a ``CLASS_HI`` write is updating when ``rst_n`` falls keeps its
+old or its new value, and every other word is unchanged, so a reset during a
+contact's class update may leave any of that class's words 0 to 2 updated
+and the rest as they were. After release the moment bank clears its 256
+slots, and both streams stay not ready for those 256 cycles. On the register
 port, no request is executed while the compute domain is in reset. A request
-that is waiting for its acknowledge when ``rst_n`` falls is ended without being
-executed after the reset: once the compute domain is out of reset, ``reg_ack``
-rises with ``reg_rdata`` = 0. If the compute domain had already executed it
-before ``rst_n`` fell, the order is free: any register that it wrote is reset
-anyway, but a ``CLASS_HI`` write may have reached the class memory. A request
-raised while the compute domain is in reset waits and is executed after the
-release. A request raised within one ``cfg_clk`` cycle of ``rst_n`` falling is
-either ended with ``reg_rdata`` = 0 or executed after the release.
+that is waiting for its acknowledge when ``rst_n`` falls is ended without
+being executed after the reset: once the compute domain is out of reset,
+``reg_ack`` rises with ``reg_rdata`` = 0. If the compute domain executed it
+before ``rst_n`` fell, or in the two ``clk`` cycles after, the order is free:
+any register that it wrote is reset anyway, but a ``CLASS_HI`` write may have
+reached the class memory. A request raised while the compute domain is in
+reset waits and is executed after the release. The configuration half sees
+``rst_n`` four ``cfg_clk`` edges after it falls (two in its reset
+synchronizer and two in the request path's), so a request raised within four
+``cfg_clk`` cycles of ``rst_n`` falling is either ended with ``reg_rdata`` = 0
+or executed after the release.
 
-``cfg_rst_n`` alone resets the configuration half of the register port and the
-compute-side half that receives requests. ``reg_ack`` falls at once. The
+``cfg_rst_n`` alone resets the configuration half of the register port two
+``cfg_clk`` edges after it falls, and the compute-side half that receives
+requests two ``clk`` edges after it falls. ``reg_ack`` falls at once. The
 registers, the class memory and the streams are not touched. A request in
 flight is executed once or not at all (the order is free), always with the
 address and data that the requester presented, since the held copies are not
-reset. It is never acknowledged. The port accepts no request until
-``cfg_rst_n`` is released.
+reset and change only at a ``cfg_clk`` edge that launches a request. It is
+never acknowledged. The port accepts no request until ``cfg_rst_n`` is
+released.
 
 Requests that meet
 ------------------
@@ -488,12 +501,12 @@ Requests that meet
      - the second contact is scored against the written words if the write's ``CLASS_HI`` access reaches the memory before the scorer reads that class for the second contact, else against the first contact's update. The first contact's update never overwrites a word written after its read.
    * - back-to-back contacts of one class
      - each contact reads its class after the previous contact's write has completed
-   * - back-to-back contacts of one class, the first under ``MIN_COUNT`` (ECO and low-power builds)
+   * - back-to-back contacts of one class, the first under ``MIN_COUNT``
      - the first leaves its class unchanged, so the second is scored against the words that the first read, unless a register write to that class reaches the memory between them, as in the row for such a write
-   * - a ``MIN_COUNT`` write while a contact is being scored (ECO and low-power builds)
+   * - a ``MIN_COUNT`` write while a contact is being scored
      - the contact keeps the comparison made when it started scoring. The written value applies to every contact that starts scoring after the write is executed in the ``clk`` domain, and a contact that starts scoring in the cycle of the write still compares with the old value. Since the request crosses clocks, the port cannot place the write against one cycle, so the order is free for a contact that starts scoring within a request's crossing time of the write.
-   * - a geometry write while frames are pending
-     - the register takes the value at once and reads it back; registration uses it from the next scan, after a flush or reset
+   * - a geometry write while frames are pending, or while a scan's first pairs wait or are dropped
+     - the register takes the value at once and reads it back; registration keeps the geometry that the register held when the scan's first pair was accepted, and uses the written value from the first pair accepted after that scan's flush ends or after a reset. A write executed in the ``clk`` cycle in which a scan's first pair is accepted applies to the next scan
    * - a flush while frames are pending
      - the frames in progress are completed as described under Flush
    * - an ``OFFSET`` write and the offset found on a frame in the same cycle

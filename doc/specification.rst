@@ -240,8 +240,8 @@ and q the contact's value (mean_a, mean_b, Caa, Cbb, Cab):
 The result lies between p and q, so it fits its field. Vab is stored in 27
 bits signed and the variances in 26 bits.
 
-In the MIN_COUNT ECO build, a scored contact with n below ``MIN_COUNT``
-(0x34) leaves its class unchanged. The flag n < ``MIN_COUNT`` is registered
+A scored contact with n below ``MIN_COUNT`` (0x34) leaves its class
+unchanged. The flag n < ``MIN_COUNT`` is registered
 when the contact starts scoring, beside k, and only the class memory's enable
 is held low for its three write steps. The memory stays held for the whole
 contact, so the schedule and the gap for register access are as before.
@@ -427,7 +427,18 @@ Clock, reset and test
   statistics and scorer registers, the candidate FIFO and the register file.
 * ``rst_n`` and ``cfg_rst_n`` each pass a reset synchronizer in every domain
   that they reach: ``rst_n`` in ``clk`` and ``cfg_clk``, ``cfg_rst_n`` in
-  ``cfg_clk`` and ``clk``. ``scan_mode`` bypasses the synchronizers.
+  ``cfg_clk`` and ``clk``. These synchronizers take assertion in step too
+  (``dca_reset_sync`` with ``SYNC_ASSERT``), so that no register clears
+  between edges while logic of another reset, or an SRAM that no reset
+  clears, samples it. The class memory keeps its words through ``rst_n`` and
+  the held register request through ``cfg_rst_n``, and both would otherwise
+  take a value that was never written. Two further synchronizers, asserted at
+  once, mask ``pix_tready``, ``map_tready`` and ``cand_tvalid`` on ``rst_n``
+  and ``reg_ack`` on ``cfg_rst_n``. The class memory's input registers reset
+  synchronously, and ``cfg_rst_n`` clears the ``clk`` half of the register
+  crossing with a synchronous clear. ``scan_mode`` bypasses the
+  synchronizers. ``make reset-crossings`` lists every register or SRAM input
+  that an asynchronously cleared register can change between edges.
 * Full scan with sg13g2 scan flops in eight chains. Chains 0 to 6 hold ``clk``
   flops and chain 7 holds ``cfg_clk`` flops, so no chain mixes clocks, and no
   chain ends on a synchronizer's first stage.
@@ -593,110 +604,6 @@ level  cells                                               slew slow  slew typ
    * - clock network, block
      - 25.0 mW of 89.3 mW
      - 14.8 mW of 78.8 mW
-
-The 150 MHz grade
------------------
-
-The grade (``g150/``) is the MIN_COUNT design with a speed patch of its own
-(``g150/speed.patch``, applied to the patched copy after
-``eco/min_count.patch``), implemented on the base's floorplan files with the
-low-power build's clock sizing, for 6.666 ns. It is in development and not
-yet closed (``runs/g150-1.rst``, ``runs/g150-2.rst``). Function, register
-map, record format and the stream rules of ``interface.rst`` are those of the
-MIN_COUNT build, and the testbench, model and cases are the same.
-
-Clocking
-~~~~~~~~
-
-``clk`` runs at 6.666 ns in ``func``. ``cfg_clk``, the shift clocks, the
-uncertainties, the derates and the port budgets of the pixel, map, candidate
-and register ports are unchanged, so each input and output keeps its budget
-in nanoseconds and the logic behind it loses 0.476 ns. The scan ports keep
-half of each clock's period (3.333 ns on ``clk``), and the bound on the
-crossings and resets is one compute period (6.666 ns), which is still under
-two receiving cycles. The clock tree targets are those of the base (mean
-insertion at most 1.9 ns, skew at most 0.45 ns, clock-pin slew at most
-150 ps typical).
-
-The SRAM lead window follows from the read and hold paths at the slow corner.
-
-* Read. A lead L leaves 6.666 + L - 1.05 x 5.40 - 0.21 = 0.786 + L ns for
-  the DOUT wire and the capture flop's setup (0.2 to 0.35 ns). At L = 0.5 ns
-  this is 1.29 ns, about 1.0 ns of wire as at 7.142 ns, because the lead is
-  added and not taken from the period.
-* Hold. The input hold of 0.85 to 1.38 ns does not depend on the period, so
-  the floor of 0.5 ns stays, and the delay cells cover the rest.
-* Write. Address and data from f1 must meet the macros' (negative) setup
-  with the lead taken off the cycle, which leaves over 5 ns at L = 0.8 ns.
-
-The window therefore stays 0.5 to 0.8 ns.
-
-Schedule
-~~~~~~~~
-
-The speed patch adds no stage to any schedule.
-
-* Record latency. The back end's fixed schedule of 38 cycles from the drain
-  to the record is unchanged, and the testbench reads 50 cycles from the map
-  transfer of the last entry, 14 under the 64 allowed.
-* Same-class contacts. The scorer writes its class's last word in step 42
-  (counted from the drain), and a contact drained 32 cycles later reads its
-  class in its own step 13, which is step 45 of the first. The statistics
-  unit is free from step 31, and its multiplier issues (steps 23 to 27 and
-  34 to 36) stay where they were. The two steps between write and read are
-  all that an added multiplier stage could take, since it would move the
-  write by two dependent products, to step 44, so none was added.
-
-Speed patch
-~~~~~~~~~~~
-
-* Candidate FIFO. ``cand_tready`` selects only the head register,
-  ``cand_tvalid``, the read pointer and the occupancy count. A new record is
-  written to the queue whenever the head is held, so the entry-gate enables
-  come from registered state. When the head is taken from an empty queue,
-  the record also goes straight to the head and the read pointer passes over
-  its entry. The room signal counts the head as held in a cycle that takes
-  it, which keeps one more entry in reserve. The head's select is one
-  ``sg13g2_mux2_1`` per bit behind the wrapper ``dca_late_select``, because
-  synthesis otherwise merged it into the queue's read mux, and the gate that
-  then took ``cand_tready`` drove a long wire to the register.
-* Multiplier operands. The statistics unit selects its b operand a step
-  ahead of each issue into a register of its own (33 bits, clock-gated),
-  and its a selects are flops decoded a step ahead. Its sources settle at
-  least one step before their issue, while the reciprocal on the a side
-  settles only in its first issue step, so the a operand keeps its select.
-* Accumulate loop. Each lane's adder is built from 8-bit blocks added with
-  and without a carry in and picked by the carry of the block below. The
-  loop still holds one select, one add and the write register, with no
-  exception. Synthesis maps a plain add as a ripple carry over the whole
-  width, the loop's worst path at global route.
-
-Clock tree of the grade
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The leaves are sized as in the low-power build, and the base's splits,
-SRAM feeds and hold repair follow. The balance is this build's own
-(``g150/scripts/clock_balance.tcl``), with the base's procedures.
-
-* Each clock gate more than 20 um from the root buffer of its tree is
-  placed beside it before any arrival is judged
-  (``g150/scripts/gate_placement.tcl``). The correlator's product gate stood
-  187 um away.
-* Only the clock pins of edge-triggered registers count as registers, so a
-  load cell is never taken for one. A leaf net drives registers only. A
-  register on a trunk net, which also drives buffers or gates, is judged on
-  its own and delayed by buffers ahead of its own clock pin, so that its
-  subtree does not move.
-* Leaves are held within 0.12 ns of the register mean, against 0.18 ns in
-  the base, because at 6.666 ns early capture registers cost the loop and
-  the increments about 0.2 ns at global route.
-* A gate whose registers arrive more than 80 ps after the mean takes its
-  clock from an earlier net of its branch, as a late leaf's driver does,
-  and the gate pass that delays early gates runs again after the leaf pass
-  against the new mean.
-* Case analysis on ``scan_en`` is lifted around every ``repair_design``
-  after placement (``g150/scripts/scan_enable.tcl``), since the tool skips
-  a net that case analysis holds constant.
 
 As built
 --------
