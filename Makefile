@@ -34,6 +34,7 @@ mutants:
 ci: model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) lp-ci
+	$(MAKE) reset-crossings
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

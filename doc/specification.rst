@@ -437,7 +437,8 @@ Clock, reset and test
   and ``reg_ack`` on ``cfg_rst_n``. The class memory's input registers reset
   synchronously, and ``cfg_rst_n`` clears the ``clk`` half of the register
   crossing with a synchronous clear. ``scan_mode`` bypasses the
-  synchronizers. ``make reset-crossings`` lists every register or SRAM input
+  synchronizers, and with ``scan_mode`` high and ``scan_en`` low the block
+  works as in function, with the resets taken straight from the ports. ``make reset-crossings`` lists every register or SRAM input
   that an asynchronously cleared register can change between edges.
 * Full scan with sg13g2 scan flops in eight chains. Chains 0 to 6 hold ``clk``
   flops and chain 7 holds ``cfg_clk`` flops, so no chain mixes clocks, and no

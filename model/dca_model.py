@@ -1,5 +1,4 @@
 import collections
-import operator
 
 # FIXED NUMBERS
 
@@ -32,7 +31,7 @@ HEIGHT_MIN = 4
 HEIGHT_MAX = 65535
 FIT_HEIGHT_MIN = 5
 VERTICAL_REACH = 2
-CORRELATOR_BITS = 40
+CORRELATOR_BITS = 38
 MEAN_FRACTION_BITS = 8
 MOMENT_FRACTION_BITS = 22
 
@@ -301,45 +300,67 @@ def resample(plane, width, height, x, row, dx, dy):
     return (total + 128) >> 8
 
 
+def region_columns(width, lags=LAGS_DEFAULT):
+    return lags * ((width - 2 * reach_of(lags)) // lags)
+
+
+# Sums are indexed [j + VERTICAL_REACH][k + reach]. A pixel of R enters lag
+# (k, j) only on the lattice (2x + k + 4y + 2j) mod LAGS = 0, which puts its
+# columns x at one phase modulo LAGS for each lag.
 def correlate(se, bse, width, height, lags=LAGS_DEFAULT):
     reach = reach_of(lags)
+    end = reach + region_columns(width, lags)
+    half = (lags + 1) // 2
     se8 = [value >> 2 for value in se]
     bse8 = [value >> 2 for value in bse]
-    horizontal = [0] * (2 * reach + 1)
-    vertical = [0] * (2 * VERTICAL_REACH + 1)
+    sums = [[0] * (2 * reach + 1) for _ in range(2 * VERTICAL_REACH + 1)]
     for y in range(2, height - 2):
         base = y * width
-        sources = se8[base + reach:base + width - reach]
-        for k in range(-reach, reach + 1):
-            partners = bse8[base + reach + k:base + width - reach + k]
-            horizontal[k + reach] += sum(map(operator.mul, sources, partners))
         for j in range(-VERTICAL_REACH, VERTICAL_REACH + 1):
-            start = base + j * width
-            partners = bse8[start + reach:start + width - reach]
-            vertical[j + VERTICAL_REACH] += sum(map(operator.mul, sources, partners))
-    return horizontal, vertical
+            row = sums[j + VERTICAL_REACH]
+            partner = base + j * width
+            for k in range(-reach, reach + 1):
+                phase = -(k + 4 * y + 2 * j) * half % lags
+                first = reach + (phase - reach) % lags
+                sources = se8[base + first:base + end:lags]
+                partners = bse8[partner + first + k:partner + end + k:lags]
+                row[k + reach] += sum((source - partner) ** 2
+                                      for source, partner in zip(sources, partners))
+    return sums
 
 
-def fit_axis(sums):
-    reach = len(sums) // 2
-    lags = sorted(range(-reach, reach + 1), key=lambda k: (-sums[k + reach], abs(k), k))
-    best = lags[0]
-    if abs(best) == reach:
-        return 16 * best
-    low = sums[best - 1 + reach]
-    peak = sums[best + reach]
-    high = sums[best + 1 + reach]
-    num = high - low
-    den = 2 * (2 * peak - low - high)
+def minimum_of(sums):
+    reach = len(sums[0]) // 2
+    lags = [(k, j) for j in range(-VERTICAL_REACH, VERTICAL_REACH + 1)
+            for k in range(-reach, reach + 1)]
+    return min(lags, key=lambda lag: (sums[lag[1] + VERTICAL_REACH][lag[0] + reach],
+                                      abs(lag[0]), lag[0], abs(lag[1]), lag[1]))
+
+
+def fit_line(line, centre):
+    reach = len(line) // 2
+    if abs(centre) == reach:
+        return 16 * centre
+    low = line[centre - 1 + reach]
+    middle = line[centre + reach]
+    high = line[centre + 1 + reach]
+    num = low - high
+    den = 2 * (low + high - 2 * middle)
     if den == 0:
-        return 16 * best
+        return 16 * centre
     fraction = 16 * abs(num) // den
-    return 16 * best + (fraction if num >= 0 else -fraction)
+    return 16 * centre + (fraction if num >= 0 else -fraction)
+
+
+def fit_sums(sums):
+    reach = len(sums[0]) // 2
+    k, j = minimum_of(sums)
+    column = [row[k + reach] for row in sums]
+    return fit_line(sums[j + VERTICAL_REACH], k), fit_line(column, j)
 
 
 def fit_offset(se, bse, width, height, lags=LAGS_DEFAULT):
-    horizontal, vertical = correlate(se, bse, width, height, lags)
-    return fit_axis(horizontal), fit_axis(vertical)
+    return fit_sums(correlate(se, bse, width, height, lags))
 
 
 # BLOCK
@@ -417,9 +438,11 @@ class Block:
             self.flush_pending = True
         self._advance()
 
+    # Pairs dropped ahead of the first frame start the scan and fix its
+    # geometry, but registration stays idle until the first step.
     @property
     def idle(self):
-        return not self.active
+        return self.step == 0
 
     def take_records(self):
         fresh = self.records[self.taken:]
@@ -480,7 +503,7 @@ class Block:
                         self._break_frame(marker=True)
                 elif self.flush_pending:
                     if at_origin:
-                        self.tail = self.delay
+                        self.tail = self.delay if self.step else 0
                         continue
                     self._break_frame(marker=False)
                 else:
@@ -522,7 +545,8 @@ class Block:
     def _close_frame(self):
         frame = self.store[self.frame]
         self.frames = (self.frames + 1) & MASK32
-        if not frame.broken and self.scan_height >= FIT_HEIGHT_MIN:
+        fitted = self.scan_height >= FIT_HEIGHT_MIN and region_columns(self.scan_width, self.lags) > 0
+        if fitted and not frame.broken:
             self.offset = fit_offset(frame.se, frame.bse, self.scan_width, self.scan_height, self.lags)
         self.fill = False
         self.frame += 1

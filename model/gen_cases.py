@@ -3,6 +3,7 @@ import argparse
 import bisect
 import collections
 import copy
+import itertools
 import math
 import os
 import random
@@ -21,6 +22,7 @@ OP_FLUSH = 0x08
 OP_END = 0x09
 OP_WIDLE = 0x0A
 OP_WSENT = 0x0B
+OP_HOLD = 0x0C
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
@@ -65,6 +67,12 @@ class Case:
 
     def wait(self, cycles):
         self.command(OP_WIDLE, cycles)
+
+    def wait_sent(self, pairs, entries):
+        self.command(OP_WSENT, pairs, entries)
+
+    def hold_records(self, hold):
+        self.command(OP_HOLD, int(hold))
 
     def scan(self, entries):
         if self.entries or not self.block.idle:
@@ -148,8 +156,26 @@ class Case:
         self.records()
         self.command(OP_END)
 
+    # The testbench queues pixel, map and record lines without waiting, so
+    # between two other commands they are regrouped by stream and each run of
+    # equal words is written once with its count less one.
     def text(self):
-        return '\n'.join(self.lines) + '\n'
+        lines = []
+        streams = {'%02x' % OP_PIX: [], '%02x' % OP_MAP: [], '%02x' % OP_REC: []}
+        for line in self.lines + ['']:
+            opcode = line[:2]
+            if opcode in streams:
+                streams[opcode].append(line[8:])
+                continue
+            for opcode, words in streams.items():
+                if opcode == '%02x' % OP_REC:
+                    lines += [opcode + '000000' + word for word in words]
+                else:
+                    for word, run in itertools.groupby(words):
+                        lines.append('%s%06x%s' % (opcode, len(list(run)) - 1, word))
+                words.clear()
+            lines.append(line)
+        return '\n'.join(lines)
 
 
 # CLASSES
@@ -315,13 +341,12 @@ class Scene:
         height = self.layout.height
         se = self.a[number * size:(number + 1) * size]
         plane = self.b[number * size:(number + 1) * size]
-        sx, sy = shift
-        bse = []
-        for y in range(height):
-            row = min(max(y - sy, 0), height - 1)
-            for x in range(width):
-                bse.append(plane[row * width + min(max(x - sx, 0), width - 1)])
-        return se, bse
+        return se, displaced(plane, width, height, *shift)
+
+
+def displaced(plane, width, height, sx, sy):
+    return [plane[min(max(y - sy, 0), height - 1) * width + min(max(x - sx, 0), width - 1)]
+            for y in range(height) for x in range(width)]
 
 
 def raster(se, bse, width, rng=None):
@@ -734,6 +759,45 @@ def case_offsets(lags):
     case.finish()
     case.regr(dca.REG_OFFSET)
     case.read_counters()
+
+    # Each whole-pixel displacement is fitted on a uniform random frame, then
+    # registers the next frame, whose one-pixel contacts must see b = a.
+    width, height = 128, 32
+    shifts = ((1, 0), (0, 1), (-1, -1), (2, -2))
+    case.geometry(width, height)
+    layout = Layout(width, height, 2 * len(shifts))
+    for number in range(len(shifts)):
+        for y in range(4, height - 4, 3):
+            for x in (10, 50, 90):
+                layout.add(layout.rect(2 * number + 1, x, y, 1, 1), rng.randrange(len(specs)))
+    layout.assign_slots(rng)
+    first = len(case.block.records)
+    case.note('%d frames of %d x %d, BSE displaced by %s, OFFSET read after each frame' % (
+        2 * len(shifts), width, height, ', '.join('(%d, %d)' % shift for shift in shifts)))
+    fitted = [shift for shift in shifts for _ in range(2)]
+    pairs = []
+    for sx, sy in fitted:
+        se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(width * height)]
+        pairs += raster(se, displaced(se, width, height, sx, sy), width)
+
+    # Registration may wait for map entries a few steps beyond the model, so
+    # OFFSET is read one row into the next frame, long before its fit.
+    case.scan(layout.entries())
+    size = width * height
+    for number, (sx, sy) in enumerate(fitted):
+        case.send(pairs[number * size + (width if number else 0):(number + 1) * size + width])
+        if case.block.offset != (16 * sx, 16 * sy):
+            raise dca.ModelError('offsets: (%d, %d) fitted as %s' % (sx, sy, case.block.offset))
+        if number + 1 < len(fitted):
+            case.drain()
+            case.wait(64)
+            case.regr(dca.REG_OFFSET)
+    case.finish()
+    case.regr(dca.REG_OFFSET)
+    records = [dca.unpack_record(word) for word in case.block.records[first:]]
+    if len(records) != len(layout.contacts) or any(r['mean_a'] != r['mean_b'] for r in records):
+        raise dca.ModelError('offsets: a one-pixel contact is not registered exactly')
+    case.read_counters()
     case.end()
     return case
 
@@ -788,6 +852,31 @@ def case_flush(lags):
     case.finish()
     case.regr(dca.REG_OFFSET)
     case.regr(dca.REG_STATUS)
+
+    # A flush after dropped pairs only ends the drop, so the next pair
+    # without start of frame begins a new scan and sets MARKER again.
+    for dropped, missing in ((1, 5), (width, 1)):
+        stray = [(dca.pack_pixel(rng.randint(0, dca.SAMPLE_MAX), rng.randint(0, dca.SAMPLE_MAX)),
+                  dca.TUSER_SOL if number % width == 0 else 0) for number in range(dropped + missing)]
+        case.note('%d pairs without start of frame, flush, %d more, then a frame' % (dropped, missing))
+        case.send(stray[:dropped])
+        case.finish()
+        case.regr(dca.REG_STATUS)
+        case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+        case.regr(dca.REG_STATUS)
+
+        layout = Layout(width, height, 1)
+        layout.scatter(rng, 8, (1, 10), (1, 4), range(4))
+        layout.assign_slots(rng)
+        scene = Scene(layout, rng)
+        paint_all(rng, scene, layout.contacts, specs)
+        case.scan(layout.entries())
+        case.send(stray[dropped:] + scan_pairs(scene))
+        case.finish()
+        if not case.block.marker:
+            raise dca.ModelError('flush: pairs dropped after a flush leave MARKER clear')
+        case.regr(dca.REG_STATUS)
+        case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
     case.read_counters()
     case.end()
     return case
@@ -863,6 +952,80 @@ def case_geometry(lags):
     case.send(scan_pairs(scene, (2, 0)))
     case.finish()
     case.regr(dca.REG_OFFSET)
+
+    # Five contacts end 32 pixels apart on the last outputs while cand_tready
+    # is low, so their records leave the candidate FIFO with fewer than four
+    # free entries after the flush and the front end holds.
+    width, height = 128, 6
+    case.geometry(width, height)
+    case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+    layout = Layout(width, height, 2)
+    for number in range(5):
+        layout.add(layout.run(2 * layout.frame_size - 8 - 32 * number, 8), rng.randrange(4))
+    layout.scatter(rng, 12, (1, 12), (1, 4), range(4), frames=[0])
+    layout.assign_slots(rng)
+    scene = Scene(layout, rng)
+    paint_all(rng, scene, layout.contacts, specs)
+    case.note('scan 5: 128 x 6, the last five records held in the candidate FIFO')
+    case.scan(layout.entries())
+    before = len(case.block.records)
+    case.send(scan_pairs(scene, (1, 0)))
+    left = len(layout.contacts) - len(case.block.records) + before
+    if left != 5:
+        raise dca.ModelError('geometry: scan 5 leaves %d records to its flush' % left)
+    case.wait_records()
+    case.hold_records(True)
+    case.finish()
+    case.wait(100)
+
+    # The next scan's first four pairs wait in the input FIFO, and GEOMETRY is
+    # written before the front end takes a step.
+    layout, scene = make_scan(width, height, 2, 16)
+    case.note('scan 6: 128 x 6, GEOMETRY written with 64 x 9 after its first four pairs')
+    start = (case.pairs, case.entries_sent)
+    case.scan(layout.entries())
+    case.send(scan_pairs(scene, (0, 1)))
+    case.wait_sent(start[0] + 4, start[1])
+    case.geometry(64, 9)
+    case.hold_records(False)
+    case.finish()
+    case.regr(dca.REG_STATUS)
+    case.regr(dca.REG_GEOMETRY)
+
+    layout, scene = make_scan(64, 9, 1, 6)
+    case.note('scan 7: 64 x 9')
+    case.scan(layout.entries())
+    case.send(scan_pairs(scene, (-1, 0)))
+    case.finish()
+    case.regr(dca.REG_STATUS)
+
+    # pairs dropped for want of start of frame begin the scan
+    width, height = 32, 8
+    case.geometry(width, height)
+    layout, scene = make_scan(width, height, 2, 10)
+    stray = [(dca.pack_pixel(rng.randint(0, dca.SAMPLE_MAX), rng.randint(0, dca.SAMPLE_MAX)), tuser)
+             for tuser in (dca.TUSER_SOL, 0, 0)]
+    case.note('scan 8: 32 x 8 after three stray pairs, GEOMETRY written with 48 x 5 while they '
+              'are dropped')
+    case.scan(layout.entries())
+    case.send(stray)
+    case.wait_sent(case.pairs, case.entries_sent)
+    case.wait(16)
+    case.regr(dca.REG_STATUS)
+    case.geometry(48, 5)
+    case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+    case.regr(dca.REG_STATUS)
+    case.send(scan_pairs(scene, (0, -1)))
+    case.finish()
+    case.regr(dca.REG_STATUS)
+
+    layout, scene = make_scan(48, 5, 1, 4)
+    case.note('scan 9: 48 x 5')
+    case.scan(layout.entries())
+    case.send(scan_pairs(scene, (1, 1)))
+    case.finish()
+    case.regr(dca.REG_STATUS)
+    case.regr(dca.REG_OFFSET)
     case.read_counters()
     case.end()
     return case
@@ -870,83 +1033,80 @@ def case_geometry(lags):
 
 # BRIGHT
 
-def bright_frame(rng, width, height, dip_rate, shift, contacts):
-    se = []
-    for _ in range(width * height):
-        if rng.random() < dip_rate:
-            se.append(rng.randint(740, 790))
+# SE rows alternate between full scale and 0, with a repeated row every
+# `spacing` rows so that no two vertical lags alias, and 16 full-scale rows
+# under the 4,095-pixel contact. BSE is SE one row down, with every
+# `dim_period`th row at `dim` so that the true lag sums to more than 0.
+def bright_rows(height, spacing, block):
+    rows = []
+    for y in range(height):
+        if y in block or y % spacing == 0:
+            rows.append(dca.SAMPLE_MAX if y in block or not rows else rows[-1])
         else:
-            se.append(rng.randint(1020, 1023))
-    for pixels, value in contacts:
-        for p in pixels:
-            se[p] = value
-    bse = [se[y * width + min(max(x - shift, 0), width - 1)] for y in range(height)
-           for x in range(width)]
-    return se, bse
+            rows.append(0 if rows[-1] else dca.SAMPLE_MAX)
+    return rows
 
 
-def wrapped_fit(se, bse, width, height, lags):
-    horizontal, vertical = dca.correlate(se, bse, width, height, lags)
-    return (dca.fit_axis([value & dca.MASK32 for value in horizontal]),
-            dca.fit_axis([value & dca.MASK32 for value in vertical])), horizontal
+def bright_planes(width, height, spacing, dim_period, dim, block):
+    rows = bright_rows(height, spacing, block)
+    below = [rows[max(y - 1, 0)] for y in range(height)]
+    below = [dim if value and y % dim_period == 0 else value for y, value in enumerate(below)]
+    return rows, below
 
 
-def bright_dip_rate(width, height, lags, full_scale):
-    dips = [value >> 2 for value in range(740, 791)]
-    dip_mean = sum(dips) / len(dips)
-    dip_square = sum(value * value for value in dips) / len(dips)
-    columns = width - 2 * dca.reach_of(lags)
-    fixed = full_scale * columns // width
-    terms = columns * (height - 4) - fixed
+# Rows of constant samples give every k of a row of lags the same sum, so the
+# search works on one sum per j.
+def row_sums(rows, below, columns):
+    height = len(rows)
+    return [columns * sum(((rows[y] >> 2) - (below[y + j] >> 2)) ** 2 for y in range(2, height - 2))
+            for j in range(-dca.VERTICAL_REACH, dca.VERTICAL_REACH + 1)]
 
-    # Bisect for the rate that puts 2^32 halfway between the expected aligned
-    # and unaligned sums, which leaves the most room for the random dips.
-    low, high = 0.0, 1.0
-    for _ in range(40):
-        rate = (low + high) / 2
-        mean = 255 * (1 - rate) + dip_mean * rate
-        square = 255 * 255 * (1 - rate) + dip_square * rate
-        if terms * (mean * mean + square) / 2 + fixed * 255 * 255 > 1 << 32:
-            low = rate
-        else:
-            high = rate
-    return round(low, 3)
+
+def wrapped(sums):
+    return [[value & dca.MASK32 for value in row] for row in sums]
+
+
+def bright_geometry(width, lags, block):
+    columns = dca.region_columns(width, lags) // lags
+    lowest = 4 + (1 << 32) // (columns * 255 * 255)
+    for height in range(lowest, 2 * lowest):
+        for spacing, dim_period, dim in ((97, 128, 512), (97, 32, 768), (63, 64, 768), (47, 128, 512)):
+            rows, below = bright_planes(width, height, spacing, dim_period, dim, block)
+            sums = [[value] * (2 * dca.reach_of(lags) + 1) for value in row_sums(rows, below, columns)]
+            if dca.minimum_of(sums) == (0, 1) and dca.minimum_of(wrapped(sums)) != (0, 1):
+                return height, spacing, dim_period, dim
+    raise dca.ModelError('bright: no frame makes a 32-bit sum pick another minimum')
 
 
 def case_bright(lags):
-    width, height, shift = 256, 300, 1
+    width = 256
+    block = range(100, 116)
+    height, spacing, dim_period, dim = bright_geometry(width, lags, block)
     case = Case('bright', lags)
-    specs = [ClassSpec(1000, 1000, 20, 20, 0.5, 9), ClassSpec(900, 900, 60, 60, 0.9, 16)]
+    specs = [ClassSpec(1000, 1000, 20, 20, 0.5, 9), ClassSpec(512, 512, 400, 400, 0.9, 16)]
     write_specs(case, specs)
     case.geometry(width, height)
-    case.offset(16 * shift, 0)
+    case.offset(0, 16)
 
     layout = Layout(width, height, 1)
-    full = layout.add(layout.run(100 * width, dca.CONTACT_PIXELS_MAX), 0)
+    layout.add(layout.run(block[0] * width, dca.CONTACT_PIXELS_MAX), 0)
     rng = random.Random(909)
     layout.scatter(rng, 40, (2, 30), (2, 20), (0, 1))
     layout.assign_slots(rng)
 
-    # The best lag must pass 2^32 and every other lag stay below it, so that a
-    # 32-bit sum loses the peak and the fit moves.
-    # estimate first, then 0.001 either side in turn
-    estimate = bright_dip_rate(width, height, lags, len(full.pixels))
-    for step in range(61):
-        dip_rate = round(estimate + 0.001 * ((step + 1) // 2) * (-1) ** step, 3)
-        se, bse = bright_frame(random.Random(910), width, height, dip_rate, shift,
-                               [(full.pixels, 1023)])
-        wrapped, horizontal = wrapped_fit(se, bse, width, height, lags)
-        exact = dca.fit_offset(se, bse, width, height, lags)
-        ranked = sorted(horizontal, reverse=True)
-        if exact[0] == 16 * shift and ranked[0] >= 1 << 32 > ranked[1] and wrapped[0] != exact[0]:
-            break
-    else:
-        raise dca.ModelError('bright: no dip rate makes a 32-bit sum wrap')
+    rows, below = bright_planes(width, height, spacing, dim_period, dim, block)
+    se = [value for value in rows for _ in range(width)]
+    bse = [value for value in below for _ in range(width)]
+    sums = dca.correlate(se, bse, width, height, lags)
+    exact = dca.fit_sums(sums)
+    narrow = dca.fit_sums(wrapped(sums))
+    largest = max(max(row) for row in sums)
+    if dca.minimum_of(sums) != (0, 1) or dca.minimum_of(wrapped(sums)) == (0, 1) or largest >= 1 << 33:
+        raise dca.ModelError('bright: the frame does not need more than 32 bits')
 
-    entries = layout.entries()
-    case.note('one frame of %d x %d, dip rate %.3f, fit %s, 32-bit fit %s' % (
-        width, height, dip_rate, exact, wrapped))
-    case.scan(entries)
+    case.note('one frame of %d x %d, largest sum %d, fit %s, 32-bit fit %s' % (
+        width, height, largest, exact, narrow))
+    case.scan(layout.entries())
     case.send(raster(se, bse, width))
     case.finish()
     case.regr(dca.REG_OFFSET)
@@ -959,44 +1119,48 @@ def case_bright(lags):
 
 # MOMENTS
 
-def stripe_frame(width, height, columns, shift, background=100, level=140):
+def stripe_frame(width, height, columns, shift, background=100, level=140, darker=40):
     se = [level if x in columns else background for y in range(height) for x in range(width)]
     moved = {x + shift for x in columns}
-    bse = [level if x in moved else background for y in range(height) for x in range(width)]
+    bse = [(level if x in moved else background) - darker for y in range(height) for x in range(width)]
     return se, bse
 
 
-def unequal_term_lag(se, bse, width, height, lags):
+# Every pair of rows 2 to H-3 whose partner lies inside the frame, so a lag
+# takes fewer terms the further it reaches.
+def unequal_term_fit(se, bse, width, height, lags):
     reach = dca.reach_of(lags)
-    sums = []
-    for k in range(-reach, reach + 1):
-        total = 0
-        for y in range(2, height - 2):
-            for x in range(max(0, -k), min(width, width - k)):
-                total += (se[y * width + x] >> 2) * (bse[y * width + x + k] >> 2)
-        sums.append(total)
-    return max(range(-reach, reach + 1), key=lambda k: (sums[k + reach], -abs(k), -k))
+    sums = [[0] * (2 * reach + 1) for _ in range(2 * dca.VERTICAL_REACH + 1)]
+    for j in range(-dca.VERTICAL_REACH, dca.VERTICAL_REACH + 1):
+        for k in range(-reach, reach + 1):
+            sums[j + dca.VERTICAL_REACH][k + reach] = sum(
+                ((se[y * width + x] >> 2) - (bse[(y + j) * width + x + k] >> 2)) ** 2
+                for y in range(2, height - 2) for x in range(max(0, -k), min(width, width - k)))
+    return dca.fit_sums(sums)
 
 
 def case_moments(lags):
     rng = random.Random(1010)
-    width, height = 64, 16
+    width, height = 66, 16
     case = Case('moments', lags)
     specs = [ClassSpec(1000, 500, 1, 1, 0, 9), ClassSpec(300, 100, 50, 30, 0.2, 9),
-             ClassSpec(140, 100, 5, 5, 0, 9), ClassSpec(100, 100, 3, 3, 0.5, 9)]
+             ClassSpec(140, 90, 5, 5, 0, 9), ClassSpec(100, 60, 3, 3, 0.5, 9)]
     write_specs(case, specs)
     case.regw(dca.REG_FORGET, 4)
     case.geometry(width, height)
     case.offset(0, 0)
 
-    shift = min(dca.reach_of(lags), 3)
-    stripe = range(20, 24)
+    # A stripe as wide as LAGS feeds every lattice phase alike, so the lags
+    # of one k tie and the fit takes j = 0. The shift stays inside the range
+    # so that the fit sees both neighbours.
+    shift = min(dca.reach_of(lags) - 1, 3)
+    stripe = range(20, 20 + lags)
     se, bse = stripe_frame(width, height, stripe, shift)
     layout = Layout(width, height, 2)
     planes = [(list(se), list(bse)), (list(se), list(bse))]
 
     # the n = 3 case, in corner pixels the correlator never reads
-    three = layout.add(layout.rect(0, 62, 0, 2, 1) + layout.rect(0, 63, 1, 1, 1), 0)
+    three = layout.add(layout.rect(0, width - 2, 0, 2, 1) + layout.rect(0, width - 1, 1, 1, 1), 0)
     for p, a in zip(three.pixels, (1000, 1000, 1001)):
         planes[0][0][p] = a
         planes[0][1][p] = 500
@@ -1018,14 +1182,17 @@ def case_moments(lags):
     layout.add(layout.rect(1, 0, 14, 40, 2), 3)
     layout.assign_slots(rng)
 
-    # A correlator that drops the products outside the frame, and so gives the
-    # lags unequal term counts, must prefer lag 0 here.
+    # BSE reads 40 below SE, so no lag sums to 0. Equal term counts keep the
+    # fit on the shift, and a correlator whose lags take unequal term counts
+    # must fit a fraction toward the far lag here.
     first_fit = dca.fit_offset(*planes[0], width, height, lags)
     if first_fit != (16 * shift, 0):
         raise dca.ModelError('moments: stripe fit %s' % (first_fit,))
-    if unequal_term_lag(*planes[0], width, height, lags) != 0:
+    unequal = unequal_term_fit(*planes[0], width, height, lags)
+    if unequal == first_fit:
         raise dca.ModelError('moments: the stripe does not catch unequal term counts')
-    case.note('n = 3, constant contacts, stripe %d columns to the right in BSE' % shift)
+    case.note('n = 3, constant contacts, BSE stripe %d to the right and 40 darker, fit %s, '
+              '%s with unequal term counts' % (shift, first_fit, unequal))
     case.scan(layout.entries())
     case.send(raster(*planes[0], width) + raster(*planes[1], width))
     case.finish()

@@ -180,49 +180,166 @@ def test_resample_rounds_half_up():
     assert dca.resample([5, 6, 7, 8], 2, 2, 1, 1, 16, 16) == 8
 
 
-def test_fit_tie_rule():
-    assert dca.fit_axis([5, 9, 9, 9, 5]) == 0
-    assert dca.fit_axis([5, 9, 1, 9, 5]) == -16 - 64 // 24
-    assert dca.fit_axis([9, 1, 1, 1, 9]) == -32
-    assert dca.fit_axis([0, 0, 0, 10, 10]) == 16 + 8
+def test_fit_line_rule():
+    assert dca.fit_line([5, 1, 1, 1, 5], 0) == 0
+    assert dca.fit_line([5, 1, 9, 1, 5], -1) == -16 - 64 // 24
+    assert dca.fit_line([1, 9, 9, 9, 1], -2) == -32
+    assert dca.fit_line([1, 9, 9, 9, 1], 2) == 32
+    assert dca.fit_line([10, 10, 10, 0, 0], 1) == 16 + 8
+    assert dca.fit_line([7, 3, 0, 3, 8], 0) == 0
+    assert dca.fit_line([9, 8, 0, 1, 9], 0) == 16 * 7 // 18
+    assert dca.fit_line([9, 1, 0, 8, 9], 0) == -(16 * 7 // 18)
 
 
-def stripe_frame(shift):
+def lag_sums(width, values, fill=1000):
+    sums = [[fill] * width for _ in range(5)]
+    for (k, j), value in values.items():
+        sums[j + 2][k + width // 2] = value
+    return sums
+
+
+def test_minimum_tie_rule():
+    for winner, loser in (((2, -2), (0, 0)), ((-1, 2), (1, 1))):
+        assert dca.minimum_of(lag_sums(5, {winner: 99, loser: 100})) == winner
+
+    # smaller abs(k), negative k, smaller abs(j), negative j
+    for winner, loser in (((0, 2), (1, 0)), ((-1, 0), (1, 0)), ((-2, 1), (2, 0)),
+                          ((1, 0), (1, -2)), ((0, -1), (0, 1)), ((1, -2), (1, 2)),
+                          ((-1, 1), (1, -1))):
+        assert dca.minimum_of(lag_sums(5, {winner: 50, loser: 50})) == winner
+    assert dca.minimum_of(lag_sums(5, {})) == (0, 0)
+    assert dca.minimum_of(lag_sums(15, {(-7, 2): 9, (7, -2): 9})) == (-7, 2)
+
+    # the largest sum never wins, and ties among the rest go to abs(k) first
+    assert dca.minimum_of(lag_sums(5, {(0, 0): 1001})) == (0, -1)
+
+
+def test_fit_along_the_minimum_row_and_column():
+    sums = lag_sums(5, {(0, 0): 60, (-1, 0): 62, (1, 0): 12, (0, 1): 30, (1, 1): 10, (2, 1): 50,
+                        (1, 2): 40}, fill=100)
+    assert dca.minimum_of(sums) == (1, 1)
+    assert dca.fit_sums(sums) == (16 - 16 * 20 // 120, 16 - 16 * 28 // 64)
+
+
+def literal_sums(se, bse, width, height, lags):
+    reach = dca.reach_of(lags)
+    columns = (width - 2 * reach) // lags
+    sums = [[0] * (2 * reach + 1) for _ in range(5)]
+    for y in range(2, height - 2):
+        for x in range(reach, reach + columns * lags):
+            for j in range(-2, 3):
+                for k in range(-reach, reach + 1):
+                    if (2 * x + k + 4 * y + 2 * j) % lags == 0:
+                        sums[j + 2][k + reach] += ((se[y * width + x] >> 2) - (
+                            bse[(y + j) * width + x + k] >> 2)) ** 2
+    return sums
+
+
+@pytest.mark.parametrize('lags, width, height', [(5, 16, 5), (5, 23, 9), (7, 30, 8), (15, 47, 7)])
+def test_correlator_matches_definition(lags, width, height):
+    rng = random.Random(lags * width)
+    se = [rng.randint(0, 1023) for _ in range(width * height)]
+    bse = [rng.randint(0, 1023) for _ in range(width * height)]
+    assert dca.correlate(se, bse, width, height, lags) == literal_sums(se, bse, width, height, lags)
+
+
+@pytest.mark.parametrize('lags', [5, 9, 15])
+def test_lattice_terms(lags):
+    width, height = 64, 12
+    reach = dca.reach_of(lags)
+    columns = (width - 2 * reach) // lags
+    sums = dca.correlate([8] * (width * height), [4] * (width * height), width, height, lags)
+    assert all(value == columns * (height - 4) for row in sums for value in row)
+
+    # each pixel of R feeds exactly one k for every j, with five different k
+    for y in range(2, height - 2):
+        for x in range(reach, reach + columns * lags):
+            lags_of = [[k for k in range(-reach, reach + 1) if (2 * x + k + 4 * y + 2 * j) % lags == 0]
+                       for j in range(-2, 3)]
+            assert all(len(found) == 1 for found in lags_of)
+            assert len({found[0] for found in lags_of}) == 5
+
+
+def shifted(plane, width, height, sx, sy):
+    return [plane[min(max(y - sy, 0), height - 1) * width + min(max(x - sx, 0), width - 1)]
+            for y in range(height) for x in range(width)]
+
+
+@pytest.mark.parametrize('lags', [5, 9])
+@pytest.mark.parametrize('sx, sy', [(1, 0), (0, 1), (-1, -1), (2, -2)])
+def test_whole_pixel_displacement(lags, sx, sy):
+    width, height = 128, 32
+    for seed in range(60):
+        rng = random.Random(seed)
+        se = [rng.randint(0, 1023) for _ in range(width * height)]
+        bse = shifted(se, width, height, sx, sy)
+        assert dca.fit_offset(se, bse, width, height, lags) == (16 * sx, 16 * sy), seed
+
+
+@pytest.mark.parametrize('lags', [5, 9, 15])
+@pytest.mark.parametrize('sx, sy', [(1, 0), (0, 1), (-1, -1), (2, -2), (0, 0)])
+def test_true_lag_sums_to_zero(lags, sx, sy):
+    width, height = 64, 12
+    reach = dca.reach_of(lags)
+    rng = random.Random(lags + 7 * sx + 3 * sy)
+    se = [rng.randint(0, 1023) for _ in range(width * height)]
+    bse = shifted(se, width, height, sx, sy)
+
+    # columns and rows repeated by the clamp lie outside every partner of R
+    sums = dca.correlate(se, bse, width, height, lags)
+    assert sums[sy + 2][sx + reach] == 0
+    assert all(value > 0 for j, row in enumerate(sums) for k, value in enumerate(row)
+               if (k - reach, j - 2) != (sx, sy))
+    assert dca.minimum_of(sums) == (sx, sy)
+
+    # the low two bits of a sample never reach the sums
+    noisy = [value ^ rng.randint(0, 3) for value in bse]
+    assert dca.correlate(se, noisy, width, height, lags) == sums
+
+
+def stripe_frame(shift, lags, darker):
     width, height = 64, 16
-    se = [140 if 20 <= x < 24 else 100 for y in range(height) for x in range(width)]
-    bse = [140 if 20 + shift <= x < 24 + shift else 100 for y in range(height) for x in range(width)]
+    columns = range(20, 20 + lags)
+    se = [140 if x in columns else 100 for y in range(height) for x in range(width)]
+    bse = [(140 if x - shift in columns else 100) - darker for y in range(height) for x in range(width)]
     return se, bse, width, height
 
 
 def unequal_term_sums(se, bse, width, height, lags):
     reach = dca.reach_of(lags)
-    sums = []
-    for k in range(-reach, reach + 1):
-        columns = range(max(0, -k), width - max(0, k))
-        sums.append(sum((se[y * width + x] >> 2) * (bse[y * width + x + k] >> 2)
-                        for y in range(2, height - 2) for x in columns))
+    sums = [[0] * (2 * reach + 1) for _ in range(5)]
+    for j in range(-2, 3):
+        for k in range(-reach, reach + 1):
+            columns = range(max(0, -k), width - max(0, k))
+            sums[j + 2][k + reach] = sum(((se[y * width + x] >> 2) - (bse[(y + j) * width + x + k] >> 2)) ** 2
+                                         for y in range(2, height - 2) for x in columns)
     return sums
 
 
-@pytest.mark.parametrize('lags, shift', [(9, 3), (5, 2)])
-def test_stripe_offset(lags, shift):
-    se, bse, width, height = stripe_frame(shift)
-    assert dca.fit_offset(se, bse, width, height, lags) == (16 * shift, 0)
+# A stripe as wide as LAGS feeds every lattice phase alike, so every j ties
+# and the fit takes j = 0.
+@pytest.mark.parametrize('lags, shift', [(9, 3), (5, 1)])
+@pytest.mark.parametrize('darker', [0, 40])
+def test_stripe_offset(lags, shift, darker):
+    se, bse, width, height = stripe_frame(shift, lags, darker)
+    sums = dca.correlate(se, bse, width, height, lags)
+    assert dca.fit_sums(sums) == (16 * shift, 0)
+    assert (sums[2][dca.reach_of(lags) + shift] == 0) == (darker == 0)
 
-    # products outside the frame left out, as before the equal-term rule
-    old = unequal_term_sums(se, bse, width, height, lags)
-    assert max(old) == old[dca.reach_of(lags)] > old[dca.reach_of(lags) + shift]
+    # with no lag at 0, pairs outside the frame left out move the fraction
+    assert (dca.fit_sums(unequal_term_sums(se, bse, width, height, lags))[0] != 16 * shift) == (darker > 0)
 
 
-@pytest.mark.parametrize('lags', [5, 9])
-def test_correlator_needs_40_bits(lags):
-    width, height = 256, 300
+@pytest.mark.parametrize('lags', [5, 15])
+def test_correlator_needs_38_bits(lags):
+    width, height = 256, 1400
     reach = dca.reach_of(lags)
-    se = [1023] * (width * height)
-    horizontal, vertical = dca.correlate(se, se, width, height, lags)
-    assert horizontal[reach] == (width - 2 * reach) * (height - 4) * 255 * 255
-    assert horizontal[reach] >= 1 << 32
-    assert max(horizontal + vertical) < 1 << dca.CORRELATOR_BITS
+    columns = (width - 2 * reach) // lags
+    sums = dca.correlate([1023] * (width * height), [0] * (width * height), width, height, lags)
+    assert sums[2][reach] == columns * (height - 4) * 255 * 255
+    assert (lags == 5) == (sums[2][reach] >= 1 << 32)
+    assert columns * (dca.HEIGHT_MAX - 4) * 255 * 255 < 1 << dca.CORRELATOR_BITS
+    assert 50 * (dca.HEIGHT_MAX - 4) * 255 * 255 >= 1 << (dca.CORRELATOR_BITS - 1)
 
 
 # BLOCK
@@ -334,6 +451,85 @@ def test_flush_taints_from_the_first_padding_step(place, error):
     records = [dca.unpack_record(word) for word in block.records]
     assert [(r['n'], r['frame_error']) for r in records] == [(1, error)]
     assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+
+def geometry_scan(width, height, frames):
+    rng = random.Random(width * height)
+    size = width * height
+    pairs = []
+    for _ in range(frames):
+        se = [rng.randint(0, 1023) for _ in range(size)]
+        pairs += frame_pairs(se, shifted(se, width, height, 1, 0), width)
+    entries = [dca.pack_entry(i // 40 % 4, 0, 1, i % 40 == 39) for i in range(frames * size)]
+    return pairs, entries
+
+
+def geometry_block(width, height):
+    block = dca.Block()
+    block.class_memory[0:4] = dca.pack_class(0, 0, 100, 100, 0, 4095)
+    block.reg_write(dca.REG_GEOMETRY, (height << 16) | width)
+    return block
+
+
+@pytest.mark.parametrize('stray', [0, 3])
+def test_geometry_holds_from_the_first_accepted_pair(stray):
+    pairs, entries = geometry_scan(32, 6, 2)
+    plain = geometry_block(32, 6)
+    run_scan(plain, pairs, entries)
+
+    # pairs held at the input, or dropped for want of start of frame
+    block = geometry_block(32, 6)
+    head = [(tdata, 0) for tdata, _ in pairs[:stray]] or pairs[:4]
+    for tdata, tuser in head:
+        block.push_pixel(tdata, tuser)
+    held = dca.STATUS_IDLE | dca.STATUS_MARKER if stray else 0
+    assert block.reg_read(dca.REG_STATUS) == held
+    block.reg_write(dca.REG_STATUS, dca.STATUS_MARKER)
+    block.reg_write(dca.REG_GEOMETRY, (9 << 16) | 16)
+    assert block.reg_read(dca.REG_GEOMETRY) == (9 << 16) | 16
+    run_scan(block, pairs[0 if stray else 4:], entries)
+    assert block.records == plain.records
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+    # the next scan takes the written size
+    pairs, entries = geometry_scan(16, 9, 1)
+    run_scan(block, pairs, entries)
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+    assert len(block.records) == len(plain.records) + 3
+
+
+# R has no column when W - 2h < LAGS, and then OFFSET keeps its value.
+@pytest.mark.parametrize('width, fitted', [(28, False), (29, True)])
+def test_no_fit_without_columns(width, fitted):
+    height = 8
+    rng = random.Random(width)
+    se = [rng.randint(0, 1023) for _ in range(width * height)]
+    block = dca.Block(lags=15)
+    block.reg_write(dca.REG_GEOMETRY, (height << 16) | width)
+    block.reg_write(dca.REG_OFFSET, (0xF0 << 16) | 0x25)
+    run_scan(block, frame_pairs(se, shifted(se, width, height, -3, 1), width), [0] * (width * height))
+    assert block.reg_read(dca.REG_FRAMES) == 1
+    offset = block.reg_read(dca.REG_OFFSET)
+    assert (offset != (0xF0 << 16) | 0x25) == fitted
+    assert (offset & 0xFF == -48 & 0xFF) == fitted
+
+
+@pytest.mark.parametrize('stray', [1, 16])
+def test_flush_ends_a_drop(stray):
+    pairs, entries = geometry_scan(16, 4, 1)
+    block = geometry_block(16, 4)
+    for tdata, _ in pairs[:stray]:
+        block.push_pixel(tdata, 0)
+    block.flush()
+    assert block.reg_read(dca.REG_CTRL) == 0
+    block.reg_write(dca.REG_STATUS, dca.STATUS_MARKER)
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE
+
+    block.push_pixel(pairs[5][0], 0)
+    assert block.reg_read(dca.REG_STATUS) == dca.STATUS_IDLE | dca.STATUS_MARKER
+    run_scan(block, pairs, entries)
+    assert len(block.records) == 1
+    assert block.reg_read(dca.REG_FRAMES) == 1
 
 
 def test_contact_spacing_is_checked():

@@ -27,7 +27,7 @@ endef
 
 .PHONY: own-checks xcheck utilization clock-report loop-slack no-topmetal2 reset-crossings
 
-own-checks: xcheck utilization clock-report loop-slack no-topmetal2
+own-checks: xcheck utilization clock-report loop-slack no-topmetal2 reset-crossings
 
 XCHECK_DESIGN ?= design.json
 

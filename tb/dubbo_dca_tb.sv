@@ -18,6 +18,7 @@ module dubbo_dca_tb;
   localparam logic [7:0] OPCODE_END    = 8'h09;
   localparam logic [7:0] OPCODE_WIDLE  = 8'h0A;
   localparam logic [7:0] OPCODE_WSENT  = 8'h0B;
+  localparam logic [7:0] OPCODE_HOLD   = 8'h0C;
 
   localparam int COMMAND_DEPTH = 1 << 20;
   localparam int STREAM_DEPTH  = 1 << 20;
@@ -125,6 +126,7 @@ module dubbo_dca_tb;
   int          expect_head = 0;
   int          expect_tail = 0;
   bit          stream_restart = 1'b0;
+  bit          cand_hold = 1'b0;      // cand_tready held low by the command file
 
   // MONITOR STATE
   longint      cycle = 0;
@@ -350,6 +352,8 @@ module dubbo_dca_tb;
     end
     else
       cand_tready <= 1'b1;
+    if (cand_hold)
+      cand_tready <= 1'b0;
   end
 
   // REGISTER PORT CHECKS
@@ -470,7 +474,7 @@ module dubbo_dca_tb;
       logic [63:0] data = commands[index][63:0];
       case (opcode)
         OPCODE_PIX, OPCODE_MAP:
-          budget += stalls ? 12 : 3;
+          budget += (stalls ? 12 : 3) * (longint'(argument) + 1);
         OPCODE_REC: begin
           expected[expect_tail % RECORD_DEPTH] = data;
           expect_tail++;
@@ -481,7 +485,7 @@ module dubbo_dca_tb;
           if (argument[7:0] == ADDRESS_GEOMETRY && data[8:0] >= 16 && data[8:0] <= 256 && data[31:16] >= 4)
             frame_pairs = longint'(data[8:0]) * longint'(data[31:16]);
         end
-        OPCODE_REGR, OPCODE_WREC, OPCODE_WDRAIN, OPCODE_WSENT:
+        OPCODE_REGR, OPCODE_WREC, OPCODE_WDRAIN, OPCODE_WSENT, OPCODE_HOLD:
           budget += 300;
         OPCODE_FLUSH:
           budget += 2 * frame_pairs + 5000;
@@ -515,14 +519,25 @@ module dubbo_dca_tb;
       logic [23:0] argument = commands[index][87:64];
       logic [63:0] data = commands[index][63:0];
       case (opcode)
-        OPCODE_PIX: begin
-          pixel_data[pixel_tail] = data[33:0];
-          pixel_tail++;
-        end
-        OPCODE_MAP: begin
-          map_data[map_tail] = data[15:0];
-          map_tail++;
-        end
+        // the argument repeats the word
+        OPCODE_PIX:
+          for (int copy = 0; copy <= int'(argument); copy++) begin
+            if (pixel_tail >= STREAM_DEPTH) begin
+              fail("pixel queue overflow");
+              finish_run();
+            end
+            pixel_data[pixel_tail % STREAM_DEPTH] = data[33:0];
+            pixel_tail++;
+          end
+        OPCODE_MAP:
+          for (int copy = 0; copy <= int'(argument); copy++) begin
+            if (map_tail >= STREAM_DEPTH) begin
+              fail("map queue overflow");
+              finish_run();
+            end
+            map_data[map_tail % STREAM_DEPTH] = data[15:0];
+            map_tail++;
+          end
         OPCODE_REGW:
           register_write(argument[7:0], data[31:0]);
         OPCODE_REGR:
@@ -539,6 +554,8 @@ module dubbo_dca_tb;
         OPCODE_WSENT:
           while (pixel_head < int'(argument) || map_head < int'(data[23:0]))
             @(posedge clk);
+        OPCODE_HOLD:
+          cand_hold = argument[0];
         OPCODE_END: begin
           wait_records();
           wait_cycles(200);
@@ -903,6 +920,14 @@ module dubbo_dca_tb;
       register_check(ADDRESS_STATUS, STATUS_IDLE);
       register_check(ADDRESS_CONTACTS, 32'(contacts_since_reset));
     end
+
+    // scan_mode takes the resets past their synchronizers, and the block must run as before with scan_en low
+    note($sformatf("reset experiment: both resets in scan mode at cycle %0d", cycle));
+    scan_mode = 1'b1;
+    pulse_resets(1'b1, 1'b1, minimum_length(1'b1, 1'b1));
+    register_write(ADDRESS_GEOMETRY, {16'(FRAME_HEIGHT), 16'(FRAME_WIDTH)});
+    scan_and_check(2, 1, slot, 1'b1);
+    scan_mode = 1'b0;
   endtask
 
   // MAIN SEQUENCE
