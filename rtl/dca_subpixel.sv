@@ -49,17 +49,25 @@ module dca_subpixel #(
   logic              fit_vertical;     // the fitting stages work on the vertical axis
   stage_t            stage;
 
+  logic signed [3:0]   lag_next;
+  logic [POS_BITS-1:0] search_position;   // window position of lag
+
+  assign lag_next = (lag >= 4'sd0) ? -lag - 4'sd1 : -lag;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      searching <= 1'b0;
-      lag       <= 4'sd0;
-      broken    <= 1'b0;
+      searching       <= 1'b0;
+      lag             <= 4'sd0;
+      search_position <= POS_BITS'(SPAN);
+      broken          <= 1'b0;
     end else if (start) begin
-      searching <= 1'b1;
-      lag       <= 4'sd0;
-      broken    <= frame_broken;
+      searching       <= 1'b1;
+      lag             <= 4'sd0;
+      search_position <= POS_BITS'(SPAN);
+      broken          <= frame_broken;
     end else if (searching) begin
-      lag <= (lag >= 4'sd0) ? -lag - 4'sd1 : -lag;
+      lag             <= lag_next;
+      search_position <= POS_BITS'($unsigned(4'(SPAN) - lag_next));
       if (lag == 4'(SPAN)) begin
         searching <= 1'b0;
       end
@@ -139,36 +147,44 @@ module dca_subpixel #(
   // NEIGHBOURS
   // The vertical fit reads rows j* - 1 and j* + 1 of column k*, and the
   // horizontal fit columns k* - 1 and k* + 1 of row j*. At the edge of the
-  // search the peak itself is read, and the fraction is 0 anyway.
-  logic signed [3:0] read_lag;
-  logic signed [2:0] read_row;
-  logic [37:0]       candidate;
+  // search the peak itself is read, and the fraction is 0 anyway. The read
+  // addresses are registered from the peak, which is final a cycle before the
+  // fit starts, so that the sum mux is selected straight from flops.
+  logic [POS_BITS-1:0] lower_position;
+  logic [POS_BITS-1:0] upper_position;
+  logic signed [2:0]   lower_row;
+  logic signed [2:0]   upper_row;
+  logic signed [3:0]   lower_lag;
+  logic signed [3:0]   upper_lag;
+  logic [37:0]         candidate;
 
   always_comb begin
-    read_lag = best_lag;
-    read_row = best_row;
-    if (fit_vertical) begin
-      if ((stage == LOWER) & (best_row != -3'sd2)) begin
-        read_row = best_row - 3'sd1;
-      end
-      if ((stage == UPPER) & (best_row != 3'sd2)) begin
-        read_row = best_row + 3'sd1;
-      end
-    end else begin
-      if ((stage == LOWER) & (best_lag != -4'(SPAN))) begin
-        read_lag = best_lag - 4'sd1;
-      end
-      if ((stage == UPPER) & (best_lag != 4'(SPAN))) begin
-        read_lag = best_lag + 4'sd1;
-      end
+    lower_lag = best_lag;
+    upper_lag = best_lag;
+    if (~fit_vertical & (best_lag != -4'(SPAN))) begin
+      lower_lag = best_lag - 4'sd1;
     end
-    if (searching) begin
-      read_lag = lag;
+    if (~fit_vertical & (best_lag != 4'(SPAN))) begin
+      upper_lag = best_lag + 4'sd1;
     end
   end
 
-  assign read_position = POS_BITS'($unsigned(4'(SPAN) - read_lag));
-  assign candidate     = row_sum[3'($unsigned(read_row + 3'sd2))];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_position <= '0;
+      upper_position <= '0;
+      lower_row      <= 3'sd0;
+      upper_row      <= 3'sd0;
+    end else begin
+      lower_position <= POS_BITS'($unsigned(4'(SPAN) - lower_lag));
+      upper_position <= POS_BITS'($unsigned(4'(SPAN) - upper_lag));
+      lower_row      <= (fit_vertical & (best_row != -3'sd2)) ? best_row - 3'sd1 : best_row;
+      upper_row      <= (fit_vertical & (best_row != 3'sd2)) ? best_row + 3'sd1 : best_row;
+    end
+  end
+
+  assign read_position = searching ? search_position : ((stage == UPPER) ? upper_position : lower_position);
+  assign candidate     = row_sum[3'($unsigned(((stage == UPPER) ? upper_row : lower_row) + 3'sd2))];
 
   // FIT SEQUENCE
   // The vertical axis is fitted first, then the horizontal axis on the same
