@@ -707,6 +707,17 @@ def blob_field(rng, count):
     return value
 
 
+# Both planes rise by 1 a column and 2h + 1 a row, with BSE h columns to the
+# right, so lag (k, j) sums m (h - k - (2h + 1) j)^2 in each row of R.
+def ramp_frame(rng, width, height, lags):
+    reach = dca.reach_of(lags)
+    rise = 2 * reach + 1
+    se = [4 * (40 + x + rise * y) + rng.randrange(4) for y in range(height) for x in range(width)]
+    bse = [4 * (40 + x - reach + rise * y) + rng.randrange(4)
+           for y in range(height) for x in range(width)]
+    return se, bse
+
+
 def case_offsets(lags):
     rng = random.Random(606)
     width, height, frames = 16, 16, 24
@@ -797,6 +808,31 @@ def case_offsets(lags):
     records = [dca.unpack_record(word) for word in case.block.records[first:]]
     if len(records) != len(layout.contacts) or any(r['mean_a'] != r['mean_b'] for r in records):
         raise dca.ModelError('offsets: a one-pixel contact is not registered exactly')
+    case.read_counters()
+
+    # A ramp frame whose end lag (h, 0) wins by m over (h - 1, 0), which
+    # comes first in the tie order. The first term of (h, 0) is 0, so a sum
+    # that loads it wrong by 8 moves dx by a whole pixel.
+    width, height = max(dca.WIDTH_MIN, 2 * (reach + lags)), dca.FIT_HEIGHT_MIN
+    se, bse = ramp_frame(rng, width, height, lags)
+    sums = dca.correlate(se, bse, width, height, lags)
+    raised = copy.deepcopy(sums)
+    raised[dca.VERTICAL_REACH][2 * reach] += 8
+    first = next(x for x in range(reach, width) if (2 * x + reach + 8) % lags == 0)
+    first_term = ((se[2 * width + first] >> 2) - (bse[2 * width + first + reach] >> 2)) ** 2
+    fit = dca.fit_sums(sums)
+    if fit != (16 * reach, 0) or dca.fit_sums(raised) == fit or first_term & 8:
+        raise dca.ModelError('offsets: ramp fits %s, %s with D[%d, 0] raised by 8, first term %d'
+                             % (fit, dca.fit_sums(raised), reach, first_term))
+    case.note('ramp frame of %d x %d fits %s, %s with D[%d, 0] raised by 8' % (
+        width, height, fit, dca.fit_sums(raised), reach))
+    case.geometry(width, height)
+    case.scan(Layout(width, height, 1).entries(rng))
+    case.send(raster(se, bse, width, rng))
+    case.finish()
+    if case.block.offset != fit:
+        raise dca.ModelError('offsets: ramp frame left OFFSET at %s' % (case.block.offset,))
+    case.regr(dca.REG_OFFSET)
     case.read_counters()
     case.end()
     return case

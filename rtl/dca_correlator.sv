@@ -16,7 +16,7 @@ module dca_correlator #(
   input  logic                    center_last,
 
   input  logic [$clog2(LAGS)-1:0] read_position,  // window position SPAN - k of the sums to read
-  output logic [5*38-1:0]         read_sums,      // lag j at [(j+2)*38 +: 38]
+  output logic [5*38-1:0]         read_sums,      // a cycle after read_position, lag j at [(j+2)*38 +: 38]
   output logic                    done            // the last term of the frame is in the sums
 );
 
@@ -116,12 +116,11 @@ module dca_correlator #(
   end
 
   // SQUARES
-  logic                product_clk;
-  logic [15:0]         product [5];
-  logic [POS_BITS-1:0] product_position [5];
-  logic                product_valid;
-  logic                product_first;
-  logic                product_last;
+  logic        product_clk;
+  logic [15:0] product [5];
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
 
   dca_clock_gate u_product_gate (
     .clk     (clk),
@@ -133,15 +132,13 @@ module dca_correlator #(
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 5; j++) begin
-        product[j]          <= 16'd0;
-        product_position[j] <= '0;
+        product[j] <= 16'd0;
       end
       product_first <= 1'b0;
       product_last  <= 1'b0;
     end else begin
       for (int j = 0; j < 5; j++) begin
-        product[j]          <= distance[j] * distance[j];
-        product_position[j] <= distance_position[j];
+        product[j] <= distance[j] * distance[j];
       end
       product_first <= distance_first;
       product_last  <= distance_last;
@@ -158,12 +155,49 @@ module dca_correlator #(
     end
   end
 
+  // SUM SELECT
+  // Each row's sums are read through an AND-OR mux whose one-hot select is
+  // registered: the square's position while a square is due, else the fit's
+  // read address. The mux feeds the row's adder and the fit, and the select
+  // needs no decoding in front of the 38 bits that it drives.
+  logic [LAGS-1:0] chosen [5];
+  logic [37:0]     sum [LAGS][5];
+  logic            stale [LAGS][5];
+  logic [37:0]     selected [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 5; j++) begin
+        chosen[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < 5; j++) begin
+        chosen[j] <= LAGS'(1) << (distance_valid ? distance_position[j] : read_position);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      selected[j] = 38'd0;
+      for (int p = 0; p < LAGS; p++) begin
+        selected[j] = selected[j] | ((chosen[j][p] & ~stale[p][j]) ? sum[p][j] : 38'd0);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 5; j++) begin : g_read
+    assign read_sums[j*38 +: 38] = selected[j];
+  end
+
   // SUMS
-  // Each sum has its own adder and clock gate, and takes its row's square in
-  // the steps whose position is its own. A sum is stale from the first square
-  // of a frame until its own first term, and reads as 0 until then.
-  logic [37:0] sum [LAGS][5];
-  logic        stale [LAGS][5];
+  // One adder for each row offset j. A sum is stale from the first square of
+  // a frame until its own first term, and reads as 0 until then.
+  logic [37:0] total [5];
+
+  for (genvar j = 0; j < 5; j++) begin : g_adder
+    assign total[j] = (product_first ? 38'd0 : selected[j]) + 38'(product[j]);
+  end
 
   for (genvar p = 0; p < LAGS; p++) begin : g_position
     for (genvar j = 0; j < 5; j++) begin : g_row
@@ -172,7 +206,7 @@ module dca_correlator #(
       logic [37:0] value;
       logic        empty;
 
-      assign write = product_valid & (product_position[j] == POS_BITS'(p));
+      assign write = product_valid & chosen[j][p];
 
       dca_clock_gate u_sum_gate (
         .clk     (clk),
@@ -184,10 +218,8 @@ module dca_correlator #(
       always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
           value <= 38'd0;
-        end else if (product_first | empty) begin
-          value <= 38'(product[j]);
         end else begin
-          value <= value + 38'(product[j]);
+          value <= total[j];
         end
       end
 
@@ -204,11 +236,6 @@ module dca_correlator #(
       assign sum[p][j]   = value;
       assign stale[p][j] = empty;
     end
-  end
-
-  // READ
-  for (genvar j = 0; j < 5; j++) begin : g_read
-    assign read_sums[j*38 +: 38] = stale[read_position][j] ? 38'd0 : sum[read_position][j];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

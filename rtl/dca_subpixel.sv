@@ -20,6 +20,7 @@ module dca_subpixel #(
 
   typedef enum logic [3:0] {
     WAIT,
+    ADDRESS,
     LOWER,
     UPPER,
     SLOPE,
@@ -44,33 +45,38 @@ module dca_subpixel #(
   // replaces the best, which gives the tie rule.
   logic              searching;
   logic signed [3:0] lag;
-  logic              found;
   logic              broken;
   logic              fit_vertical;     // the fitting stages work on the vertical axis
   stage_t            stage;
 
-  logic signed [3:0]   lag_next;
-  logic [POS_BITS-1:0] search_position;   // window position of lag
-
-  assign lag_next = (lag >= 4'sd0) ? -lag - 4'sd1 : -lag;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      searching       <= 1'b0;
-      lag             <= 4'sd0;
-      search_position <= POS_BITS'(SPAN);
-      broken          <= 1'b0;
+      searching <= 1'b0;
+      lag       <= 4'sd0;
+      broken    <= 1'b0;
     end else if (start) begin
-      searching       <= 1'b1;
-      lag             <= 4'sd0;
-      search_position <= POS_BITS'(SPAN);
-      broken          <= frame_broken;
+      searching <= 1'b1;
+      lag       <= 4'sd0;
+      broken    <= frame_broken;
     end else if (searching) begin
-      lag             <= lag_next;
-      search_position <= POS_BITS'($unsigned(4'(SPAN) - lag_next));
+      lag <= (lag >= 4'sd0) ? -lag - 4'sd1 : -lag;
       if (lag == 4'(SPAN)) begin
         searching <= 1'b0;
       end
+    end
+  end
+
+  // The sums of a read address arrive a cycle later.
+  logic              read_valid;
+  logic signed [3:0] read_lag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_lag   <= 4'sd0;
+    end else begin
+      read_valid <= searching & ~start;
+      read_lag   <= lag;
     end
   end
 
@@ -95,8 +101,8 @@ module dca_subpixel #(
       far_row    <= 3'sd0;
       edge_sum   <= 38'd0;
     end else begin
-      pair_valid <= searching & ~start;
-      pair_lag   <= lag;
+      pair_valid <= read_valid;
+      pair_lag   <= read_lag;
       near_sum   <= (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
       near_row   <= (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
       far_sum    <= (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
@@ -134,56 +140,42 @@ module dca_subpixel #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      found <= 1'b0;
-    end else if (pair_valid & (pair_lag == 4'(SPAN))) begin
-      found <= 1'b1;
-    end else if ((stage == RESULT) & ~fit_vertical) begin
-      found <= 1'b0;
-    end
-  end
-
   // NEIGHBOURS
   // The vertical fit reads rows j* - 1 and j* + 1 of column k*, and the
   // horizontal fit columns k* - 1 and k* + 1 of row j*. At the edge of the
-  // search the peak itself is read, and the fraction is 0 anyway. The read
-  // addresses are registered from the peak, which is final a cycle before the
-  // fit starts, so that the sum mux is selected straight from flops.
-  logic [POS_BITS-1:0] lower_position;
-  logic [POS_BITS-1:0] upper_position;
-  logic signed [2:0]   lower_row;
-  logic signed [2:0]   upper_row;
-  logic signed [3:0]   lower_lag;
-  logic signed [3:0]   upper_lag;
-  logic [37:0]         candidate;
+  // search the peak itself is read, and the fraction is 0 anyway. A
+  // neighbour's address goes out a stage before its sums are taken.
+  logic signed [3:0] lower_lag;
+  logic signed [3:0] upper_lag;
+  logic signed [2:0] lower_row;
+  logic signed [2:0] upper_row;
+  logic signed [3:0] address_lag;
+  logic [37:0]       candidate;
 
   always_comb begin
     lower_lag = best_lag;
     upper_lag = best_lag;
-    if (~fit_vertical & (best_lag != -4'(SPAN))) begin
-      lower_lag = best_lag - 4'sd1;
-    end
-    if (~fit_vertical & (best_lag != 4'(SPAN))) begin
-      upper_lag = best_lag + 4'sd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lower_position <= '0;
-      upper_position <= '0;
-      lower_row      <= 3'sd0;
-      upper_row      <= 3'sd0;
+    lower_row = best_row;
+    upper_row = best_row;
+    if (fit_vertical) begin
+      if (best_row != -3'sd2) begin
+        lower_row = best_row - 3'sd1;
+      end
+      if (best_row != 3'sd2) begin
+        upper_row = best_row + 3'sd1;
+      end
     end else begin
-      lower_position <= POS_BITS'($unsigned(4'(SPAN) - lower_lag));
-      upper_position <= POS_BITS'($unsigned(4'(SPAN) - upper_lag));
-      lower_row      <= (fit_vertical & (best_row != -3'sd2)) ? best_row - 3'sd1 : best_row;
-      upper_row      <= (fit_vertical & (best_row != 3'sd2)) ? best_row + 3'sd1 : best_row;
+      if (best_lag != -4'(SPAN)) begin
+        lower_lag = best_lag - 4'sd1;
+      end
+      if (best_lag != 4'(SPAN)) begin
+        upper_lag = best_lag + 4'sd1;
+      end
     end
   end
 
-  assign read_position = searching ? search_position : ((stage == UPPER) ? upper_position : lower_position);
+  assign address_lag   = searching ? lag : ((stage == LOWER) ? upper_lag : lower_lag);
+  assign read_position = POS_BITS'($unsigned(4'(SPAN) - address_lag));
   assign candidate     = row_sum[3'($unsigned(((stage == UPPER) ? upper_row : lower_row) + 3'sd2))];
 
   // FIT SEQUENCE
@@ -196,12 +188,12 @@ module dca_subpixel #(
     end else begin
       case (stage)
         WAIT: begin
-          if (found) begin
-            stage <= LOWER;
+          if (pair_valid & (pair_lag == 4'(SPAN))) begin
+            stage <= ADDRESS;
           end
         end
         RESULT: begin
-          stage        <= WAIT;
+          stage        <= fit_vertical ? ADDRESS : WAIT;
           fit_vertical <= ~fit_vertical;
         end
         default: stage <= stage_t'(stage + 4'd1);
