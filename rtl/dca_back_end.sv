@@ -2,6 +2,7 @@
 module dca_back_end (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        drain_valid,
@@ -176,6 +177,7 @@ module dca_back_end (
   dca_cand_out u_cand_out (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record          (record),

@@ -2,6 +2,7 @@
 module dca_cand_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,     // rst_n asserted at once, for cand_tvalid
   input  logic        scan_en,
 
   input  logic        record_valid,
@@ -22,6 +23,7 @@ module dca_cand_out (
   localparam int QUEUE = 7;
 
   // OCCUPANCY
+  logic       head_full;      // cand_tvalid for the logic behind the port
   logic       pop;
   logic       queue_empty;
   logic       load_head;
@@ -33,24 +35,24 @@ module dca_cand_out (
   logic [2:0] write_index;
   logic [2:0] read_index;
 
-  assign pop         = cand_tvalid & cand_tready;
+  assign pop         = head_full & cand_tready;
   assign queue_empty = queued == '0;
   assign pull_queue  = pop & ~queue_empty;
-  assign load_head   = record_valid & (~cand_tvalid | (pop & queue_empty)) | pull_queue;
-  assign push_queue  = record_valid & ~(~cand_tvalid | (pop & queue_empty));
+  assign load_head   = record_valid & (~head_full | (pop & queue_empty)) | pull_queue;
+  assign push_queue  = record_valid & ~(~head_full | (pop & queue_empty));
   assign queued_next = queued + 3'(push_queue) - 3'(pull_queue);
-  assign total_next  = {1'b0, queued_next} + {3'd0, load_head | (cand_tvalid & ~pop)};
+  assign total_next  = {1'b0, queued_next} + {3'd0, load_head | (head_full & ~pop)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued      <= '0;
       write_index <= '0;
       read_index  <= '0;
-      cand_tvalid <= 1'b0;
+      head_full   <= 1'b0;
       cand_room   <= 1'b1;
     end else begin
       queued      <= queued_next;
-      cand_tvalid <= load_head | (cand_tvalid & ~pop);
+      head_full   <= load_head | (head_full & ~pop);
       cand_room   <= total_next <= 4'd4;
       if (push_queue) begin
         write_index <= (write_index == 3'(QUEUE - 1)) ? '0 : write_index + 3'd1;
@@ -58,6 +60,16 @@ module dca_cand_out (
       if (pull_queue) begin
         read_index <= (read_index == 3'(QUEUE - 1)) ? '0 : read_index + 3'd1;
       end
+    end
+  end
+
+  // The port's copy is cleared as soon as rst_n falls, so that no record is
+  // offered while the logic behind it waits for its reset at a clock edge.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      cand_tvalid <= 1'b0;
+    end else begin
+      cand_tvalid <= load_head | (head_full & ~pop);
     end
   end
 
@@ -95,8 +107,8 @@ module dca_cand_out (
   logic [62:0] head_kept;
 
   assign queue_out  = entries[read_index];
-  assign head_taken = (cand_tvalid & ~queue_empty) ? queue_out : record;
-  assign head_kept  = cand_tvalid ? head : record;
+  assign head_taken = (head_full & ~queue_empty) ? queue_out : record;
+  assign head_kept  = head_full ? head : record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

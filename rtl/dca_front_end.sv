@@ -4,6 +4,7 @@ module dca_front_end #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        pix_tvalid,
@@ -58,6 +59,7 @@ module dca_front_end #(
   ) u_pix_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .accept     (pix_accept),
     .s_tvalid   (pix_tvalid),
     .s_tready   (pix_tready),
@@ -75,6 +77,7 @@ module dca_front_end #(
   ) u_map_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
     .accept     (~sweep_busy),
     .s_tvalid   (map_tvalid),
     .s_tready   (map_tready),

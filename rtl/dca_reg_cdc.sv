@@ -3,6 +3,7 @@ module dca_reg_cdc (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        compute_rst_n_cfg,
+  input  logic        port_rst_n,    // cfg_rst_n asserted at once, for reg_ack
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -23,6 +24,7 @@ module dca_reg_cdc (
   // CFG_CLK SIGNALS
 
   logic        request_in;     // reg_req registered
+  logic        acked;          // reg_ack for the logic behind the port
   logic        compute_ready;  // compute domain out of reset
   logic        pending;        // launched, not yet answered
   logic        cancel;         // the compute domain was reset while pending
@@ -62,27 +64,27 @@ module dca_reg_cdc (
     .q     (ack_seen)
   );
 
-  assign launch = request_in & compute_ready & ~pending & ~reg_ack & ~ack_seen;
+  assign launch = request_in & compute_ready & ~pending & ~acked & ~ack_seen;
 
   // A compute reset answers a pending request with 0 once the domain is back.
-  assign answer = pending & ~reg_ack & compute_ready & (cancel ? ~ack_seen : ack_seen);
+  assign answer = pending & ~acked & compute_ready & (cancel ? ~ack_seen : ack_seen);
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       request_in <= 1'b0;
       pending    <= 1'b0;
       cancel     <= 1'b0;
-      reg_ack    <= 1'b0;
+      acked    <= 1'b0;
     end else begin
       request_in <= reg_req;
 
       if (launch) begin
         pending <= 1'b1;
-      end else if (reg_ack) begin
+      end else if (acked) begin
         pending <= 1'b0;
       end
 
-      if (!pending || reg_ack) begin
+      if (!pending || acked) begin
         cancel <= 1'b0;
       end else if (!compute_ready) begin
         cancel <= 1'b1;
@@ -91,10 +93,22 @@ module dca_reg_cdc (
       // Only this flop samples the compute reset directly, so no answer goes
       // out after rst_n has fallen. The read data is loaded either way.
       if (answer && compute_rst_n_cfg) begin
-        reg_ack <= 1'b1;
+        acked <= 1'b1;
       end else if (!request_in) begin
-        reg_ack <= 1'b0;
+        acked <= 1'b0;
       end
+    end
+  end
+
+  // The port's copy falls as soon as cfg_rst_n falls, while the logic behind
+  // it takes the reset at a clock edge.
+  always_ff @(posedge cfg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (answer && compute_rst_n_cfg) begin
+      reg_ack <= 1'b1;
+    end else if (!request_in) begin
+      reg_ack <= 1'b0;
     end
   end
 
@@ -107,7 +121,7 @@ module dca_reg_cdc (
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
-    end else if (reg_ack && !request_in) begin
+    end else if (acked && !request_in) begin
       request <= 1'b0;
     end
   end

@@ -4,6 +4,7 @@ module dca_stream_in #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n, // rst_n asserted at once, for s_tready
   input  logic             accept,     // ready may be raised next cycle
   input  logic             s_tvalid,
   output logic             s_tready,
@@ -20,6 +21,7 @@ module dca_stream_in #(
   // with the ready that was driven, so no logic sits ahead of them.
   logic             in_tvalid;
   logic             in_tready;
+  logic             ready;      // s_tready for the logic behind the port
   logic [WIDTH-1:0] in_data;
   logic             in_valid;
 
@@ -30,7 +32,7 @@ module dca_stream_in #(
       in_data   <= '0;
     end else begin
       in_tvalid <= s_tvalid;
-      in_tready <= s_tready;
+      in_tready <= ready;
       in_data   <= s_tdata;
     end
   end
@@ -84,10 +86,20 @@ module dca_stream_in #(
   // cover the pair in the input register and one more in the next cycle.
   logic [2:0] committed;
 
-  assign committed = stored_next + {2'd0, s_tready};
+  assign committed = stored_next + {2'd0, ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= accept & (committed <= 3'd3);
+    end
+  end
+
+  // The port's copy is cleared as soon as rst_n falls, so that no transfer is
+  // taken while the logic behind it waits for its reset at a clock edge.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       s_tready <= 1'b0;
     end else begin
       s_tready <= accept & (committed <= 3'd3);

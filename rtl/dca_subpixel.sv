@@ -81,43 +81,44 @@ module dca_subpixel #(
   end
 
   // COLUMN MINIMUM
-  // A column's five sums are paired and registered, because the sum mux and
-  // three 38-bit compares do not fit one cycle together.
-  logic              pair_valid;
-  logic signed [3:0] pair_lag;
+  // Rows 0, -1, 1 and -2 of a column are reduced to one before the register,
+  // and row 2 and the best after it, because the sum mux and four 38-bit
+  // compares do not fit one cycle together.
   logic [37:0]       near_sum;      // smaller of j = 0 and j = -1
   logic signed [2:0] near_row;
   logic [37:0]       far_sum;       // smaller of j = 1 and j = -2
   logic signed [2:0] far_row;
+
+  assign near_sum = (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
+  assign near_row = (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
+  assign far_sum  = (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
+  assign far_row  = (row_sum[0] < row_sum[3]) ? -3'sd2 : 3'sd1;
+
+  logic              pair_valid;
+  logic signed [3:0] pair_lag;
+  logic [37:0]       inner_sum;     // smallest of j = 0, -1, 1 and -2
+  logic signed [2:0] inner_row;
   logic [37:0]       edge_sum;      // j = 2
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_lag   <= 4'sd0;
-      near_sum   <= 38'd0;
-      near_row   <= 3'sd0;
-      far_sum    <= 38'd0;
-      far_row    <= 3'sd0;
+      inner_sum  <= 38'd0;
+      inner_row  <= 3'sd0;
       edge_sum   <= 38'd0;
     end else begin
       pair_valid <= read_valid;
       pair_lag   <= read_lag;
-      near_sum   <= (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
-      near_row   <= (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
-      far_sum    <= (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
-      far_row    <= (row_sum[0] < row_sum[3]) ? -3'sd2 : 3'sd1;
+      inner_sum  <= (far_sum < near_sum) ? far_sum : near_sum;
+      inner_row  <= (far_sum < near_sum) ? far_row : near_row;
       edge_sum   <= row_sum[4];
     end
   end
 
-  logic [37:0]       inner_sum;
-  logic signed [2:0] inner_row;
   logic [37:0]       column_sum;
   logic signed [2:0] column_row;
 
-  assign inner_sum  = (far_sum < near_sum) ? far_sum : near_sum;
-  assign inner_row  = (far_sum < near_sum) ? far_row : near_row;
   assign column_sum = (edge_sum < inner_sum) ? edge_sum : inner_sum;
   assign column_row = (edge_sum < inner_sum) ? 3'sd2 : inner_row;
 

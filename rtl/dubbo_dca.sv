@@ -43,10 +43,10 @@ module dubbo_dca #(
   // verilator lint_off SYNCASYNCNET
   logic compute_rst_n;          // rst_n in clk, asserted in step
   // verilator lint_on SYNCASYNCNET
-  logic stream_rst_n;           // rst_n in clk, asserted at once
+  logic stream_rst_n;           // rst_n in clk, asserted at once, for the stream handshakes
   logic compute_rst_n_cfg;      // rst_n in cfg_clk, asserted in step
   logic config_rst_n;           // cfg_rst_n in cfg_clk, asserted in step
-  logic answer_rst_n;           // cfg_rst_n in cfg_clk, asserted at once
+  logic answer_rst_n;           // cfg_rst_n in cfg_clk, asserted at once, for reg_ack
   logic config_rst_n_clk;       // cfg_rst_n in clk, asserted in step
 
   dca_reset_sync #(
@@ -99,17 +99,7 @@ module dubbo_dca #(
     .rst_n_out (config_rst_n_clk)
   );
 
-  // STREAM HANDSHAKES
-  logic pix_ready;
-  logic map_ready;
-  logic cand_valid;
-
-  assign pix_tready  = pix_ready & stream_rst_n;
-  assign map_tready  = map_ready & stream_rst_n;
-  assign cand_tvalid = cand_valid & stream_rst_n;
-
   // REGISTER PORT
-  logic        ack_level;
   logic        regs_req;
   logic        regs_we;
   logic [7:0]  regs_addr;
@@ -125,7 +115,8 @@ module dubbo_dca #(
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
-    .reg_ack           (ack_level),
+    .port_rst_n        (answer_rst_n),
+    .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .clk               (clk),
     .rst_n             (compute_rst_n),
@@ -137,8 +128,6 @@ module dubbo_dca #(
     .done              (regs_done),
     .rdata             (regs_rdata)
   );
-
-  assign reg_ack = ack_level & answer_rst_n;
 
   // REGISTERS
   logic [8:0]  geo_width;
@@ -221,13 +210,14 @@ module dubbo_dca #(
   ) u_front_end (
     .clk          (clk),
     .rst_n        (compute_rst_n),
+    .port_rst_n   (stream_rst_n),
     .scan_en      (scan_en),
     .pix_tvalid   (pix_tvalid),
-    .pix_tready   (pix_ready),
+    .pix_tready   (pix_tready),
     .pix_tdata    (pix_tdata),
     .pix_tuser    (pix_tuser),
     .map_tvalid   (map_tvalid),
-    .map_tready   (map_ready),
+    .map_tready   (map_tready),
     .map_tdata    (map_tdata),
     .geo_width    (geo_width),
     .geo_height   (geo_height),
@@ -292,6 +282,7 @@ module dubbo_dca #(
   dca_back_end u_back_end (
     .clk             (clk),
     .rst_n           (compute_rst_n),
+    .port_rst_n      (stream_rst_n),
     .scan_en         (scan_en),
     .drain_valid     (drain_valid),
     .drain_slot      (drain_slot),
@@ -311,7 +302,7 @@ module dubbo_dca #(
     .cm_wdata        (cm_wdata),
     .cm_done         (cm_done),
     .cm_rdata        (cm_rdata),
-    .cand_tvalid     (cand_valid),
+    .cand_tvalid     (cand_tvalid),
     .cand_tready     (cand_tready),
     .cand_tdata      (cand_tdata),
     .cand_room       (cand_room),
