@@ -433,8 +433,10 @@ Clock, reset and test
   clears, samples it. The class memory keeps its words through ``rst_n`` and
   the held register request through ``cfg_rst_n``, and both would otherwise
   take a value that was never written. Two further synchronizers, asserted at
-  once, mask ``pix_tready``, ``map_tready`` and ``cand_tvalid`` on ``rst_n``
-  and ``reg_ack`` on ``cfg_rst_n``. The class memory's input registers reset
+  once, clear the flops that drive ``pix_tready``, ``map_tready`` and
+  ``cand_tvalid`` (on ``rst_n``) and ``reg_ack`` (on ``cfg_rst_n``). Each of
+  these drives only its port and is a copy of the flop that the logic behind
+  it reads, which the domain's own reset clears at an edge. The class memory's input registers reset
   synchronously, and ``cfg_rst_n`` clears the ``clk`` half of the register
   crossing with a synchronous clear. ``scan_mode`` bypasses the
   synchronizers, and with ``scan_mode`` high and ``scan_en`` low the block
