@@ -81,9 +81,9 @@ module dca_subpixel #(
   end
 
   // COLUMN MINIMUM
-  // Rows 0, -1, 1 and -2 of a column are reduced to one before the register,
-  // and row 2 and the best after it, because the sum mux and four 38-bit
-  // compares do not fit one cycle together.
+  // Rows 0, -1, 1 and -2 of a column are reduced to one, then row 2, then the
+  // column against the best, a register apart, because a 38-bit compare and
+  // the select that it drives take most of a cycle.
   logic [37:0]       near_sum;      // smaller of j = 0 and j = -1
   logic signed [2:0] near_row;
   logic [37:0]       far_sum;       // smaller of j = 1 and j = -2
@@ -116,11 +116,24 @@ module dca_subpixel #(
     end
   end
 
+  logic              column_valid;
+  logic signed [3:0] column_lag;
   logic [37:0]       column_sum;
   logic signed [2:0] column_row;
 
-  assign column_sum = (edge_sum < inner_sum) ? edge_sum : inner_sum;
-  assign column_row = (edge_sum < inner_sum) ? 3'sd2 : inner_row;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_valid <= 1'b0;
+      column_lag   <= 4'sd0;
+      column_sum   <= 38'd0;
+      column_row   <= 3'sd0;
+    end else begin
+      column_valid <= pair_valid;
+      column_lag   <= pair_lag;
+      column_sum   <= (edge_sum < inner_sum) ? edge_sum : inner_sum;
+      column_row   <= (edge_sum < inner_sum) ? 3'sd2 : inner_row;
+    end
+  end
 
   // PEAK
   logic [37:0]       best;
@@ -132,10 +145,10 @@ module dca_subpixel #(
       best     <= 38'd0;
       best_lag <= 4'sd0;
       best_row <= 3'sd0;
-    end else if (pair_valid) begin
-      if ((pair_lag == 4'sd0) | (column_sum < best)) begin
+    end else if (column_valid) begin
+      if ((column_lag == 4'sd0) | (column_sum < best)) begin
         best     <= column_sum;
-        best_lag <= pair_lag;
+        best_lag <= column_lag;
         best_row <= column_row;
       end
     end
@@ -145,39 +158,36 @@ module dca_subpixel #(
   // The vertical fit reads rows j* - 1 and j* + 1 of column k*, and the
   // horizontal fit columns k* - 1 and k* + 1 of row j*. At the edge of the
   // search the peak itself is read, and the fraction is 0 anyway. A
-  // neighbour's address goes out a stage before its sums are taken.
+  // neighbour's address goes out a stage before its sums are taken, and the
+  // horizontal fit's first address during the vertical fit's last stage.
   logic signed [3:0] lower_lag;
   logic signed [3:0] upper_lag;
   logic signed [2:0] lower_row;
   logic signed [2:0] upper_row;
   logic signed [3:0] address_lag;
+  logic signed [2:0] candidate_row;
   logic [37:0]       candidate;
 
+  assign lower_lag = (best_lag != -4'(SPAN)) ? best_lag - 4'sd1 : best_lag;
+  assign upper_lag = (best_lag != 4'(SPAN)) ? best_lag + 4'sd1 : best_lag;
+  assign lower_row = (best_row != -3'sd2) ? best_row - 3'sd1 : best_row;
+  assign upper_row = (best_row != 3'sd2) ? best_row + 3'sd1 : best_row;
+
   always_comb begin
-    lower_lag = best_lag;
-    upper_lag = best_lag;
-    lower_row = best_row;
-    upper_row = best_row;
-    if (fit_vertical) begin
-      if (best_row != -3'sd2) begin
-        lower_row = best_row - 3'sd1;
-      end
-      if (best_row != 3'sd2) begin
-        upper_row = best_row + 3'sd1;
-      end
+    if (searching) begin
+      address_lag = lag;
+    end else if (fit_vertical & (stage != RESULT)) begin
+      address_lag = best_lag;
+    end else if (stage == LOWER) begin
+      address_lag = upper_lag;
     end else begin
-      if (best_lag != -4'(SPAN)) begin
-        lower_lag = best_lag - 4'sd1;
-      end
-      if (best_lag != 4'(SPAN)) begin
-        upper_lag = best_lag + 4'sd1;
-      end
+      address_lag = lower_lag;
     end
   end
 
-  assign address_lag   = searching ? lag : ((stage == LOWER) ? upper_lag : lower_lag);
+  assign candidate_row = fit_vertical ? ((stage == UPPER) ? upper_row : lower_row) : best_row;
   assign read_position = POS_BITS'($unsigned(4'(SPAN) - address_lag));
-  assign candidate     = row_sum[3'($unsigned(((stage == UPPER) ? upper_row : lower_row) + 3'sd2))];
+  assign candidate     = row_sum[3'($unsigned(candidate_row + 3'sd2))];
 
   // FIT SEQUENCE
   // The vertical axis is fitted first, then the horizontal axis on the same
@@ -189,12 +199,12 @@ module dca_subpixel #(
     end else begin
       case (stage)
         WAIT: begin
-          if (pair_valid & (pair_lag == 4'(SPAN))) begin
+          if (column_valid & (column_lag == 4'(SPAN))) begin
             stage <= ADDRESS;
           end
         end
         RESULT: begin
-          stage        <= fit_vertical ? ADDRESS : WAIT;
+          stage        <= fit_vertical ? LOWER : WAIT;
           fit_vertical <= ~fit_vertical;
         end
         default: stage <= stage_t'(stage + 4'd1);
