@@ -74,9 +74,17 @@ module dca_class_model (
   // A contact that keeps its class runs its write steps with mem_en low, so
   // the words stay unchanged while mem_we and the write data move as usual.
   // These registers drive the macro pins and are cleared only at a clock edge,
-  // so a reset never moves an address or enable inside the write window.
+  // so a reset never moves an address or enable inside the write window. Their
+  // reset is a registered copy, so that the whole domain's reset tree stays
+  // out of their data paths.
+  logic mem_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    mem_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!mem_rst_n) begin
       mem_en   <= 1'b0;
       mem_we   <= 1'b0;
       mem_addr <= '0;
@@ -89,13 +97,13 @@ module dca_class_model (
 
   dca_clock_gate u_mem_wdata_gate (
     .clk     (clk),
-    .enable  (writing | ~rst_n),
+    .enable  (writing | ~mem_rst_n),
     .scan_en (scan_en),
     .gclk    (mem_wdata_clk)
   );
 
   always_ff @(posedge mem_wdata_clk) begin
-    if (!rst_n) begin
+    if (!mem_rst_n) begin
       mem_wdata <= '0;
     end else begin
       mem_wdata <= model_en ? model_wdata : pending_wdata;
