@@ -204,7 +204,11 @@ module dca_subpixel #(
           end
         end
         RESULT: begin
-          stage        <= fit_vertical ? LOWER : WAIT;
+          if (fit_vertical) begin
+            stage <= LOWER;
+          end else begin
+            stage <= WAIT;
+          end
           fit_vertical <= ~fit_vertical;
         end
         default: stage <= stage_t'(stage + 4'd1);
