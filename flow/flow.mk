@@ -25,6 +25,9 @@ synth:
 # A site file replaces the last one only when its content changes, because
 # the flow redoes the floorplan after a newer pin or macro file.
 export DCA_FROZEN_CORE = 1876.80 1330.56
+# The channels between facing SRAMs keep the logic that release 1.1's netlist
+# gave them (mom3/mom4, mom0/mom1, mom2/model, um2).
+export DCA_FROZEN_CHANNELS = 18269 24294 25666
 floorplan: synth
 	mkdir -p $(FLOW_WORK)/floorplan $(FLOW_WORK)/floorplan.new
 	cd $(FLOW_WORK)/floorplan.new && openroad -exit -no_init -threads 4 -python \

@@ -206,12 +206,18 @@ for wrapper in macros:
 size = {w: (inst.getMaster().getWidth() / dbu, inst.getMaster().getHeight() / dbu) for w, inst in macros.items()}
 column = [("mom3", "MX"), ("mom4", "R0"), ("mom0", "MX"), ("mom1", "R0"), ("mom2", "MX"), ("model", "R0")]
 facing = {1: ("mom3", "mom4"), 3: ("mom0", "mom1"), 5: ("mom2", "model")}
+# From RTL freeze on, the channels keep the logic that the frozen netlist
+# gave them, because the traced area follows the buffers that synthesis
+# inserts, which the flow removes, and the lanes' logic is the same.
+channel_logic = {gap: logic_area[lower] + logic_area[upper] for gap, (lower, upper) in facing.items()}
+if os.environ.get("DCA_FROZEN_CHANNELS"):
+    channel_logic = dict(zip(sorted(facing), (float(value) for value in os.environ["DCA_FROZEN_CHANNELS"].split())))
 gaps = {}
 for gap in range(1, 6):
     if gap in facing:
         lower, upper = facing[gap]
         width = min(size[lower][0], size[upper][0])
-        need = (logic_area[lower] + logic_area[upper]) / (CHANNEL_DENSITY * width)
+        need = channel_logic[gap] / (CHANNEL_DENSITY * width)
         gaps[gap] = 2.0 * HALO + need
     else:
         gaps[gap] = 2.0 * HALO
@@ -333,7 +339,7 @@ with open(out_dir / "floorplan.txt", "w") as report:
     for gap in range(1, 6):
         lower, upper = column[gap - 1][0], column[gap][0]
         row_area = (gaps[gap] - 2.0 * HALO) * min(size[lower][0], size[upper][0])
-        content = logic_area[lower] + logic_area[upper] if gap in facing else 0.0
+        content = channel_logic[gap] if gap in facing else 0.0
         density = content / row_area if row_area > 0 else 0.0
         report.write(f"channel {lower}/{upper:6s}          {gaps[gap]:7.1f} um, logic {content:8.0f} um2, "
                      f"row density {100.0 * density:5.1f} %\n")
