@@ -34,37 +34,42 @@ module dca_correlator #(
   // phase = (2x + 4y) mod LAGS of the centre pixel. The BSE partner of row
   // offset j then sits at window position (SPAN + phase + 2j) mod LAGS, which
   // is the one k with (2x + k + 4y + 2j) mod LAGS = 0.
+  // The phases of the next step in the row and of the next row's first step
+  // are kept ready, so that a step only chooses between registers.
+  localparam logic [POS_BITS-1:0] FIRST_PHASE = advance('0, 2 * SPAN + 8);
+
   logic                sample;
   logic                in_row;         // the previous step was inside R
-  logic [POS_BITS-1:0] phase;
-  logic [POS_BITS-1:0] row_phase;
+  logic [POS_BITS-1:0] next_in_row;    // phase of the next step of the row
+  logic [POS_BITS-1:0] next_row;       // phase of the next row's first step
   logic [POS_BITS-1:0] phase_now;
   logic [POS_BITS-1:0] row_phase_now;
 
   assign sample = fresh & center_region;
 
   always_comb begin
-    row_phase_now = row_phase;
-    phase_now     = advance(phase, 2);
+    row_phase_now = next_row;
+    phase_now     = next_in_row;
     if (center_first) begin
-      row_phase_now = advance('0, 2 * SPAN + 8);
-      phase_now     = row_phase_now;
+      row_phase_now = FIRST_PHASE;
+      phase_now     = FIRST_PHASE;
     end else if (~in_row) begin
-      row_phase_now = advance(row_phase, 4);
-      phase_now     = row_phase_now;
+      phase_now = next_row;
+    end else begin
+      row_phase_now = advance(next_row, -4);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_row    <= 1'b0;
-      phase     <= '0;
-      row_phase <= '0;
+      in_row      <= 1'b0;
+      next_in_row <= '0;
+      next_row    <= '0;
     end else if (fresh) begin
       in_row <= center_region;
       if (center_region) begin
-        phase     <= phase_now;
-        row_phase <= row_phase_now;
+        next_in_row <= advance(phase_now, 2);
+        next_row    <= advance(row_phase_now, 4);
       end
     end
   end

@@ -302,25 +302,35 @@ module dca_join #(
   end
 
   // GEOMETRY SHADOW LOAD
-  // The region takes the m = floor((W - 2 SPAN) / LAGS) whole groups of LAGS
-  // columns that start at SPAN.
-  logic [8:0] region_width;    // W - 2 SPAN
-  logic [8:0] region_columns;  // m LAGS
-
-  assign region_width   = geo_width - 9'(2 * SPAN);
-  assign region_columns = region_width - (region_width % 9'(LAGS));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_column <= 8'd255;
       last_row    <= 16'd255;
-      region_end  <= 8'(REGION_END_RESET);
       delay_steps <= 10'(512 + SPAN + 1);
     end else if (reload) begin
       last_column <= 8'(geo_width - 9'd1);
       last_row    <= geo_height - 16'd1;
-      region_end  <= 8'(region_columns + 9'(SPAN - 1));
       delay_steps <= 10'({geo_width, 1'b0}) + 10'(SPAN + 1);
+    end
+  end
+
+  // REGION END
+  // The region takes the m = floor((W - 2 SPAN) / LAGS) whole groups of LAGS
+  // columns that start at SPAN. It begins four input rows into a frame, so
+  // its end is worked out from the held width over two cycles, which keeps
+  // the division out of a single cycle.
+  logic [8:0] region_width;    // W - 2 SPAN
+  logic [3:0] region_trim;     // (W - 2 SPAN) mod LAGS
+
+  assign region_width = {1'b0, last_column} + 9'd1 - 9'(2 * SPAN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_trim <= 4'((256 - 2 * SPAN) % LAGS);
+      region_end  <= 8'(REGION_END_RESET);
+    end else begin
+      region_trim <= 4'(region_width % 9'(LAGS));
+      region_end  <= 8'(region_width - 9'(region_trim) + 9'(SPAN - 1));
     end
   end
 
