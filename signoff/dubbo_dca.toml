@@ -49,7 +49,7 @@ reason = "bit 63 of the record is 0 by the record format"
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through a reset synchronizer in each domain that they reach"
+reason = "asynchronous resets, asserted and released through reset synchronizers in step with the clock of each domain that they reach; only the port flops of the stream handshakes and reg_ack clear at once, and they drive nothing but their ports (make reset-crossings)"
 
 [[crossing]]
 scheme = "static"
