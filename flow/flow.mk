@@ -52,8 +52,20 @@ grt: cts
 	$(ORFS) grt
 	$(STAGE_DATES) record $(FLOW_WORK) grt
 
+# The router and the routed ECO run in sessions of their own (see
+# flow/scripts/route_session.tcl). The stage is redone when the global route
+# or a routing script is newer than its result.
+ROUTE_SCRIPTS = flow/scripts/route_eco.tcl flow/scripts/route_session.tcl flow/scripts/extract.tcl
 route: grt
-	$(ORFS) route
+	if [ ! -f $(FLOW_RESULTS)/5_route.odb ] || \
+	   [ -n "$$(find $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) -newer $(FLOW_RESULTS)/5_route.odb)" ]; then \
+		rm -f $(FLOW_RESULTS)/5_2_route_eco.done && \
+		$(ORFS) POST_DETAIL_ROUTE_TCL= do-5_2_route && \
+		$(ORFS) DCA_ROUTE_ECO=$(CURDIR)/flow/scripts/route_eco.tcl RUN_SCRIPT=$(CURDIR)/flow/scripts/route_session.tcl \
+			RUN_LOG_NAME_STEM=5_2_route_eco run && \
+		test -f $(FLOW_RESULTS)/5_2_route_eco.done && \
+		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	fi
 	$(STAGE_DATES) record $(FLOW_WORK) route
 
 final: route

@@ -46,12 +46,17 @@ lp-grt: lp-cts
 		--results $(LP_RESULTS)/5_1_grt.odb -- $(LP_ORFS) do-grt
 
 # The routed ECO runs through lp/scripts/route_eco.tcl, which works round a
-# crash of the resizer. It is set here rather than in lp/config.mk, whose
-# content every stage from synthesis depends on.
+# crash of the resizer, in a session of its own after the router's, as in
+# the base (flow/scripts/route_session.tcl).
 lp-route: lp-grt
 	$(LP_STAGE) route --after grt --inputs flow/scripts/route_eco.tcl flow/scripts/extract.tcl lp/scripts/route_eco.tcl \
-		--results $(LP_RESULTS)/5_route.odb -- \
-		$(LP_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/lp/scripts/route_eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		flow/scripts/route_session.tcl --results $(LP_RESULTS)/5_route.odb -- bash -c '\
+		rm -f $(LP_RESULTS)/5_2_route_eco.done && \
+		$(LP_ORFS) POST_DETAIL_ROUTE_TCL= do-5_2_route && \
+		$(LP_ORFS) DCA_ROUTE_ECO=$(CURDIR)/lp/scripts/route_eco.tcl RUN_SCRIPT=$(CURDIR)/flow/scripts/route_session.tcl \
+			RUN_LOG_NAME_STEM=5_2_route_eco run && \
+		test -f $(LP_RESULTS)/5_2_route_eco.done && \
+		$(LP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 lp-final: lp-route
 	$(LP_STAGE) final --after route --results $(LP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds -- \
