@@ -38,7 +38,7 @@ STAGES = [
      [f"{RESULTS}/4_*"]),
     ("grt", ["flow/scripts/pre_global_route.tcl"],
      [f"{RESULTS}/5_1_*", f"{RESULTS}/route.guide"]),
-    ("route", ["flow/scripts/route_eco.tcl", "flow/scripts/extract.tcl"],
+    ("route", ["flow/scripts/route_eco.tcl", "flow/scripts/route_session.tcl", "flow/scripts/extract.tcl"],
      [f"{RESULTS}/5_2_*", f"{RESULTS}/5_3_*", f"{RESULTS}/5_route.*"]),
     ("final", [],
      [f"{RESULTS}/6_*", "final.odb"]),
