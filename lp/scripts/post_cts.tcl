@@ -10,29 +10,20 @@ source $::env(DCA_SCRIPTS)/clock_arrival.tcl
 source [file join [file dirname [info script]] clock_sizing.tcl]
 
 # SIZING
-# The gated trees named here are clocked in at least 10% of the cycles of
-# the workload, so they are sized with the ungated tree. The correlator has
-# one sum gate for each lag pair, each clocked in a fifth of the product
-# gate's cycles. The other gated trees are clocked in under 5% of the cycles
-# and keep the builder's buffers, because sized down they would save nothing
-# and arrive late.
+# The gated trees named here are clocked in at least 15% of the cycles of
+# the workload, so they are sized with the ungated tree. The other gated
+# trees keep the builder's buffers: those clocked in under 5% of the cycles
+# because sized down they would save nothing and arrive late, and the
+# correlator's 25 sum trees, each clocked in 13% of the cycles, because
+# sized they arrived up to 0.35 ns after the register mean.
 set sized_gates {
   u_front_end.u_line_buffer.u_window_gate.u_cell
+  u_front_end.u_correlator.u_distance_gate.u_cell
   u_front_end.u_correlator.u_product_gate.u_cell
   u_back_end.u_recip.u_divider_gate.u_cell
   u_back_end.u_mult.u_tree_gate.u_cell
   u_back_end.u_mult.u_product_gate.u_cell
   u_back_end.u_mult.u_operand_gate.u_cell
-}
-set sum_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_front_end\.u_correlator\..*u_sum_gate\.u_cell$} [$inst getName]]} {
-    lappend sized_gates [$inst getName]
-    incr sum_gates
-  }
-}
-if {$sum_gates == 0} {
-  error "no correlator sum gate found"
 }
 set leaf_slew 0.10
 lassign [::dca_sized_tree $sized_gates] buffers loads
