@@ -239,10 +239,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # and stops on RSZ-0074 (the third round of release 1.1's first build, and
   # again with the parasitics source set to placement, run trial 7). Such a
   # repair is run again without buffering, which leaves the global routes
-  # alone; every move made before the stop is kept.
+  # alone; every move made before the stop is kept. Buffer removal and gate
+  # cloning edit nets too, and stopped the same way in the mended RTL's first
+  # build, so a second stop leaves sizing and pin swaps alone, and a third
+  # keeps the moves made so far.
   if {[catch {repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -verbose} message]} {
     puts "eco round $round: repair_timing stopped ($message), repeated without buffering"
-    repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -skip_buffering -verbose
+    if {[catch {repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -skip_buffering -verbose} message]} {
+      puts "eco round $round: repair_timing stopped ($message), repeated with sizing and pin swaps only"
+      if {[catch {repair_timing -setup -setup_margin $::env(DCA_ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+                    -skip_gate_cloning -verbose} message]} {
+        puts "eco round $round: repair_timing stopped ($message), moves so far kept"
+      }
+    }
   }
   ::dca_remove_delay_chains
   ::dca_repair_hold
