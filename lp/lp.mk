@@ -50,7 +50,7 @@ lp-grt: lp-cts
 # the base (flow/scripts/route_session.tcl).
 lp-route: lp-grt
 	$(LP_STAGE) route --after grt --inputs flow/scripts/route_eco.tcl flow/scripts/extract.tcl lp/scripts/route_eco.tcl \
-		flow/scripts/route_session.tcl --results $(LP_RESULTS)/5_route.odb -- bash -c '\
+		flow/scripts/route_session.tcl flow/scripts/electrical_eco.tcl --results $(LP_RESULTS)/5_route.odb -- bash -c '\
 		rm -f $(LP_RESULTS)/5_2_route_eco.done && \
 		$(LP_ORFS) POST_DETAIL_ROUTE_TCL= do-5_2_route && \
 		$(LP_ORFS) DCA_ROUTE_ECO=$(CURDIR)/lp/scripts/route_eco.tcl RUN_SCRIPT=$(CURDIR)/flow/scripts/route_session.tcl \

@@ -7,6 +7,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(DCA_FUNC_SDC)
 source $::env(DCA_SCRIPTS)/delay_chains.tcl
+source $::env(DCA_SCRIPTS)/electrical_eco.tcl
 
 # The flow sources this file inside a procedure, so names that the
 # procedures below share are global.
@@ -234,6 +235,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Changed nets are estimated from placement, and every other net keeps its
   # extraction. Without the estimate the resizer cannot buffer (RSZ-0075).
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  ::dca_repair_electrical
   # Where one repair changes a net twice, the resizer can build its second
   # buffer tree from a global route that lacks the buffer it has just placed,
   # and stops on RSZ-0074 (the third round of release 1.1's first build, and

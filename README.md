@@ -118,37 +118,28 @@ within 50 ps of the ECO build's at both corners.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reciprocal
 proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
-lock,design,bench,coverage,mutants`, the same checks on the patched copy of
-the MIN_COUNT ECO (`make eco-ci`), the flow through global placement,
-`signoff run --early` on the placed database, `scripts/check_floorplan.py`
-and the scan shift simulation on the placed netlist, the lock and
-design checks of the low-power build (`make lp-ci`), and the lock, design,
-bench, coverage and mutant checks of the 150 MHz grade's patched copy
-(`make g150-ci`).
+lock,design,bench,coverage,mutants`, the lock and design checks of the
+low-power build (`make lp-ci`), the reset-crossing check on the RTL
+(`make reset-crossings`), the flow through global placement, `signoff run
+--early` on the placed database, `scripts/check_floorplan.py` and the scan
+shift simulation on the placed netlist.
 
 | command | result |
 |---|---|
 | `make model` | reciprocal proof and model tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
+| `make reset-crossings` | every register, clock gate enable or SRAM input that a register cleared asynchronously by another reset can change between clock edges, listed from the RTL (or `RESET_CROSSINGS_NETLIST`) |
 | `make place` | synthesis, floorplan, scan flops, grid and global placement under `build/flow` |
-| `make final` | the full flow to GDS, the ECO in the routing session included |
+| `make final` | the full flow to GDS, with the routed ECO in a session of its own |
 | `make views` | the hand-off views in `build/flow/views`, with their checks |
 | `make views-commit` | copies the LEF, Liberty and SDC views into `views/` |
-| `make signoff` | the full flow, the views, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | the base and the low-power build from the RTL, their views, `signoff run` and the project's own checks on each (`SIGNOFF_ARGS=--release` for a release) |
 | `make scan-check` | scan shift simulation through all eight chains |
-| `make eco-final` | the MIN_COUNT ECO on the base's final database, under `build/eco` |
-| `make eco-views`, `make eco-views-commit` | the ECO build's views in `build/eco/flow/views`, and its Liberty and SDC views copied into `eco/views` |
-| `make eco-signoff` | the ECO build's views, `signoff run signoff/dubbo_dca_min_count.toml` and the own checks on it |
-| `make eco-ci` | the patched copy's model tests and its `lock,design,bench,coverage,mutants` |
-| `make eco-picture` | the ECO build's layout with the added cells marked |
-| `make lp-final` | the low-power build from the patched RTL to GDS, under `build/lp` |
+| `make lp-final` | the low-power build from the RTL to GDS, under `build/lp` |
 | `make lp-signoff` | its views, `signoff run signoff/dubbo_dca_lp.toml` and the own checks on it |
 | `make lp-judge LP_JUDGE=grt` | clock report, clock power and worst paths of its tree at CTS or global route |
-| `make lp-power`, `make lp-picture` | power by group, tree and cell for the ECO and low-power builds, and the layout with the clock tree drawn |
-| `make g150-grt`, `make g150-final` | the 150 MHz grade from the patched RTL to global route or to GDS, under `build/g150` |
-| `make g150-judge` | endpoints below zero by class, worst paths, clock report and power at the workload of its global route (or `G150_JUDGE=cts`) |
-| `make g150-signoff`, `make g150-ci` | its views, `signoff run signoff/dubbo_dca_150.toml` and the own checks on it, and its patched copy's `lock,design,bench,coverage,mutants` |
+| `make lp-power`, `make lp-picture` | power by group, tree and cell for the base and the low-power build, and the layout with the clock tree drawn |
 | `python3 scripts/checksum_table.py` | a record's view checksum table from the views' manifests |
 | `python3 scripts/compare_liberty.py` | two Liberty models compared arc by arc, or with `--budgets` one model held to the port budgets of a limits file |
 
@@ -165,10 +156,10 @@ folder that it shares.
 | `model/` | reference model, reciprocal proof, case generator |
 | `tb/`, `tests/` | testbench and generated cases |
 | `flow/` | constraints, flow settings, parasitics and stage scripts |
-| `scripts/` | the project's own checks and reports |
+| `scripts/` | the project's own checks and reports, and the stage keeper of the low-power build |
 | `signoff/` | sign-off configuration, limits and open items |
 | `views/` | the committed hand-off views (LEF, Liberty, SDC) |
-| `eco/` | the MIN_COUNT ECO: the patch, its stages and the ECO build's Liberty and SDC views |
 | `lp/` | the low-power build: its configuration, stages, clock sizing, routed ECO changes and Liberty and SDC views |
-| `g150/` | the 150 MHz grade: its speed patch, configuration, SDC, stages and clock scripts |
+| `eco/` | the MIN_COUNT ECO of release 1.2, outside the build and CI: its patch is part of `rtl/`, and its stages run at release 1.3's commit `ec5afd5` (`make eco-signoff` there) |
+| `g150/` | the 150 MHz grade's trials, outside the build and CI: they run at commit `769d8a8` (`make g150-signoff` there) |
 | `runs/` | run table and records |
