@@ -55,8 +55,7 @@ grt: cts
 # The router and the routed ECO run in sessions of their own (see
 # flow/scripts/route_session.tcl). The stage is redone when the global route
 # or a routing script is newer than its result.
-ROUTE_SCRIPTS = flow/scripts/route_eco.tcl flow/scripts/route_session.tcl flow/scripts/electrical_eco.tcl \
-	flow/scripts/extract.tcl
+ROUTE_SCRIPTS = flow/scripts/route_eco.tcl flow/scripts/route_session.tcl flow/scripts/extract.tcl
 route: grt
 	if [ ! -f $(FLOW_RESULTS)/5_route.odb ] || \
 	   [ -n "$$(find $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) -newer $(FLOW_RESULTS)/5_route.odb)" ]; then \
