@@ -6,20 +6,16 @@ flat hard macro in IHP SG13G2 with eight SRAM macros. The chip places four
 copies, one for each beamlet group. Each copy takes pixels and the contact
 map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
-specifies. Release 1.3 (commit ``ec5afd5``, ``runs/release-1.3.rst``)
-holds three builds. The base is release 1.1's design, rebuilt with release
-1.1's views, and is described here with figures from release 1.1's record
-unless a run is named. The MIN_COUNT ECO build of release 1.2 adds the
-``MIN_COUNT`` register, and the low-power build implements the same design
-anew at lower power. Each has a section of its own below. All three are
-signed off: ``signoff run --release`` ends in ``SIGNOFF PASS`` for each on
-one clean build, which repeated release 1.2's two builds view for view.
-The chip should take the low-power build. It has the ``MIN_COUNT`` register,
-which resets to 0 and then leaves every class update as in the base, the
-same abstract, and 78.8 mW at the workload against 89.2 mW for the base and
-89.3 mW for the ECO build. Its timing models differ by port from the other
-two, so the chip times it against ``lp/views``. The last section lists what is not delivered or
-not checked.
+specifies. This commit holds the RTL with the registration, geometry, flush
+and reset mends and two builds of it, the base and the low-power build, each
+implemented anew on release 1.1's floorplan (runs final 8 and low-power
+build 2, ``runs/final-8.rst``). Neither is signed off yet: the base misses
+its clock tree targets and the starting utilization, and the low-power build
+also misses its power goal and, by 0.056 ns, the setup of ``cand_tready``
+(``signoff/pending``). The builds of release 1.3 do not carry the mends and
+are not offered. Unless a run is named, figures below are the low-power
+build's, which is the build that the chip should take once it is signed
+off. The last section lists what is not delivered or not checked.
 
 Hand-off views
 --------------
@@ -86,110 +82,32 @@ In all, 1,552 port slacks are compared, and 160 are untimed in both the
 block and the models. Outputs differ most because the writer takes each
 output net as one capacitance, where the block reads its parasitics.
 
-MIN_COUNT ECO build
--------------------
-
-The ECO build is the base's routed database with the change made in place
-(``eco/``), so the chip sees the same abstract. ``make eco-views`` builds its
-views into ``build/eco/flow/views`` by the base's rules. Its LEF equals
-release 1.1's ``views/dubbo_dca.lef``, which sign-off holds it to. Its timing
-models and SDCs are committed in ``eco/views``, because the netlist changed.
-
-==========================================  ==============  ===========
-figure                                      base            ECO build
-==========================================  ==============  ===========
-setup slack, slow corner                    +0.090 ns       +0.084 ns
-hold slack, fast corner                     +0.029 ns       +0.029 ns
-register skew, slow corner                  0.426 ns        0.428 ns
-mean register insertion (``clk``), slow     1.731 ns        1.744 ns
-SRAM clock lead                             0.511-0.598 ns  0.514 to 0.600 ns
-flops                                       5,190           5,203
-power at the workload, typical              89.2 mW         89.3 mW at the typical corner
-==========================================  ==============  ===========
-
-The 13 new flops are scan flops, the 12 ``MIN_COUNT`` bits in chain 2 (now
-742 flops) and the kept-class bit in chain 6 (730), so the longest chain
-loads in 29.7 us at 40 ns. Software must not rely on
-``MIN_COUNT`` in a base build, where 0x34 reads 0 and ignores writes.
-
 Low-power build
 ---------------
 
-The low-power build (``lp/``) is the MIN_COUNT design implemented anew from
-its RTL on the base's floorplan files, with the leaves of its clock tree
-sized for their loads. It replaces the MIN_COUNT ECO build with the same
-abstract and the same function at lower power, and is released in release
-1.3. ``make lp-views`` builds its views into
-``build/lp/flow/views``. Its LEF equals release 1.1's
-``views/dubbo_dca.lef``, which sign-off holds it to, and its timing models
-and SDCs are committed in ``lp/views``. The figures below are release 1.3's.
+The low-power build (``lp/``) implements the same RTL on the base's
+floorplan files, with the leaves of its clock tree sized for their loads.
+``make lp-views`` builds its views into ``build/lp/flow/views``. Its LEF
+equals release 1.1's ``views/dubbo_dca.lef``, which sign-off holds it to,
+and its timing models and SDCs are committed in ``lp/views``. The chip times
+it against those, not against the base's. The figures below are run final
+8's (``runs/final-8.rst``).
 
-==========================================  ===========  ================
-figure                                      ECO build    low-power build
-==========================================  ===========  ================
-setup slack, slow corner                    +0.084 ns    +0.061 ns
-hold slack, fast corner                     +0.029 ns    +0.019 ns
-register skew, slow corner                  0.428 ns     0.440 ns
-mean register insertion (``clk``), slow     1.744 ns     1.760 ns
-mean register insertion (``clk``), fast     0.779 ns     0.775 ns
-SRAM clock lead, slow                       0.514-0.600  0.521-0.643 ns
-flops, chains                               5,203, 8     5,203, 8
-power at the workload, typical              89.3 mW      78.8 mW
-==========================================  ===========  ================
+==========================================  ==============  ================
+figure                                      base            low-power build
+==========================================  ==============  ================
+setup slack, slow corner                    +0.108 ns       -0.056 ns
+hold slack, fast corner                     +0.024 ns       +0.029 ns
+register skew, slow corner                  0.570 ns        0.559 ns
+mean register insertion (``clk``), slow     1.952 ns        1.975 ns
+mean register insertion (``clk``), fast     0.870 ns        0.876 ns
+SRAM clock lead, slow                       0.629-0.719 ns  0.526-0.754 ns
+flops, chains                               5,853, 8        5,853, 8
+power at the workload, typical              93.5 mW         83.2 mW
+==========================================  ==============  ================
 
-``scripts/compare_liberty.py`` compares the Liberty models of this build
-with the MIN_COUNT build's (``eco/views``), table by table. The mean
-insertion of ``clk`` moves by under 10 ps at each corner, so the chip's
-tree needs no other balance, but single ports move by up to 0.6 ns, because
-the implementation is new and every port register and its wire stand in
-other places. The chip must time the copies against these models, not
-against the MIN_COUNT build's.
-
-=========================================  =========  ===============  ===============
-arcs (func, slow corner)                   tables     mean difference  range
-=========================================  =========  ===============  ===============
-``clk`` clock tree path, max and min       2 each     +31 and -24 ps   --
-input setup to ``clk``                     94         -25 ps           -0.64 to +0.62 ns
-input hold to ``clk``                      92         +20 ps           -0.55 to +0.58 ns
-output delay from ``clk``                  1,022      -65 ps           -0.76 to +0.27 ns
-input setup and hold to ``cfg_clk``        166        under 5 ps       -0.21 to +0.20 ns
-output delay from ``cfg_clk``              476        -5 ps            -0.12 to +0.13 ns
-output slew                                2,996      under 2 ps       -0.03 to +0.01 ns
-=========================================  =========  ===============  ===============
-
-The largest moves are at ``pix_tdata[1]`` (a hold requirement of 1.25 ns
-against 0.71 ns and a setup requirement 0.64 ns smaller) and
-``cand_tdata[59]``. At the fast
-corner every difference is under 0.29 ns.
-
-Every port of the low-power models stays within the budgets that the chip
-was given. ``compare_liberty.py --budgets signoff/dubbo_dca.limits.toml``
-holds each setup and hold requirement and each clock-to-output delay (at the
-10 fF port load) of one model to the port budgets in the limits file, with
-the clock uncertainty added, and counts each budget from the block's mean
-register insertion (from ``make lp-checks``' clock report), taken 5% late or
-early, whichever is worse for the check. The smallest slacks of the four
-``func`` models (``lp/views``, release 1.3) are:
-
-=========================  ======  ================  ================  ================================
-interface                  budget  setup, slow       hold, fast        port
-=========================  ======  ================  ================  ================================
-pixel stream inputs        2.9 ns  +2.585 ns         +0.086 ns         ``pix_tdata[4]``, ``pix_tdata[1]``
-pixel stream ``tready``    2.9 ns  +2.832 ns         +0.168 ns         ``pix_tready``
-contact map inputs         3.6 ns  +1.952 ns         +0.284 ns         ``map_tdata[0]``, ``map_tdata[1]``
-contact map ``tready``     3.6 ns  +2.275 ns         +0.136 ns         ``map_tready``
-``cand_tready``            3.2 ns  +0.037 ns         +0.176 ns         ``cand_tready``
-candidate outputs          3.2 ns  +2.380 ns         +0.034 ns         ``cand_tdata[32]``, ``cand_tdata[11]``
-register port inputs       9 ns    +9.894 ns         +0.092 ns         ``reg_wdata[22]``, ``reg_req``
-register port outputs      9 ns    +10.086 ns        +0.109 ns         ``reg_rdata[9]``, ``reg_rdata[20]``
-=========================  ======  ================  ================  ================================
-
-The worst setup slack is at the slow corner and the worst hold slack at the
-fast corner for every interface. ``cand_tready`` has the least setup margin,
-as in the block's own timing. The shift models pass the same check at the
-50% shift budgets. ``rst_n`` and ``cfg_rst_n`` have no budget in the limits
-and are left out. A limits file with the candidate budget raised to 3.3 ns
-makes the check fail on ``cand_tready`` (-0.063 ns).
+The port budget check of ``scripts/compare_liberty.py --budgets`` was not run
+on these models.
 
 Outline, pins and layers
 ------------------------
@@ -247,16 +165,16 @@ strap 75 um above the lower edge, with a via at every crossing of a TopMetal1
 strap of the same net (350 VDD and 325 VSS feed points). A coarser pitch
 raises the block's drop.
 
-===========================================  ===================  =============
+===========================================  ===================  ==========================
 figure                                       value                run
-===========================================  ===================  =============
-power at the sustained workload, typical     89.2 mW              release 1.1
-static drop per rail, typical                0.13% (1.60 mV)      release 1.1
-supply current per copy (89.2 mW at 1.2 V)   about 74 mA          release 1.1
-supply current for four copies               297 mA               release 1.1
+===========================================  ===================  ==========================
+power at the sustained workload, typical     83.2 mW              final 8, low-power build
+static drop per rail, typical                0.13% (1.54 mV)      final 8, low-power build
+supply current per copy (83.2 mW at 1.2 V)   about 69 mA          final 8, low-power build
+supply current for four copies               277 mA               final 8, low-power build
 drop limit per rail                          3% (36 mV)           specification
-chip's share per rail (3% less 0.13%)        2.87% (about 34 mV)  release 1.1
-===========================================  ===================  =============
+chip's share per rail (3% less 0.13%)        2.87% (about 34 mV)  final 8, low-power build
+===========================================  ===================  ==========================
 
 The drops add, so the chip's grid must keep within its share down to the
 TopMetal2 vias onto each copy.
@@ -267,21 +185,24 @@ Clocks and resets
 ===========  ========  =====  ====================================
 clock        function  shift  mean register insertion, slow corner
 ===========  ========  =====  ====================================
-``clk``      7.142 ns  40 ns  1.73 ns (release 1.1)
+``clk``      7.142 ns  40 ns  1.98 ns (final 8, low-power build)
 ``cfg_clk``  20 ns     40 ns  0.43 ns (release 1.1)
 ===========  ========  =====  ====================================
 
 The two clocks are asynchronous. The port budgets count from the mean clock
 arrival at the block's registers, which the hand-off SDC names as a register
 clock pin. A chip register clocked with the block's ``clk`` pin therefore
-gains 1.73 ns of setup at an input and loses it at an output at the slow
-corner, and an input needs 1.73 ns outside the block for hold. The chip's
+gains 1.98 ns of setup at an input and loses it at an output at the slow
+corner, and an input needs 1.98 ns outside the block for hold. The chip's
 tree should balance each ``clk`` pin as a sink with that insertion.
 
-Both resets are asserted asynchronously, alone or together, and released
-through a synchronizer in every domain that they reach, so the release needs
-no timing at the chip. Each is held low for at least two cycles of its own
-clock and at least 40 ns, which comes to 40 ns for both.
+Both resets are asynchronous inputs, asserted alone or together. Every
+domain that they reach takes them through reset synchronizers on assertion
+and release, so neither edge needs timing at the chip, but both clocks must
+run while either reset is low. Only ``pix_tready``, ``map_tready``,
+``cand_tvalid`` and ``reg_ack`` fall as soon as their reset falls. Each reset
+is held low for at least two cycles of its own clock and at least 40 ns,
+which comes to 40 ns for both.
 
 * ``rst_n`` alone resets the compute domain except the class memory. The
   streams stop at once and stay not ready for 256 ``clk`` cycles after
@@ -291,15 +212,16 @@ clock and at least 40 ns, which comes to 40 ns for both.
   fell may be left partly updated, so software rewrites that class (or every
   class in use, if it cannot tell which) before the next scan.
 * ``cfg_rst_n`` alone resets the request path of the register port and drops
-  ``reg_ack`` at once. A request in flight is executed once or not at all and
-  never acknowledged, so the chip's requester should share ``cfg_rst_n``.
+  ``reg_ack`` at once. A request in flight is executed once or not at all,
+  with its own address and data, and never acknowledged, so the chip's
+  requester should share ``cfg_rst_n``.
 
 Scan
 ----
 
-Chains 0, 2 and 4 hold 730 ``clk`` flops, chains 1, 3, 5 and 6 hold 729 each
-and chain 7 the 84 ``cfg_clk`` flops, 5,190 in all (release 1.1). At 40 ns
-the longest loads in 29.2 us. ``scan_mode`` takes the reset pins straight to the flops, so the
+Chains 0, 1, 2, 4 and 5 hold 824 ``clk`` flops, chains 3 and 6 hold 823
+each and chain 7 the 87 ``cfg_clk`` flops, 5,853 in all (final 8). At 40 ns
+the longest loads in 33.0 us. ``scan_mode`` takes the reset pins straight to the flops, so the
 tester holds both resets high, and ``scan_en`` opens every clock gate and
 disables every SRAM.
 
@@ -349,8 +271,8 @@ so no record is dropped.
 Every input but ``cand_tready`` lands in a flop. ``cand_tready`` selects the
 candidate FIFO's head register and drives its pop logic and the enables of
 its entry clock gates in the same cycle, so the path from the pin to those
-gates is the block's worst setup path: -0.651 ns at the routed start of
-release 1.1 and +0.090 ns after the route ECO, against the 3.2 ns budget. A
+gates is the block's worst setup path: in run final 8 it ends at -0.056 ns
+in the low-power build against the 3.2 ns budget (``signoff/pending``). A
 chip that drives ``cand_tready`` later than the budget breaks it first.
 
 ================  ==========  =====  ===========  ======
@@ -382,13 +304,11 @@ Not delivered or not checked
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
-Release 1.3 has no open miss in any of its three builds, and
-``signoff/pending`` is empty. The base's thinnest margins are setup
-(+0.090 ns at the slow corner, on ``cand_tready`` to the candidate FIFO's
-entry gates), hold at the fast corner (+0.029 ns) and the register skew
-(0.426 ns of the specification's 0.45 ns). The low-power build's are the
-register skew (0.440 ns), hold at the fast corner (+0.019 ns) and
-``cand_tready``'s setup against its budget in the models (+0.037 ns).
+* Neither build of this commit is signed off. The misses stand in
+  ``signoff/pending``: the register skew and mean insertion of both trees,
+  the starting utilization, and in the low-power build its power goal and
+  the setup of ``cand_tready``.
+* ``make reset-crossings`` reads the RTL. It was not run on a final netlist.
 
 Against release 1.0 the east pins of every build stand 1.26 um lower (the
 LEF gives each pin), and the Liberty and SDC views are rebuilt.

@@ -530,11 +530,12 @@ from its arrivals (``lp/scripts/post_cts.tcl``).
 
 * Trees. The ungated ``clk`` tree and the trees below the gates that the
   workload enables in at least 15% of the cycles are sized: the window
-  (74%), the correlator sums and products (65%), the divider (21%) and the
-  multiplier's three trees (16%). The other gated trees are enabled in under
-  5% of the cycles and keep their buffers, because sized down they would
-  save nothing and arrive late. The rates are those of the gates' outputs in
-  the MIN_COUNT build's sign-off workload run.
+  (74%), the correlator's differences and squares (63%), the divider (21%)
+  and the multiplier's three trees (16%). The other gated trees keep their
+  buffers: those enabled in under 5% of the cycles, because sized down they
+  would save nothing and arrive late, and the correlator's 25 sum trees
+  (13% each), which arrived up to 0.35 ns late when sized. The rates are
+  those of the gates' outputs in the sign-off workload run of run final 8.
 * Leaves. A buffer whose loads are registers, load cells and early gates is
   a leaf. It becomes the smallest of ``buf_4``, ``buf_8`` and ``buf_16``
   whose worst slew at its loads stays within 0.10 ns at the slow corner. A
@@ -611,95 +612,53 @@ level  cells                                               slew slow  slew typ
 As built
 --------
 
-Release 1.1 is commit ``2a7680f``, signed off by ``signoff run --release``
-on its own clean build (``runs/release-1.1.rst``), whose figures are given
-here. Release 1.2 (``2631e0e``, ``runs/release-1.2.rst``) rebuilt it with
-the same views and adds the MIN_COUNT ECO build, whose figures stand in the
-second column. Release 1.3 (``ec5afd5``, ``runs/release-1.3.rst``) rebuilt
-both with the same views and adds the low-power build, in the last column. The layout is below, with the west band of registration logic between
-``lb0`` (south) and ``lb1`` (north), the moment column and the class memory
-on the east edge, and the back end and register file in the centre band.
+Run final 8 (``runs/final-8.rst``) implemented this RTL as the base and the
+low-power build, on release 1.1's floorplan. Neither is signed off (see
+``signoff/pending``). The layout of the low-power build is below, with the
+west band of registration logic between ``lb0`` (south) and ``lb1``
+(north), the moment column and the class memory on the east edge, and the
+back end and register file in the centre band. The figures of the released
+builds of the earlier RTL are in their records (``runs/release-1.1.rst`` to
+``runs/release-1.3.rst``).
 
-.. image:: ../runs/release-1.1.png
+.. image:: ../runs/final-8.png
 
 .. list-table::
    :header-rows: 1
 
    * - size or margin
-     - release 1.1
-     - MIN_COUNT ECO build
+     - base
      - low-power build
    * - logic cells, placed cells
-     - 41,662 and 51,847
-     - 41,699 and 52,099
-     - 41,699 and 52,043
-   * - standard-cell area, utilization after repair
-     - 814,165 um2, 61.6%
-     - 816,779 um2, 61.7%
-     - 787,118 um2, 60.5%
-   * - signal wire, vias
-     - 2,713 mm, 352,861
-     - 2,761 mm, 355,969
-     - 2,753 mm, 355,643
+     - 40,828 and 51,919
+     - 40,828 and 52,079
+   * - starting utilization, standard-cell area after repair
+     - 57.12%, 852,050 um2
+     - 57.12%, 833,194 um2
+   * - signal wire
+     - 2,854 mm
+     - 2,849 mm
    * - worst setup slack, slow corner
-     - +0.090 ns
-     - +0.084 ns
-     - +0.061 ns
-   * - worst hold slack, slow and fast corners
-     - +0.076 ns, +0.029 ns
-     - +0.075 ns, +0.029 ns
-     - +0.081 ns, +0.019 ns
+     - +0.108 ns
+     - -0.056 ns
+   * - worst hold slack, fast corner
+     - +0.024 ns
+     - +0.029 ns
    * - accumulate loop slack, no exception
-     - +0.302 ns
-     - +0.288 ns
-     - +0.177 ns
+     - +0.212 ns
+     - +0.264 ns
    * - mean register insertion of ``clk``, slow corner
-     - 1.731 ns
-     - 1.744 ns
-     - 1.760 ns
+     - 1.952 ns
+     - 1.975 ns
    * - register skew of ``clk``, slow corner
-     - 0.426 ns
-     - 0.428 ns
-     - 0.440 ns
+     - 0.570 ns
+     - 0.559 ns
    * - SRAM clock lead, slow corner
-     - 0.511 to 0.598 ns
-     - 0.514 to 0.600 ns
-     - 0.521 to 0.643 ns
-   * - clock-pin slew, typical corner
-     - 103 ps at most
-     - 104 ps, no pin over
-     - 64 ps, no pin over
-   * - ``cfg_clk`` insertion and skew, slow corner
-     - 0.43 ns, 0.01 ns
-     - 0.44 ns, 0.02 ns
-     - 0.43 ns, 0.01 ns
-   * - hold delay cells
-     - 242
-     - 242
-     - 273
+     - 0.629 to 0.719 ns
+     - 0.526 to 0.754 ns
+   * - static drop, typical corner
+     - 0.144%
+     - 0.128%
    * - power at the workload, typical corner
-     - 89.2 mW
-     - 89.3 mW at the typical corner
-     - 78.8 mW
-   * - static drop per rail
-     - 0.13% (1.60 mV)
-     - 0.13% (1.60 mV)
-     - 0.09% (1.13 mV)
-
-The clock tree is built by the flow's tree builder with trunk buffers up to
-200 um apart and leaf clusters of 8, and then split, balanced and given its
-SRAM feeds as described above. The power grid is as planned: Metal1 rails,
-Metal5 straps over the SRAMs and 50 TopMetal1 straps 2.2 um wide, VDD and VSS
-alternating every 37.8 um, which are the block's supply pins.
-
-Every target is met in release 1.1. The margins are thin in three places:
-setup (+0.090 ns, on ``cand_tready`` to the candidate FIFO's entry gates),
-hold at the fast corner (+0.029 ns) and the register skew (0.426 ns of
-0.45 ns). Every target is met in the low-power build too, whose margins are
-thinnest at the register skew (0.440 ns), hold at the fast corner
-(+0.019 ns), the class memory's output ``A_DOUT[43]`` (63.0 of 64 fF) and
-``mom0``'s ``B_ADDR[4]`` (0.589 of 0.595 ns of slew). Release 1.0 missed
-two targets: two SRAM inputs of ``mom0`` saw 0.65 ns of
-slew against 0.595 ns and the slot register ``read_slot[1]`` drove 327.5 fF
-against 300 fF, which the ECO now buffers by name, and the register skew was
-0.489 ns.
+     - 93.5 mW
+     - 83.2 mW

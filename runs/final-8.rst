@@ -96,3 +96,95 @@ RSZ-0074 twice, first with buffering and then without::
 ``flow/scripts/route_eco.tcl`` now repeats such a repair with sizing and pin
 swaps only, and keeps the moves made so far if that stops too. The ECO
 session was run again on the saved routed database.
+
+The low-power build went through two routed builds. The first sized the
+correlator's 25 sum trees with the other trees clocked in over 10% of the
+cycles; three of them arrived 0.35 ns after the register mean, and the
+tree ended at 0.604 ns of skew, 1.983 ns of mean insertion and 82.9 mW. The
+second keeps the builder's buffers on those trees and sizes the distance
+tree (63%) with the squares. Before its sign-off the routing stage was
+redone once more, because the routing scripts changed under it (the
+electrical repair moved into the base's routed ECO, in the same place in
+the round); the figures below are from that last route.
+
+Results
+-------
+
+``signoff run`` on each build, before its views were committed and its
+``runs/signoff.csv`` rows recorded, and the own checks (``make own-checks``,
+``make lp-checks``). With the views committed, ``signoff run
+signoff/dubbo_dca.toml --record`` ended in ``SIGNOFF PASS dubbo_dca: 30
+passed``, and ``signoff run signoff/dubbo_dca_lp.toml --record`` in
+``SIGNOFF OPEN dubbo_dca-lp (not signed off): 28 passed; open: slack,
+goals``::
+
+   SIGNOFF FAIL dubbo_dca (not signed off): 29 passed; failed: rebuilt, record
+   SIGNOFF FAIL dubbo_dca-lp (not signed off): 27 passed; failed: slack, rebuilt, goals, record
+     fail setup/func/slow_1p08V_125C: -0.056089 ns (at least 0), cand_tready to
+       u_back_end.u_cand_out.g_entry[4].u_entry_gate.u_cell/GATE; 1 of 12183 endpoints miss
+     fail power_mw: 83.195 (at most 80)
+   FAIL utilization: utilization 57.12 % is not 56 +- 1 %
+   FAIL clock-report: clk skew 0.570 ns at the slow corner is over 0.45 ns; clk mean arrival 1.952 ns at the slow corner is over 1.9 ns
+   FAIL clock-report: clk skew 0.559 ns at the slow corner is over 0.45 ns; clk mean arrival 1.975 ns at the slow corner is over 1.9 ns
+   PASS loop-slack: worst setup slack 0.212 ns (base), 0.264 ns (low-power build)
+   PASS xcheck, no-topmetal2, reset crossings, SCAN PASS (both builds)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 base / low-power
+     - final 8 base
+     - final 8 low-power
+   * - setup slack, slow corner
+     - +0.090 / +0.061 ns
+     - +0.108 ns
+     - -0.056 ns
+   * - hold slack, fast corner
+     - +0.029 / +0.019 ns
+     - +0.024 ns
+     - +0.029 ns
+   * - loop slack
+     - +0.302 / +0.177 ns
+     - +0.212 ns
+     - +0.264 ns
+   * - register skew, mean insertion (slow)
+     - 0.426, 1.731 / 0.440, 1.760 ns
+     - 0.570, 1.952 ns
+     - 0.559, 1.975 ns
+   * - SRAM lead, slow corner
+     - 0.511-0.598 / 0.521-0.643 ns
+     - 0.629-0.719 ns
+     - 0.526-0.754 ns
+   * - starting utilization, cell area after repair
+     - 56.60%, 814,165 / 787,118 um2
+     - 57.12%, 852,050 um2
+     - 57.12%, 833,194 um2
+   * - power at the workload (clock network)
+     - 89.2 (25.0) / 78.8 (14.8) mW
+     - 93.5 (28.8) mW
+     - 83.2 (18.6) mW
+   * - static drop
+     - 0.13% / 0.09%
+     - 0.144%
+     - 0.128%
+
+Both trees are deeper than release 1.3's on the same floorplan. In the
+low-power build the trunk holds 430 ``buf_16`` against 298, and the clock
+network draws 3.8 mW more, which is most of the miss of the power goal.
+Why the builder and the balance made the trunk larger was not traced; the
+new RTL adds 26 gated trees (a sum tree for each lag pair and the distance
+tree) and 50 flops on the ungated tree (the sums' one-hot selects and stale flags).
+
+Not run or not checked
+----------------------
+
+* The release build in a fresh clone was not run; both builds ran in the
+  main checkout's build folder, with the route stage of the base run a second
+  time after the ECO script changed.
+* ``scripts/compare_liberty.py --budgets`` was not run on the new models.
+* The surviving mutant ``u_pix_fifo.ready`` never reset (29 of 30 caught)
+  cannot be told apart by any test within the interface's rules: while a
+  reset is low the clock runs and the moment bank's sweep flag holds the
+  FIFO's accept low, so the flop loads 0 at every edge of the reset.
+* ``make reset-crossings`` reads the RTL and was not run on a final netlist.

@@ -455,3 +455,36 @@ routing. Threads is the flow's thread count.
      - 809,130
      - 7
      - ``g150-2.rst``
+   * - final 8, attempts 1 to 6
+     - 4214c9c to fdf7056
+     - CTS or global route, the correlator's structure, the stream handshakes and the floorplan's channels traced (``final-8.rst``)
+     - -2.21 to -0.093
+     - --
+     - --
+     - --
+     - --
+     - 680,770 to 728,893 (synthesis)
+     - 8
+     - ``final-8.rst``
+   * - final 8, base
+     - 67a8399
+     - sign-off (``SIGNOFF FAIL`` on views and record rows only), own clock report and utilization missed
+     - +0.108 (sign-off)
+     - 0.00 (sign-off)
+     - +0.024 (sign-off)
+     - 0
+     - 0
+     - 852,050
+     - 8
+     - ``final-8.rst``
+   * - final 8, low-power build 2
+     - 67a8399
+     - sign-off (``SIGNOFF FAIL`` on slack, power goal, views and record), own clock report and utilization missed
+     - -0.056 (sign-off)
+     - -0.06 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0
+     - 833,194
+     - 7
+     - ``final-8.rst``

@@ -2,35 +2,35 @@ name,figure,value
 dubbo_dca,bench_cycles,25110
 dubbo_dca,bench_pixels_per_kcycle,1000
 dubbo_dca,bench_record_latency_max,50
-dubbo_dca,cell_area_um2,814165
+dubbo_dca,cell_area_um2,852053
 dubbo_dca,core_area_um2,2.4972e+06
 dubbo_dca,die_area_um2,2.56704e+06
 dubbo_dca,excepted_endpoints,312
 dubbo_dca,exceptions,24
-dubbo_dca,hold_slack_ns,0.029323
+dubbo_dca,hold_slack_ns,0.023937
 dubbo_dca,max_delays_ns,7.142
 dubbo_dca,period_ns,7.142
-dubbo_dca,power_mw,89.2097
-dubbo_dca,setup_slack_ns,0.09028
-dubbo_dca,synth_cells,86137
-dubbo_dca,timed_endpoints,26541
-dubbo_dca,wire_length_um,2.7132e+06
+dubbo_dca,power_mw,93.5358
+dubbo_dca,setup_slack_ns,0.074325
+dubbo_dca,synth_cells,51030
+dubbo_dca,timed_endpoints,29822
+dubbo_dca,wire_length_um,2.85359e+06
 dubbo_dca-lp,bench_cycles,25110
 dubbo_dca-lp,bench_pixels_per_kcycle,1000
 dubbo_dca-lp,bench_record_latency_max,50
-dubbo_dca-lp,cell_area_um2,787118
+dubbo_dca-lp,cell_area_um2,833194
 dubbo_dca-lp,core_area_um2,2.4972e+06
 dubbo_dca-lp,die_area_um2,2.56704e+06
 dubbo_dca-lp,excepted_endpoints,312
 dubbo_dca-lp,exceptions,24
-dubbo_dca-lp,hold_slack_ns,0.018919
+dubbo_dca-lp,hold_slack_ns,0.029149
 dubbo_dca-lp,max_delays_ns,7.142
 dubbo_dca-lp,period_ns,7.142
-dubbo_dca-lp,power_mw,78.7577
-dubbo_dca-lp,setup_slack_ns,0.060995
-dubbo_dca-lp,synth_cells,86236
-dubbo_dca-lp,timed_endpoints,26606
-dubbo_dca-lp,wire_length_um,2.75259e+06
+dubbo_dca-lp,power_mw,83.1948
+dubbo_dca-lp,setup_slack_ns,-0.056089
+dubbo_dca-lp,synth_cells,51030
+dubbo_dca-lp,timed_endpoints,29822
+dubbo_dca-lp,wire_length_um,2.84891e+06
 dubbo_dca-min_count,bench_cycles,25110
 dubbo_dca-min_count,bench_pixels_per_kcycle,1000
 dubbo_dca-min_count,bench_record_latency_max,50
