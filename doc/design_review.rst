@@ -585,7 +585,8 @@ the rows give that version's figures from the same scripts.
        replace 9 of 40, and five squares replace nine products.
      - minor
      - The starting utilization is measured on the new netlist in the frozen
-       outline.
+       outline: 57.12% in run final 8, over the 56 +- 1% target, which
+       stands in ``signoff/pending``.
      - ``make utilization`` in ``make signoff``
 
 Review of the reset structure
