@@ -117,31 +117,41 @@ A term whose weight is zero contributes nothing, whatever sample is selected.
 Correlator
 ~~~~~~~~~~
 
-Over each input frame the correlator sums squared differences of the top 8
+Over each input frame the correlator sums absolute differences of the top 8
 bits of the samples, se8 = SE[9:2] and bse8 = BSE[9:2], for every lag pair
-(k, j) with k = -h .. h and j = -2 .. 2. A pair of SE at (x, y) and BSE at
-(x', y') = (x + k, y + j) enters the sum of its lag pair only when
-(x + x') + 2 (y + y') is a multiple of ``LAGS``:
+(k, j) with k = -h .. h and j = -2 .. 2, over every SE pixel of the region R:
 
-* m = floor((W - 2h) / LAGS)
-* R = { (x, y) : h <= x <= h + m LAGS - 1, 2 <= y <= H-3 }
-* D[k, j] = sum over (x, y) in R with (2x + k + 4y + 2j) mod LAGS = 0 of
-  (se8(x, y) - bse8(x + k, y + j))^2
+* R = { (x, y) : h <= x <= W - h - 1, 2 <= y <= H - 3 }
+* D[k, j] = sum over (x, y) in R of abs(se8(x, y) - bse8(x + k, y + j))
 
-Because 2 is invertible modulo an odd ``LAGS``, every SE pixel of R feeds
-exactly one k for each j, and the five k differ. A step therefore needs five
-squares instead of 5 ``LAGS`` products, and every sum has m terms in each
-row. At the true whole-pixel offset every term is 0, whatever the contrast of
-the texture, so the minimum does not depend on which pixels a lag takes. The
-rule also keeps the fit exact there: the terms of D[k+1, j] are those of
-D[k-1, j] moved by one column, and those of D[k, j+1] are those of D[k, j-1]
-moved by one row, so the two neighbours of the minimum on either axis differ
-only by terms at the edges of R, and the fitted fraction is 0 once the sums
-are large against those terms. Every partner of a pixel in R lies inside the
-frame.
+Every partner of a pixel in R lies inside the frame. R has W - 2h columns,
+at least 2 at every width that ``GEOMETRY`` allows, and H - 4 rows, so every
+frame with H >= 5 gives a fit. All 5 ``LAGS`` sums take the same pixels, so
+a lag pair whose sum equals the true pair's matches the frame as well on
+every pixel of R, and no pair can win because its pixels miss an edge of the
+image. At the true whole-pixel offset every term is 0. There the terms of
+D[k+1, j] are those of D[k-1, j] moved by one column, and those of
+D[k, j+1] are those of D[k, j-1] moved by one row, so the two neighbours of
+the minimum on either axis differ only by terms at the edges of R, and the
+fitted fraction is 0 once the sums are large against those terms.
 
-Each sum is an unsigned 38-bit integer. A term is at most 65,025 and a sum
-has at most 50 x 65,531 terms, so it stays below 2.131e11 < 2^38.
+Absolute differences need no multiplier and keep each sum within 32 bits,
+so a step costs 5 ``LAGS`` subtractions and accumulations. Near the minimum a sum of absolute differences grows
+linearly on a texture that is sharp at the pixel scale, and there the
+parabola places a fraction f at f / (2 (1 - f)), for example a quarter pixel
+at 1/6. On textures that are smooth over a few pixels the sums are nearly
+quadratic near the minimum and the fit is closer to f.
+
+Absolute differences do not tell a brightness offset between the detectors
+from an edge. Where BSE is brighter or darker than SE by at least the
+contrast of every edge in R, a lag that moves each edge by less than its
+width sums to the same total as the true lag, and the tie order takes the
+lag nearer 0. Squared differences would separate them, but 5 ``LAGS``
+squares and 40-bit sums need about 80,000 um2 more than this correlator,
+which the frozen outline at 56% starting utilization does not have.
+
+Each sum is an unsigned 32-bit integer. A term is at most 255 and a sum has
+at most 252 x 65,531 terms, so it stays below 4.212e9 < 2^32.
 
 Subpixel fit
 ~~~~~~~~~~~~
@@ -161,13 +171,16 @@ At the end of input frame f:
 4. The axis offset is 16 p + fraction, in 1/16 pixel.
 
 The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or R is
-empty (H < 5, or m = 0). The search takes a column of five sums a cycle and
-the fit about 20 cycles after it, so the offset is written fewer than 32
-cycles after the frame's last term enters the sums. Output frame f+1 starts
-D + 1 steps after the last input step of frame f, which leaves at least
-2W + h + 2 cycles, less the few cycles of the window and the squares. The
-offset found on frame f is therefore used for all of frame f+1. Frame 0 of
-the first scan after reset uses ``OFFSET`` as reset or as software wrote it.
+empty (H < 5). The last term of frame f enters the sums two steps after the
+frame's last input step, so whether frame f is broken is known when the fit
+starts. The search takes a column of five sums a cycle and the two fits
+follow it, and the offset is written ``LAGS`` + 22 cycles after the last
+term enters the sums. Output frame f+1 starts D + 1 = 2W + h + 2 steps
+after the last input step of frame f, which is 2W + h - 1 steps after the
+last term and at least one cycle after the write for every W >= 16 and
+``LAGS`` <= 15 (the narrowest case is W = 16 at ``LAGS`` 15). The offset
+found on frame f is therefore used for all of frame f+1. Frame 0 of the
+first scan after reset uses ``OFFSET`` as reset or as software wrote it.
 
 Moment bank
 ~~~~~~~~~~~

@@ -31,7 +31,7 @@ HEIGHT_MIN = 4
 HEIGHT_MAX = 65535
 FIT_HEIGHT_MIN = 5
 VERTICAL_REACH = 2
-CORRELATOR_BITS = 38
+CORRELATOR_BITS = 32
 MEAN_FRACTION_BITS = 8
 MOMENT_FRACTION_BITS = 22
 
@@ -301,31 +301,27 @@ def resample(plane, width, height, x, row, dx, dy):
 
 
 def region_columns(width, lags=LAGS_DEFAULT):
-    return lags * ((width - 2 * reach_of(lags)) // lags)
+    return width - 2 * reach_of(lags)
 
 
-# Sums are indexed [j + VERTICAL_REACH][k + reach]. A pixel of R enters lag
-# (k, j) only on the lattice (2x + k + 4y + 2j) mod LAGS = 0, which puts its
-# columns x at one phase modulo LAGS for each lag.
+# Sums are indexed [j + VERTICAL_REACH][k + reach]. Every lag pair takes
+# every pixel of R.
 def correlate(se, bse, width, height, lags=LAGS_DEFAULT):
     reach = reach_of(lags)
     end = reach + region_columns(width, lags)
-    half = (lags + 1) // 2
     se8 = [value >> 2 for value in se]
     bse8 = [value >> 2 for value in bse]
     sums = [[0] * (2 * reach + 1) for _ in range(2 * VERTICAL_REACH + 1)]
     for y in range(2, height - 2):
         base = y * width
+        sources = se8[base + reach:base + end]
         for j in range(-VERTICAL_REACH, VERTICAL_REACH + 1):
             row = sums[j + VERTICAL_REACH]
             partner = base + j * width
             for k in range(-reach, reach + 1):
-                phase = -(k + 4 * y + 2 * j) * half % lags
-                first = reach + (phase - reach) % lags
-                sources = se8[base + first:base + end:lags]
-                partners = bse8[partner + first + k:partner + end + k:lags]
-                row[k + reach] += sum((source - partner) ** 2
-                                      for source, partner in zip(sources, partners))
+                partners = bse8[partner + reach + k:partner + end + k]
+                row[k + reach] += sum(abs(source - other)
+                                      for source, other in zip(sources, partners))
     return sums
 
 
@@ -545,8 +541,7 @@ class Block:
     def _close_frame(self):
         frame = self.store[self.frame]
         self.frames = (self.frames + 1) & MASK32
-        fitted = self.scan_height >= FIT_HEIGHT_MIN and region_columns(self.scan_width, self.lags) > 0
-        if fitted and not frame.broken:
+        if self.scan_height >= FIT_HEIGHT_MIN and not frame.broken:
             self.offset = fit_offset(frame.se, frame.bse, self.scan_width, self.scan_height, self.lags)
         self.fill = False
         self.frame += 1

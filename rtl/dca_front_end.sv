@@ -190,7 +190,7 @@ module dca_front_end #(
 
   // CORRELATOR AND FIT
   logic [$clog2(LAGS)-1:0] read_position;
-  logic [5*38-1:0]         read_sums;
+  logic [5*32-1:0]         read_sums;
   logic                    sums_done;
 
   dca_correlator #(

@@ -60,12 +60,11 @@ module dca_join #(
 );
 
   localparam int SPAN = (LAGS - 1) / 2;
-  localparam int REGION_END_RESET = SPAN + LAGS * ((256 - 2 * SPAN) / LAGS) - 1;
 
   // GEOMETRY SHADOW
   logic [7:0]  last_column;    // W - 1
   logic [15:0] last_row;       // H - 1
-  logic [7:0]  region_end;     // SPAN + m LAGS - 1
+  logic [7:0]  region_end;     // W - 1 - SPAN
   logic [9:0]  delay_steps;    // D = 2W + SPAN + 1
 
   // SCAN STATE
@@ -315,22 +314,11 @@ module dca_join #(
   end
 
   // REGION END
-  // The region takes the m = floor((W - 2 SPAN) / LAGS) whole groups of LAGS
-  // columns that start at SPAN. It begins four input rows into a frame, so
-  // its end is worked out from the held width over two cycles, which keeps
-  // the division out of a single cycle.
-  logic [8:0] region_width;    // W - 2 SPAN
-  logic [3:0] region_trim;     // (W - 2 SPAN) mod LAGS
-
-  assign region_width = {1'b0, last_column} + 9'd1 - 9'(2 * SPAN);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      region_trim <= 4'((256 - 2 * SPAN) % LAGS);
-      region_end  <= 8'(REGION_END_RESET);
+      region_end <= 8'(255 - SPAN);
     end else begin
-      region_trim <= 4'(region_width % 9'(LAGS));
-      region_end  <= 8'(region_width - 9'(region_trim) + 9'(SPAN - 1));
+      region_end <= last_column - 8'(SPAN);
     end
   end
 

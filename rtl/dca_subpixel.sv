@@ -8,7 +8,7 @@ module dca_subpixel #(
   input  logic                start,
   input  logic                frame_broken,
   output logic [$clog2(LAGS)-1:0] read_position,
-  input  logic [5*38-1:0]     read_sums,
+  input  logic [5*32-1:0]     read_sums,
 
   output logic                fit_write,
   output logic [7:0]          fit_dx,
@@ -33,10 +33,10 @@ module dca_subpixel #(
   } stage_t;
 
   // SUMS BY ROW OFFSET
-  logic [37:0] row_sum [5];
+  logic [31:0] row_sum [5];
 
   for (genvar j = 0; j < 5; j++) begin : g_row_sum
-    assign row_sum[j] = read_sums[j*38 +: 38];
+    assign row_sum[j] = read_sums[j*32 +: 32];
   end
 
   // SEARCH CONTROL
@@ -82,11 +82,11 @@ module dca_subpixel #(
 
   // COLUMN MINIMUM
   // Rows 0, -1, 1 and -2 of a column are reduced to one, then row 2, then the
-  // column against the best, a register apart, because a 38-bit compare and
+  // column against the best, a register apart, because a 32-bit compare and
   // the select that it drives take most of a cycle.
-  logic [37:0]       near_sum;      // smaller of j = 0 and j = -1
+  logic [31:0]       near_sum;      // smaller of j = 0 and j = -1
   logic signed [2:0] near_row;
-  logic [37:0]       far_sum;       // smaller of j = 1 and j = -2
+  logic [31:0]       far_sum;       // smaller of j = 1 and j = -2
   logic signed [2:0] far_row;
 
   assign near_sum = (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
@@ -96,17 +96,17 @@ module dca_subpixel #(
 
   logic              pair_valid;
   logic signed [3:0] pair_lag;
-  logic [37:0]       inner_sum;     // smallest of j = 0, -1, 1 and -2
+  logic [31:0]       inner_sum;     // smallest of j = 0, -1, 1 and -2
   logic signed [2:0] inner_row;
-  logic [37:0]       edge_sum;      // j = 2
+  logic [31:0]       edge_sum;      // j = 2
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_lag   <= 4'sd0;
-      inner_sum  <= 38'd0;
+      inner_sum  <= 32'd0;
       inner_row  <= 3'sd0;
-      edge_sum   <= 38'd0;
+      edge_sum   <= 32'd0;
     end else begin
       pair_valid <= read_valid;
       pair_lag   <= read_lag;
@@ -118,14 +118,14 @@ module dca_subpixel #(
 
   logic              column_valid;
   logic signed [3:0] column_lag;
-  logic [37:0]       column_sum;
+  logic [31:0]       column_sum;
   logic signed [2:0] column_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_valid <= 1'b0;
       column_lag   <= 4'sd0;
-      column_sum   <= 38'd0;
+      column_sum   <= 32'd0;
       column_row   <= 3'sd0;
     end else begin
       column_valid <= pair_valid;
@@ -136,13 +136,13 @@ module dca_subpixel #(
   end
 
   // PEAK
-  logic [37:0]       best;
+  logic [31:0]       best;
   logic signed [3:0] best_lag;
   logic signed [2:0] best_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best     <= 38'd0;
+      best     <= 32'd0;
       best_lag <= 4'sd0;
       best_row <= 3'sd0;
     end else if (column_valid) begin
@@ -166,7 +166,7 @@ module dca_subpixel #(
   logic signed [2:0] upper_row;
   logic signed [3:0] address_lag;
   logic signed [2:0] candidate_row;
-  logic [37:0]       candidate;
+  logic [31:0]       candidate;
 
   assign lower_lag = (best_lag != -4'(SPAN)) ? best_lag - 4'sd1 : best_lag;
   assign upper_lag = (best_lag != 4'(SPAN)) ? best_lag + 4'sd1 : best_lag;
@@ -220,17 +220,17 @@ module dca_subpixel #(
   // num = D[p-1] - D[p+1] and den = 2 (D[p-1] + D[p+1] - 2 D[p]). den is
   // never below 2 |num| because D[p] is the smallest, so floor(16 |num| / den)
   // takes four steps of long division.
-  logic [37:0]       neighbour;
-  logic [37:0]       peak;
+  logic [31:0]       neighbour;
+  logic [31:0]       peak;
   logic signed [3:0] peak_lag;
-  logic [40:0]       lower;          // D[p+1], then |num|, then the remainder
-  logic [40:0]       upper;          // D[p-1], then D[p-1] + D[p+1]
-  logic [40:0]       curve;          // den
+  logic [34:0]       lower;          // D[p+1], then |num|, then the remainder
+  logic [34:0]       upper;          // D[p-1], then D[p-1] + D[p+1]
+  logic [34:0]       curve;          // den
   logic              negative;
   logic [3:0]        quotient;
-  logic [41:0]       rise;
-  logic [40:0]       fall;
-  logic [41:0]       trial;
+  logic [35:0]       rise;
+  logic [34:0]       fall;
+  logic [35:0]       trial;
 
   assign neighbour = candidate;
   assign peak      = best;
@@ -241,9 +241,9 @@ module dca_subpixel #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lower    <= 41'd0;
-      upper    <= 41'd0;
-      curve    <= 41'd0;
+      lower    <= 35'd0;
+      upper    <= 35'd0;
+      curve    <= 35'd0;
       negative <= 1'b0;
       quotient <= 4'd0;
     end else begin
@@ -255,16 +255,16 @@ module dca_subpixel #(
           lower <= {3'b000, neighbour};
         end
         SLOPE: begin
-          negative <= rise[41];
-          lower    <= rise[41] ? fall : rise[40:0];
+          negative <= rise[35];
+          lower    <= rise[35] ? fall : rise[34:0];
           upper    <= lower + upper;
         end
         CURVE: begin
-          curve <= {upper[39:0], 1'b0} - {1'b0, peak, 2'b00};
+          curve <= {upper[33:0], 1'b0} - {1'b0, peak, 2'b00};
         end
         DIVIDE_3, DIVIDE_2, DIVIDE_1, DIVIDE_0: begin
-          lower    <= trial[41] ? {lower[39:0], 1'b0} : trial[40:0];
-          quotient <= {quotient[2:0], ~trial[41]};
+          lower    <= trial[35] ? {lower[33:0], 1'b0} : trial[34:0];
+          quotient <= {quotient[2:0], ~trial[35]};
         end
         default: begin
         end
@@ -280,24 +280,21 @@ module dca_subpixel #(
 
   assign at_edge       = fit_vertical ? ((peak_lag == 4'sd2) | (peak_lag == -4'sd2))
                                       : ((peak_lag == 4'(SPAN)) | (peak_lag == -4'(SPAN)));
-  assign fraction_size = (at_edge | (curve == 41'd0)) ? 4'd0 : quotient;
+  assign fraction_size = (at_edge | (curve == 35'd0)) ? 4'd0 : quotient;
   assign fraction      = negative ? -$signed({4'd0, fraction_size}) : $signed({4'd0, fraction_size});
   assign offset        = $signed({peak_lag, 4'b0000}) + fraction;
 
+  // The horizontal result goes to OFFSET in its own cycle, which the
+  // narrowest frames at LAGS 15 need to have it before the next frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fit_write <= 1'b0;
-      fit_dx    <= 8'd0;
-      fit_dy    <= 8'd0;
-    end else begin
-      fit_write <= (stage == RESULT) & ~fit_vertical & ~broken;
-      if ((stage == RESULT) & fit_vertical) begin
-        fit_dy <= offset;
-      end
-      if ((stage == RESULT) & ~fit_vertical) begin
-        fit_dx <= offset;
-      end
+      fit_dy <= 8'd0;
+    end else if ((stage == RESULT) & fit_vertical) begin
+      fit_dy <= offset;
     end
   end
+
+  assign fit_write = (stage == RESULT) & ~fit_vertical & ~broken;
+  assign fit_dx    = offset;
 
 endmodule
