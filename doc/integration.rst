@@ -205,9 +205,11 @@ which comes to 40 ns for both.
 
 * ``rst_n`` alone resets the compute domain except the class memory. The
   streams stop at once and stay not ready for 256 ``clk`` cycles after
-  release while the moment bank clears. A waiting register request is
-  acknowledged after the reset with ``reg_rdata`` = 0, and not executed
-  unless it already was. A class that a contact was updating when ``rst_n``
+  release while the moment bank clears. A register request whose
+  ``reg_ack`` rises within four ``cfg_clk`` edges of ``rst_n`` falling
+  carries its own result. Any other waiting request is acknowledged after
+  the reset with ``reg_rdata`` = 0, and not executed unless it already was.
+  A class that a contact was updating when ``rst_n``
   fell may be left partly updated, so software rewrites that class (or every
   class in use, if it cannot tell which) before the next scan.
 * ``cfg_rst_n`` alone resets the request path of the register port and drops

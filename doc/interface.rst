@@ -461,9 +461,10 @@ contact's class update may leave any of that class's words 0 to 2 updated
 and the rest as they were. After release the moment bank clears its 256
 slots, and both streams stay not ready for those 256 cycles. On the register
 port, no request is executed while the compute domain is in reset. A request
-that is waiting for its acknowledge when ``rst_n`` falls is ended without
-being executed after the reset: once the compute domain is out of reset,
-``reg_ack`` rises with ``reg_rdata`` = 0. If the compute domain executed it
+whose ``reg_ack`` rises within four ``cfg_clk`` edges of ``rst_n`` falling
+carries its own result. Any other request that is waiting when ``rst_n``
+falls is ended without being executed after the reset: once the compute
+domain is out of reset, ``reg_ack`` rises with ``reg_rdata`` = 0. If the compute domain executed it
 before ``rst_n`` fell, or in the two ``clk`` cycles after, the order is free:
 any register that it wrote is reset anyway, but a ``CLASS_HI`` write may have
 reached the class memory. A request raised while the compute domain is in
