@@ -707,13 +707,17 @@ def blob_field(rng, count):
     return value
 
 
-# Both planes rise by 1 a column and 2h + 1 a row, with BSE h columns to the
-# right, so lag (k, j) sums m (h - k - (2h + 1) j)^2 in each row of R.
-def ramp_frame(rng, width, height, lags):
+# Both planes rise by 2h + 1 a row and step up by 1 at column `step`, with
+# BSE h columns to the right, so lag (k, 0) sums h - k in each row of R and
+# every lag with j != 0 sums at least 2h in each pixel.
+def ramp_frame(rng, width, height, lags, step):
     reach = dca.reach_of(lags)
     rise = 2 * reach + 1
-    se = [4 * (40 + x + rise * y) + rng.randrange(4) for y in range(height) for x in range(width)]
-    bse = [4 * (40 + x - reach + rise * y) + rng.randrange(4)
+
+    def level(x, y):
+        return 40 + rise * y + (1 if x >= step else 0)
+    se = [4 * level(x, y) + rng.randrange(4) for y in range(height) for x in range(width)]
+    bse = [4 * level(max(x - reach, 0), y) + rng.randrange(4)
            for y in range(height) for x in range(width)]
     return se, bse
 
@@ -810,20 +814,19 @@ def case_offsets(lags):
         raise dca.ModelError('offsets: a one-pixel contact is not registered exactly')
     case.read_counters()
 
-    # A ramp frame whose end lag (h, 0) wins by m over (h - 1, 0), which
-    # comes first in the tie order. The first term of (h, 0) is 0, so a sum
-    # that loads it wrong by 8 moves dx by a whole pixel.
+    # A ramp frame whose end lag (h, 0) sums to 0 and wins by 1 over (h - 1, 0),
+    # which comes first in the tie order, so a sum that loads a term wrong by
+    # as little as 1 moves dx by a whole pixel.
     width, height = max(dca.WIDTH_MIN, 2 * (reach + lags)), dca.FIT_HEIGHT_MIN
-    se, bse = ramp_frame(rng, width, height, lags)
+    se, bse = ramp_frame(rng, width, height, lags, width // 2)
     sums = dca.correlate(se, bse, width, height, lags)
     raised = copy.deepcopy(sums)
     raised[dca.VERTICAL_REACH][2 * reach] += 8
-    first = next(x for x in range(reach, width) if (2 * x + reach + 8) % lags == 0)
-    first_term = ((se[2 * width + first] >> 2) - (bse[2 * width + first + reach] >> 2)) ** 2
     fit = dca.fit_sums(sums)
-    if fit != (16 * reach, 0) or dca.fit_sums(raised) == fit or first_term & 8:
-        raise dca.ModelError('offsets: ramp fits %s, %s with D[%d, 0] raised by 8, first term %d'
-                             % (fit, dca.fit_sums(raised), reach, first_term))
+    end_sums = (sums[dca.VERTICAL_REACH][2 * reach], sums[dca.VERTICAL_REACH][2 * reach - 1])
+    if fit != (16 * reach, 0) or dca.fit_sums(raised) == fit or end_sums != (0, 1):
+        raise dca.ModelError('offsets: ramp fits %s, %s with D[%d, 0] raised by 8, end sums %s'
+                             % (fit, dca.fit_sums(raised), reach, end_sums))
     case.note('ramp frame of %d x %d fits %s, %s with D[%d, 0] raised by 8' % (
         width, height, fit, dca.fit_sums(raised), reach))
     case.geometry(width, height)
@@ -1094,24 +1097,31 @@ def bright_planes(width, height, spacing, dim_period, dim, block):
 # search works on one sum per j.
 def row_sums(rows, below, columns):
     height = len(rows)
-    return [columns * sum(((rows[y] >> 2) - (below[y + j] >> 2)) ** 2 for y in range(2, height - 2))
+    return [columns * sum(abs((rows[y] >> 2) - (below[y + j] >> 2)) for y in range(2, height - 2))
             for j in range(-dca.VERTICAL_REACH, dca.VERTICAL_REACH + 1)]
 
 
-def wrapped(sums):
-    return [[value & dca.MASK32 for value in row] for row in sums]
+# A sum reaches bit 31 only after 8.4 million full-scale terms, more cycles
+# than the whole bench simulates in its 40 seconds, so the frame is sized to
+# need 28 bits.
+BRIGHT_BITS = 28
+
+
+def wrapped(sums, bits):
+    return [[value & ((1 << bits) - 1) for value in row] for row in sums]
 
 
 def bright_geometry(width, lags, block):
-    columns = dca.region_columns(width, lags) // lags
-    lowest = 4 + (1 << 32) // (columns * 255 * 255)
+    columns = dca.region_columns(width, lags)
+    lowest = 4 + (1 << (BRIGHT_BITS - 1)) // (columns * 255)
     for height in range(lowest, 2 * lowest):
         for spacing, dim_period, dim in ((97, 128, 512), (97, 32, 768), (63, 64, 768), (47, 128, 512)):
             rows, below = bright_planes(width, height, spacing, dim_period, dim, block)
             sums = [[value] * (2 * dca.reach_of(lags) + 1) for value in row_sums(rows, below, columns)]
-            if dca.minimum_of(sums) == (0, 1) and dca.minimum_of(wrapped(sums)) != (0, 1):
+            if (dca.minimum_of(sums) == (0, 1)
+                    and dca.minimum_of(wrapped(sums, BRIGHT_BITS - 1)) != (0, 1)):
                 return height, spacing, dim_period, dim
-    raise dca.ModelError('bright: no frame makes a 32-bit sum pick another minimum')
+    raise dca.ModelError('bright: no frame makes a %d-bit sum pick another minimum' % (BRIGHT_BITS - 1))
 
 
 def case_bright(lags):
@@ -1135,13 +1145,14 @@ def case_bright(lags):
     bse = [value for value in below for _ in range(width)]
     sums = dca.correlate(se, bse, width, height, lags)
     exact = dca.fit_sums(sums)
-    narrow = dca.fit_sums(wrapped(sums))
+    narrow = dca.fit_sums(wrapped(sums, BRIGHT_BITS - 1))
     largest = max(max(row) for row in sums)
-    if dca.minimum_of(sums) != (0, 1) or dca.minimum_of(wrapped(sums)) == (0, 1) or largest >= 1 << 33:
-        raise dca.ModelError('bright: the frame does not need more than 32 bits')
+    if (dca.minimum_of(sums) != (0, 1) or dca.minimum_of(wrapped(sums, BRIGHT_BITS - 1)) == (0, 1)
+            or not 1 << (BRIGHT_BITS - 1) <= largest < 1 << BRIGHT_BITS):
+        raise dca.ModelError('bright: the frame does not need %d bits' % BRIGHT_BITS)
 
-    case.note('one frame of %d x %d, largest sum %d, fit %s, 32-bit fit %s' % (
-        width, height, largest, exact, narrow))
+    case.note('one frame of %d x %d, largest sum %d, fit %s, %d-bit fit %s' % (
+        width, height, largest, exact, BRIGHT_BITS - 1, narrow))
     case.scan(layout.entries())
     case.send(raster(se, bse, width))
     case.finish()
@@ -1155,7 +1166,7 @@ def case_bright(lags):
 
 # MOMENTS
 
-def stripe_frame(width, height, columns, shift, background=100, level=140, darker=40):
+def stripe_frame(width, height, columns, shift, background=100, level=140, darker=20):
     se = [level if x in columns else background for y in range(height) for x in range(width)]
     moved = {x + shift for x in columns}
     bse = [(level if x in moved else background) - darker for y in range(height) for x in range(width)]
@@ -1170,7 +1181,7 @@ def unequal_term_fit(se, bse, width, height, lags):
     for j in range(-dca.VERTICAL_REACH, dca.VERTICAL_REACH + 1):
         for k in range(-reach, reach + 1):
             sums[j + dca.VERTICAL_REACH][k + reach] = sum(
-                ((se[y * width + x] >> 2) - (bse[(y + j) * width + x + k] >> 2)) ** 2
+                abs((se[y * width + x] >> 2) - (bse[(y + j) * width + x + k] >> 2))
                 for y in range(2, height - 2) for x in range(max(0, -k), min(width, width - k)))
     return dca.fit_sums(sums)
 
@@ -1186,9 +1197,8 @@ def case_moments(lags):
     case.geometry(width, height)
     case.offset(0, 0)
 
-    # A stripe as wide as LAGS feeds every lattice phase alike, so the lags
-    # of one k tie and the fit takes j = 0. The shift stays inside the range
-    # so that the fit sees both neighbours.
+    # A vertical stripe ties the lags of one k, so the fit takes j = 0. The
+    # shift stays inside the range so that the fit sees both neighbours.
     shift = min(dca.reach_of(lags) - 1, 3)
     stripe = range(20, 20 + lags)
     se, bse = stripe_frame(width, height, stripe, shift)
@@ -1218,16 +1228,18 @@ def case_moments(lags):
     layout.add(layout.rect(1, 0, 14, 40, 2), 3)
     layout.assign_slots(rng)
 
-    # BSE reads 40 below SE, so no lag sums to 0. Equal term counts keep the
-    # fit on the shift, and a correlator whose lags take unequal term counts
-    # must fit a fraction toward the far lag here.
+    # BSE reads 20 below SE, so no lag sums to 0. The offset is kept under the
+    # stripe's contrast of 40 because absolute differences tie an offset as
+    # large as an edge with every lag that moves the edge less than its width.
+    # Equal term counts keep the fit on the shift, and a correlator whose lags
+    # take unequal term counts must fit a fraction toward the far lag here.
     first_fit = dca.fit_offset(*planes[0], width, height, lags)
     if first_fit != (16 * shift, 0):
         raise dca.ModelError('moments: stripe fit %s' % (first_fit,))
     unequal = unequal_term_fit(*planes[0], width, height, lags)
     if unequal == first_fit:
         raise dca.ModelError('moments: the stripe does not catch unequal term counts')
-    case.note('n = 3, constant contacts, BSE stripe %d to the right and 40 darker, fit %s, '
+    case.note('n = 3, constant contacts, BSE stripe %d to the right and 20 darker, fit %s, '
               '%s with unequal term counts' % (shift, first_fit, unequal))
     case.scan(layout.entries())
     case.send(raster(*planes[0], width) + raster(*planes[1], width))
