@@ -837,8 +837,60 @@ def case_offsets(lags):
         raise dca.ModelError('offsets: ramp frame left OFFSET at %s' % (case.block.offset,))
     case.regr(dca.REG_OFFSET)
     case.read_counters()
+
+    sparse_scans(case, lags)
+    narrow_scans(case, rng, len(specs), shifts)
+    case.read_counters()
     case.end()
     return case
+
+
+# Sparse short frames: one stripe four columns wide on a flat background,
+# and BSE the same image moved right. OFFSET is cleared ahead of each scan so
+# that a frame without a fit reads 0.
+def sparse_scans(case, lags):
+    width = dca.WIDTH_MAX
+    shift = 2 if dca.reach_of(lags) == 2 else 3
+    for height in (6, 8, 12):
+        for first_column in (30, 52, 220, 221):
+            se = [(560 if first_column <= x < first_column + 4 else 400) + (x + y) % 4
+                  for y in range(height) for x in range(width)]
+            bse = displaced(se, width, height, shift, 0)
+            case.note('sparse frame of %d x %d, stripe at column %d, BSE %d to the right' % (
+                width, height, first_column, shift))
+            case.geometry(width, height)
+            case.offset(0, 0)
+            case.scan(Layout(width, height, 1).entries())
+            case.send(raster(se, bse, width))
+            case.finish()
+            if case.block.offset != (16 * shift, 0):
+                raise dca.ModelError('offsets: sparse frame fitted as %s' % (case.block.offset,))
+            case.regr(dca.REG_OFFSET)
+
+
+# Narrow frames: the fit of a uniform random frame registers the next one,
+# whose contacts show the offset that was loaded.
+def narrow_scans(case, rng, classes, shifts):
+    height = 24
+    for sx, sy in shifts:
+        for width in range(dca.WIDTH_MIN, 29):
+            size = width * height
+            planes = [[rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)] for _ in range(2)]
+            layout = Layout(width, height, 2)
+            layout.scatter(rng, 6, (1, 6), (1, 4), range(classes), frames=[1])
+            layout.assign_slots(rng)
+            case.note('narrow frames of %d x %d, BSE displaced by (%d, %d)' % (width, height, sx, sy))
+            case.geometry(width, height)
+            case.offset(0, 0)
+            case.scan(layout.entries())
+            case.send(raster(planes[0], displaced(planes[0], width, height, sx, sy), width)
+                      + raster(planes[1], displaced(planes[1], width, height, sx, sy), width))
+            case.finish()
+            dx, dy = case.block.offset
+            if (round(dx / 16), round(dy / 16)) != (sx, sy):
+                raise dca.ModelError('offsets: (%d, %d) fitted as %s at width %d' % (
+                    sx, sy, case.block.offset, width))
+            case.regr(dca.REG_OFFSET)
 
 
 # FLUSH
@@ -916,9 +968,50 @@ def case_flush(lags):
             raise dca.ModelError('flush: pairs dropped after a flush leave MARKER clear')
         case.regr(dca.REG_STATUS)
         case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+
+    broken_tail_scans(case, rng, len(specs), lags)
     case.read_counters()
     case.end()
     return case
+
+
+# A flush in the last row of frame 1, past the end of R. Frame 1 is padded
+# and broken, so OFFSET keeps frame 0's fit, and the next scan's contacts
+# over every pixel are registered with it.
+def broken_tail_scans(case, rng, classes, lags):
+    width, height = 63, 6
+    size = width * height
+    received = 5 * width + 60
+    case.geometry(width, height)
+    case.offset(0, 0)
+    planes = [[rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)] for _ in range(2)]
+    pairs = (raster(planes[0], displaced(planes[0], width, height, -1, 0), width)
+             + raster(planes[1], displaced(planes[1], width, height, 0, -1), width))
+    padded = [value if index < received else 0 for index, value in enumerate(planes[1])]
+    padded_fit = dca.fit_offset(padded, displaced(planes[1], width, height, 0, -1)[:received]
+                                + [0] * (size - received), width, height, lags)
+    case.note('scan of %d x %d: frame 0 with BSE one column left, flush after %d pairs of '
+              'frame 1, whose padded fit would be %s' % (width, height, received, padded_fit))
+    case.scan(Layout(width, height, 2).entries())
+    case.send(pairs[:size + received])
+    case.finish()
+    if case.block.offset != (-16, 0) or padded_fit == case.block.offset:
+        raise dca.ModelError('flush: the broken frame leaves OFFSET at %s' % (case.block.offset,))
+    case.regr(dca.REG_OFFSET)
+    case.regr(dca.REG_STATUS)
+
+    layout = Layout(width, height, 2)
+    for frame in range(2):
+        for y in range(height):
+            layout.add(layout.rect(frame, 0, y, width, 1), rng.randrange(classes))
+    layout.assign_slots(rng)
+    planes = [[rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)] for _ in range(2)]
+    case.note('scan of %d x %d with a contact on every row, BSE displaced by (1, 1)' % (width, height))
+    case.scan(layout.entries())
+    case.send(raster(planes[0], displaced(planes[0], width, height, 1, 1), width)
+              + raster(planes[1], displaced(planes[1], width, height, 1, 1), width))
+    case.finish()
+    case.regr(dca.REG_OFFSET)
 
 
 # GEOMETRY
@@ -1065,9 +1158,52 @@ def case_geometry(lags):
     case.finish()
     case.regr(dca.REG_STATUS)
     case.regr(dca.REG_OFFSET)
+
+    broken_line_scan(case, rng, len(specs), lags)
     case.read_counters()
     case.end()
     return case
+
+
+# Start of line on the last pair of frame 1, past the end of R. Frame 1's
+# fit is not written, so output frame 2 takes frame 0's fit and output frame
+# 3 takes frame 2's. Contacts cover every pixel of frames 2 and 3. At width
+# 58, R ends as far before the last column as it can at LAGS 5 and 15.
+def broken_line_scan(case, rng, classes, lags):
+    height = 6
+    shifts = ((1, 0), (0, 1), (-1, 1), (1, -1))
+    for number, width in enumerate((56, 58), 10):
+        size = width * height
+        case.geometry(width, height)
+        case.offset(0, 0)
+        layout = Layout(width, height, 4)
+        for frame in (2, 3):
+            for y in range(height):
+                layout.add(layout.rect(frame, 0, y, width, 1), rng.randrange(classes))
+        layout.assign_slots(rng)
+        pairs = []
+        fits = []
+        for sx, sy in shifts:
+            se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)]
+            bse = displaced(se, width, height, sx, sy)
+            pairs += raster(se, bse, width)
+            fits.append(dca.fit_offset(se, bse, width, height, lags))
+        last = pairs[2 * size - 1]
+        pairs[2 * size - 1] = (last[0], dca.TUSER_SOL)
+        if len(set(fits)) != len(fits):
+            raise dca.ModelError('geometry: scan %d fits %s' % (number, fits))
+        case.note('scan %d: %d x %d, four frames displaced by %s, start of line on the last pair '
+                  'of frame 1, fits %s' % (number, width, height,
+                                           ', '.join('(%d, %d)' % shift for shift in shifts),
+                                           ', '.join('(%d, %d)' % fit for fit in fits)))
+        case.scan(layout.entries())
+        case.send(pairs)
+        case.finish()
+        if case.block.offset != fits[3]:
+            raise dca.ModelError('geometry: scan %d leaves OFFSET at %s' % (number, case.block.offset))
+        case.regr(dca.REG_STATUS)
+        case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+        case.regr(dca.REG_OFFSET)
 
 
 # BRIGHT
