@@ -4,7 +4,9 @@
 // Delays taken from +period_ns and from reset lengths are never zero, which Verilator cannot see.
 /* verilator lint_off ZERODLY */
 
-module dubbo_dca_tb;
+module dubbo_dca_tb #(
+  parameter int LAGS = 5
+);
 
   // COMMAND FILE
   localparam logic [7:0] OPCODE_PIX    = 8'h01;
@@ -78,7 +80,13 @@ module dubbo_dca_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
+  // The sign-off bench may not override the design's parameters, so LAGS reaches the design only in the
+  // bench-lags build.
+`ifdef BENCH_LAGS
+  dubbo_dca #(.LAGS(LAGS)) dut (
+`else
   dubbo_dca dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .cfg_clk     (cfg_clk),
