@@ -9,6 +9,7 @@
     "rtl/dca_stream_in.sv",
     "rtl/dca_join.sv",
     "rtl/dca_line_buffer.sv",
+    "rtl/dca_brightness.sv",
     "rtl/dca_correlator.sv",
     "rtl/dca_subpixel.sv",
     "rtl/dca_interp.sv",

@@ -119,36 +119,55 @@ Correlator
 
 Over each input frame the correlator sums absolute differences of the top 8
 bits of the samples, se8 = SE[9:2] and bse8 = BSE[9:2], for every lag pair
-(k, j) with k = -h .. h and j = -2 .. 2, over every SE pixel of the region R:
+(k, j) with k = -h .. h and j = -2 .. 2, over every SE pixel of the region R.
+SE is first moved by the brightness offset o of the detectors (below):
 
 * R = { (x, y) : h <= x <= W - h - 1, 2 <= y <= H - 3 }
-* D[k, j] = sum over (x, y) in R of abs(se8(x, y) - bse8(x + k, y + j))
+* se8'(x, y) = clamp(se8(x, y) + o, 0, 255)
+* D[k, j] = sum over (x, y) in R of abs(se8'(x, y) - bse8(x + k, y + j))
 
 Every partner of a pixel in R lies inside the frame. R has W - 2h columns,
 at least 2 at every width that ``GEOMETRY`` allows, and H - 4 rows, so every
 frame with H >= 5 gives a fit. All 5 ``LAGS`` sums take the same pixels, so
 a lag pair whose sum equals the true pair's matches the frame as well on
 every pixel of R, and no pair can win because its pixels miss an edge of the
-image. At the true whole-pixel offset every term is 0. There the terms of
-D[k+1, j] are those of D[k-1, j] moved by one column, and those of
-D[k, j+1] are those of D[k, j-1] moved by one row, so the two neighbours of
-the minimum on either axis differ only by terms at the edges of R, and the
-fitted fraction is 0 once the sums are large against those terms.
+image. At the true whole-pixel offset of two equal images every term is 0.
+There the terms of D[k+1, j] are those of D[k-1, j] moved by one column,
+and those of D[k, j+1] are those of D[k, j-1] moved by one row, so the two
+neighbours of the minimum on either axis differ only by terms at the edges
+of R, and the fit gives no fraction (step 3 of the fit).
 
 Absolute differences need no multiplier and keep each sum within 32 bits,
-so a step costs 5 ``LAGS`` subtractions and accumulations. Near the minimum a sum of absolute differences grows
-linearly on a texture that is sharp at the pixel scale, and there the
-parabola places a fraction f at f / (2 (1 - f)), for example a quarter pixel
-at 1/6. On textures that are smooth over a few pixels the sums are nearly
-quadratic near the minimum and the fit is closer to f.
+so a step costs 5 ``LAGS`` subtractions and accumulations. Squared
+differences would cost about 6,700 um2 a lag pair against 3,500 um2 before
+scan (Yosys with the flow's ABC script, 40-bit against 32-bit sums), 79,000
+um2 more at ``LAGS`` 5, which the frozen outline does not have. Near the
+minimum a sum of absolute differences grows about linearly, so the parabola
+places a true fraction f at about f / (2 (1 - f)), for example a quarter
+pixel at 1/6, and the floor in step 3 takes up to another 1/16.
 
-Absolute differences do not tell a brightness offset between the detectors
-from an edge. Where BSE is brighter or darker than SE by at least the
-contrast of every edge in R, a lag that moves each edge by less than its
-width sums to the same total as the true lag, and the tie order takes the
-lag nearer 0. Squared differences would separate them, but 5 ``LAGS``
-squares and 40-bit sums need about 80,000 um2 more than this correlator,
-which the frozen outline at 56% starting utilization does not have.
+Brightness offset. Absolute differences cannot tell a brightness difference
+between the detectors from an edge. Where BSE is darker or brighter than SE
+by about the contrast of the texture, every lag sums to nearly the same
+total, and a gain other than 1 does the same through the mean level. The
+correlator therefore takes out the mean difference that it found on the
+last fitted frame:
+
+* S = sum over (x, y) in R of (bse8(x + k', y + j') - se8(x, y))
+* N = (W - 2h) (H - 4)
+* o = floor(S / N + 1/2)
+
+(k', j') is the lag pair of the fit written before that frame, so that at a
+steady whole-pixel offset S compares matching pixels. After reset o = 0 and
+(k', j') = (0, 0). Both change only when a fit is written, so a broken frame
+or a frame with H < 5 leaves them, and flushes and geometry writes keep them.
+The first frame after reset is therefore correlated without the correction.
+On 64 x 64 frames of a smooth texture (500 +- 100 codes, correlated over
+about 2 pixels) with BSE at 0.5 to 1.3 times SE and up to 200 codes apart,
+the reference model's corrected sums found the true whole-pixel lag in all
+30 frames of each of ten cases, against 1 to 4 of 30 without the correction
+wherever the means differ. A texture whose contrast is reversed between the
+detectors is not registered.
 
 Each sum is an unsigned 32-bit integer. A term is at most 255 and a sum has
 at most 252 x 65,531 terms, so it stays below 4.212e9 < 2^32.
@@ -164,10 +183,10 @@ At the end of input frame f:
 2. The horizontal axis is fitted along row j*, with c[i] = D[i, j*], centre
    p = k* and reach e = h. The vertical axis is fitted along column k*, with
    c[i] = D[k*, i], p = j* and e = 2.
-3. If ``abs(p) = e`` the fraction is 0. Otherwise num = c[p-1] - c[p+1] and
-   den = 2 (c[p-1] + c[p+1] - 2 c[p]). If den = 0 the fraction is 0, else it
-   is sign(num) floor(16 abs(num) / den), which lies in -8 .. 8 because c[p]
-   is the smallest.
+3. If ``abs(p) = e`` or c[p] = 0 the fraction is 0. Otherwise
+   num = c[p-1] - c[p+1] and den = 2 (c[p-1] + c[p+1] - 2 c[p]). If den = 0
+   the fraction is 0, else it is sign(num) floor(16 abs(num) / den), which
+   lies in -8 .. 8 because c[p] is the smallest.
 4. The axis offset is 16 p + fraction, in 1/16 pixel.
 
 The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or R is
@@ -175,12 +194,14 @@ empty (H < 5). The last term of frame f enters the sums two steps after the
 frame's last input step, so whether frame f is broken is known when the fit
 starts. The search takes a column of five sums a cycle and the two fits
 follow it, and the offset is written ``LAGS`` + 22 cycles after the last
-term enters the sums. Output frame f+1 starts D + 1 = 2W + h + 2 steps
-after the last input step of frame f, which is 2W + h - 1 steps after the
-last term and at least one cycle after the write for every W >= 16 and
-``LAGS`` <= 15 (the narrowest case is W = 16 at ``LAGS`` 15). The offset
-found on frame f is therefore used for all of frame f+1. Frame 0 of the
-first scan after reset uses ``OFFSET`` as reset or as software wrote it.
+term enters the sums. Output frame f+1 starts D + 1 = 2W + h + 2 steps after
+the last input step of frame f, which is 2W + h steps after the last term
+and at least two cycles after the write for every W >= 16 and ``LAGS`` <= 15
+(the narrowest case is W = 16 at ``LAGS`` 15). The offset found on frame f
+is therefore used for all of frame f+1. Frame 0 of the first scan after
+reset uses ``OFFSET`` as reset or as software wrote it. The brightness offset
+of frame f is ready nine cycles after its last term, long before the first
+term of frame f+1, which comes at least 4W steps later.
 
 Moment bank
 ~~~~~~~~~~~

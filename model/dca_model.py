@@ -305,11 +305,11 @@ def region_columns(width, lags=LAGS_DEFAULT):
 
 
 # Sums are indexed [j + VERTICAL_REACH][k + reach]. Every lag pair takes
-# every pixel of R.
-def correlate(se, bse, width, height, lags=LAGS_DEFAULT):
+# every pixel of R, with SE moved by the brightness offset.
+def correlate(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
     reach = reach_of(lags)
     end = reach + region_columns(width, lags)
-    se8 = [value >> 2 for value in se]
+    se8 = [min(max((value >> 2) + brightness, 0), 255) for value in se]
     bse8 = [value >> 2 for value in bse]
     sums = [[0] * (2 * reach + 1) for _ in range(2 * VERTICAL_REACH + 1)]
     for y in range(2, height - 2):
@@ -323,6 +323,20 @@ def correlate(se, bse, width, height, lags=LAGS_DEFAULT):
                 row[k + reach] += sum(abs(source - other)
                                       for source, other in zip(sources, partners))
     return sums
+
+
+# Mean of BSE less SE over R, BSE taken at the lag pair given, rounded to
+# the nearest integer with halves up.
+def brightness_of(se, bse, width, height, lags=LAGS_DEFAULT, lag=(0, 0)):
+    reach = reach_of(lags)
+    k, j = lag
+    total = 0
+    count = 0
+    for y in range(2, height - 2):
+        for x in range(reach, width - reach):
+            total += (bse[(y + j) * width + x + k] >> 2) - (se[y * width + x] >> 2)
+            count += 1
+    return (2 * total + count) // (2 * count)
 
 
 def minimum_of(sums):
@@ -342,7 +356,7 @@ def fit_line(line, centre):
     high = line[centre + 1 + reach]
     num = low - high
     den = 2 * (low + high - 2 * middle)
-    if den == 0:
+    if den == 0 or middle == 0:
         return 16 * centre
     fraction = 16 * abs(num) // den
     return 16 * centre + (fraction if num >= 0 else -fraction)
@@ -355,8 +369,8 @@ def fit_sums(sums):
     return fit_line(sums[j + VERTICAL_REACH], k), fit_line(column, j)
 
 
-def fit_offset(se, bse, width, height, lags=LAGS_DEFAULT):
-    return fit_sums(correlate(se, bse, width, height, lags))
+def fit_offset(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
+    return fit_sums(correlate(se, bse, width, height, lags, brightness))
 
 
 # BLOCK
@@ -388,6 +402,8 @@ class Block:
         self.width = 256
         self.height = 256
         self.offset = (0, 0)
+        self.brightness = 0
+        self.brightness_lag = (0, 0)
         self.forget = FORGET_RESET
         self.min_count = MIN_COUNT_RESET
         self.class_index = 0
@@ -542,7 +558,12 @@ class Block:
         frame = self.store[self.frame]
         self.frames = (self.frames + 1) & MASK32
         if self.scan_height >= FIT_HEIGHT_MIN and not frame.broken:
-            self.offset = fit_offset(frame.se, frame.bse, self.scan_width, self.scan_height, self.lags)
+            sums = correlate(frame.se, frame.bse, self.scan_width, self.scan_height, self.lags,
+                             self.brightness)
+            self.offset = fit_sums(sums)
+            self.brightness = brightness_of(frame.se, frame.bse, self.scan_width, self.scan_height,
+                                            self.lags, self.brightness_lag)
+            self.brightness_lag = minimum_of(sums)
         self.fill = False
         self.frame += 1
 

@@ -185,10 +185,14 @@ def test_fit_line_rule():
     assert dca.fit_line([5, 1, 9, 1, 5], -1) == -16 - 64 // 24
     assert dca.fit_line([1, 9, 9, 9, 1], -2) == -32
     assert dca.fit_line([1, 9, 9, 9, 1], 2) == 32
-    assert dca.fit_line([10, 10, 10, 0, 0], 1) == 16 + 8
-    assert dca.fit_line([7, 3, 0, 3, 8], 0) == 0
-    assert dca.fit_line([9, 8, 0, 1, 9], 0) == 16 * 7 // 18
-    assert dca.fit_line([9, 1, 0, 8, 9], 0) == -(16 * 7 // 18)
+    assert dca.fit_line([10, 10, 10, 1, 1], 1) == 16 + 16 * 9 // 18
+    assert dca.fit_line([7, 3, 1, 3, 8], 0) == 0
+    assert dca.fit_line([9, 8, 1, 2, 9], 0) == 16 * 6 // 16
+    assert dca.fit_line([9, 2, 1, 8, 9], 0) == -(16 * 6 // 16)
+
+    # an exact match gives no fraction
+    assert dca.fit_line([10, 10, 10, 0, 0], 1) == 16
+    assert dca.fit_line([9, 8, 0, 1, 9], 0) == 0
 
 
 def lag_sums(width, values, fill=1000):
@@ -306,9 +310,10 @@ def unequal_term_sums(se, bse, width, height, lags):
 
 
 # A vertical stripe ties every j at the true k, and the fit takes j = 0.
-# With BSE darker than SE by the stripe's own contrast, absolute differences
-# tie the true lag with every lag that moves the stripe by less than its
-# width, and the tie rule takes k = 0. This is a known miss of the method.
+# With BSE darker than SE by the stripe's own contrast and no brightness
+# offset yet (the first frame after reset), absolute differences tie the true
+# lag with every lag that moves the stripe by less than its width, and the
+# tie rule takes k = 0. This is a known miss of the method.
 OFFSET_TIE = pytest.mark.xfail(strict=True, reason='brightness offset as large as the edge contrast ties the lags')
 
 
@@ -352,6 +357,57 @@ def test_narrow_frame(lags, sx, sy):
         bse = shifted(se, width, height, sx, sy)
         dx, dy = dca.fit_offset(se, bse, width, height, lags)
         assert (round(dx / 16), round(dy / 16)) == (sx, sy), width
+
+
+def smooth_canvas(rng, width, height, passes=3):
+    plane = [[rng.random() for _ in range(width)] for _ in range(height)]
+    for _ in range(passes):
+        plane = [[sum(plane[min(max(y + dy, 0), height - 1)][min(max(x + dx, 0), width - 1)]
+                      for dy in (-1, 0, 1) for dx in (-1, 0, 1)) / 9
+                  for x in range(width)] for y in range(height)]
+    low = min(min(row) for row in plane)
+    high = max(max(row) for row in plane)
+    return [[(value - low) / (high - low) for value in row] for row in plane]
+
+
+def detector_pair(canvas, width, height, sx, sy, gain, offset):
+    margin = 4
+    se = []
+    bse = []
+    for y in range(height):
+        for x in range(width):
+            level = 400 + 200 * canvas[y + margin][x + margin]
+            moved = 400 + 200 * canvas[y - sy + margin][x - sx + margin]
+            se.append(round(level))
+            bse.append(min(max(round(gain * moved + offset), 0), 1023))
+    return se, bse
+
+
+def test_brightness_of():
+    width, height = 16, 6
+    se = [400] * (width * height)
+    bse = [400 + 4 * 30] * (width * height)
+    assert dca.brightness_of(se, bse, width, height) == 30
+    bse[2 * width + 2] += 4 * 12
+    assert dca.brightness_of(se, bse, width, height) == 31
+    assert dca.brightness_of(bse, se, width, height) == -30
+
+
+# BSE at another gain and level than SE: the brightness offset found on one
+# frame lets the next frame's sums find the true lag, which they miss
+# without it.
+@pytest.mark.parametrize('gain, offset', [(1.0, -100), (1.0, 200), (0.5, 0), (0.8, -50), (1.3, 0)])
+def test_brightness_offset_taken_out(gain, offset):
+    width, height = 48, 24
+    rng = random.Random(int(100 * gain) + offset)
+    frames = []
+    for _ in range(2):
+        canvas = smooth_canvas(rng, width + 8, height + 8)
+        frames.append(detector_pair(canvas, width, height, 1, -1, gain, offset))
+    brightness = dca.brightness_of(*frames[0], width, height)
+    sums = dca.correlate(*frames[1], width, height, 5, brightness)
+    assert dca.minimum_of(sums) == (1, -1)
+    assert dca.minimum_of(dca.correlate(*frames[1], width, height, 5)) != (1, -1)
 
 
 @pytest.mark.parametrize('lags', [5, 15])

@@ -14,6 +14,7 @@ module dca_correlator #(
   input  logic                    center_region,
   input  logic                    center_first,
   input  logic                    center_last,
+  input  logic signed [8:0]       brightness,     // added to SE before the differences
 
   input  logic [$clog2(LAGS)-1:0] read_position,  // window position SPAN - k of the sums to read
   output logic [5*32-1:0]         read_sums,      // a cycle after read_position, lag j at [(j+2)*32 +: 32]
@@ -26,11 +27,13 @@ module dca_correlator #(
   logic       sample;
   logic       clear;
   logic       carried;          // terms entered the low sums in the previous cycle
+  logic [9:0] se_moved;
   logic [7:0] se_top;
 
-  assign sample = fresh & center_region;
-  assign clear  = sample & center_first;
-  assign se_top = center_se[9:2];
+  assign sample   = fresh & center_region;
+  assign clear    = sample & center_first;
+  assign se_moved = 10'({2'b00, center_se[9:2]} + 10'(brightness));
+  assign se_top   = se_moved[9] ? 8'd0 : (se_moved[8] ? 8'd255 : se_moved[7:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,7 +65,8 @@ module dca_correlator #(
 
     for (genvar p = 0; p < LAGS; p++) begin : g_position
       logic [7:0]           partner;
-      logic [7:0]           distance;
+      logic [8:0]           excess;       // se - partner - 1, plus 256
+      logic [7:0]           distance;     // |se - partner|, less 1 where se > partner
       logic [LOW_BITS:0]    low_next;
       logic [LOW_BITS-1:0]  low;
       logic                 carry;
@@ -70,9 +74,13 @@ module dca_correlator #(
       logic                 high_clk;
       logic [HIGH_BITS-1:0] high;
 
+      // The absolute difference is the inverted or plain excess, and the 1
+      // that the plain one lacks goes in as the adder's carry.
       assign partner  = window[(5*p+j)*10+2 +: 8];
-      assign distance = (se_top > partner) ? se_top - partner : partner - se_top;
-      assign low_next = {1'b0, center_first ? LOW_BITS'(0) : low} + (LOW_BITS+1)'(distance);
+      assign excess   = {1'b0, se_top} + {1'b0, ~partner};
+      assign distance = excess[7:0] ^ {8{~excess[8]}};
+      assign low_next = {1'b0, center_first ? LOW_BITS'(0) : low} + (LOW_BITS+1)'(distance)
+                        + (LOW_BITS+1)'(excess[8]);
 
       always_ff @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin

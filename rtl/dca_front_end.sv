@@ -192,6 +192,27 @@ module dca_front_end #(
   logic [$clog2(LAGS)-1:0] read_position;
   logic [5*32-1:0]         read_sums;
   logic                    sums_done;
+  logic [$clog2(LAGS)-1:0] fit_position;
+  logic [2:0]              fit_row;
+  logic signed [8:0]       brightness;
+
+  dca_brightness #(
+    .LAGS (LAGS)
+  ) u_brightness (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .fresh         (fresh),
+    .window        (window),
+    .center_se     (center_se),
+    .center_region (center_region),
+    .center_first  (center_first),
+    .center_last   (center_last),
+    .frame_broken  (frame_broken),
+    .lag_position  (fit_position),
+    .lag_row       (fit_row),
+    .brightness    (brightness)
+  );
 
   dca_correlator #(
     .LAGS (LAGS)
@@ -205,6 +226,7 @@ module dca_front_end #(
     .center_region (center_region),
     .center_first  (center_first),
     .center_last   (center_last),
+    .brightness    (brightness),
     .read_position (read_position),
     .read_sums     (read_sums),
     .done          (sums_done)
@@ -221,7 +243,9 @@ module dca_front_end #(
     .read_sums     (read_sums),
     .fit_write     (fit_write),
     .fit_dx        (fit_dx),
-    .fit_dy        (fit_dy)
+    .fit_dy        (fit_dy),
+    .fit_position  (fit_position),
+    .fit_row       (fit_row)
   );
 
   // RESAMPLING

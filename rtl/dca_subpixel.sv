@@ -12,7 +12,9 @@ module dca_subpixel #(
 
   output logic                fit_write,
   output logic [7:0]          fit_dx,
-  output logic [7:0]          fit_dy
+  output logic [7:0]          fit_dy,
+  output logic [$clog2(LAGS)-1:0] fit_position,   // window position of the written fit's lag pair
+  output logic [2:0]          fit_row             // and its row offset j + 2
 );
 
   localparam int SPAN     = (LAGS - 1) / 2;
@@ -280,7 +282,7 @@ module dca_subpixel #(
 
   assign at_edge       = fit_vertical ? ((peak_lag == 4'sd2) | (peak_lag == -4'sd2))
                                       : ((peak_lag == 4'(SPAN)) | (peak_lag == -4'(SPAN)));
-  assign fraction_size = (at_edge | (curve == 35'd0)) ? 4'd0 : quotient;
+  assign fraction_size = (at_edge | (curve == 35'd0) | (peak == 32'd0)) ? 4'd0 : quotient;
   assign fraction      = negative ? -$signed({4'd0, fraction_size}) : $signed({4'd0, fraction_size});
   assign offset        = $signed({peak_lag, 4'b0000}) + fraction;
 
@@ -296,5 +298,15 @@ module dca_subpixel #(
 
   assign fit_write = (stage == RESULT) & ~fit_vertical & ~broken;
   assign fit_dx    = offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_position <= POS_BITS'(SPAN);
+      fit_row      <= 3'd2;
+    end else if (fit_write) begin
+      fit_position <= POS_BITS'($unsigned(4'(SPAN) - best_lag));
+      fit_row      <= 3'($unsigned(best_row + 3'sd2));
+    end
+  end
 
 endmodule
