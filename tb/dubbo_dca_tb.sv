@@ -21,6 +21,7 @@ module dubbo_dca_tb #(
   localparam logic [7:0] OPCODE_WIDLE  = 8'h0A;
   localparam logic [7:0] OPCODE_WSENT  = 8'h0B;
   localparam logic [7:0] OPCODE_HOLD   = 8'h0C;
+  localparam logic [7:0] OPCODE_RESET  = 8'h0D;
 
   localparam int COMMAND_DEPTH = 1 << 20;
   localparam int STREAM_DEPTH  = 1 << 20;
@@ -499,6 +500,8 @@ module dubbo_dca_tb #(
           budget += 2 * frame_pairs + 5000;
         OPCODE_WIDLE:
           budget += longint'(argument);
+        OPCODE_RESET:
+          budget += CLEAR_CYCLES + 600;
         OPCODE_END:
           found_end = 1'b1;
         8'h00:
@@ -564,6 +567,10 @@ module dubbo_dca_tb #(
             @(posedge clk);
         OPCODE_HOLD:
           cand_hold = argument[0];
+        OPCODE_RESET: begin
+          pulse_resets(1'b1, 1'b0, minimum_length(1'b1, 1'b0));
+          wait_cycles(CLEAR_CYCLES + 16);
+        end
         OPCODE_END: begin
           wait_records();
           wait_cycles(200);
