@@ -23,6 +23,7 @@ OP_END = 0x09
 OP_WIDLE = 0x0A
 OP_WSENT = 0x0B
 OP_HOLD = 0x0C
+OP_RESET = 0x0D
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(os.path.dirname(HERE), 'tests', 'cases')
@@ -40,6 +41,7 @@ class Case:
         self.entries = collections.deque()
         self.pairs = 0
         self.entries_sent = 0
+        self.retired = 0                # records taken before the last reset
 
     def note(self, text):
         self.lines.append('// ' + text)
@@ -60,7 +62,7 @@ class Case:
 
     def wait_records(self):
         self.records()
-        self.command(OP_WREC, len(self.block.records))
+        self.command(OP_WREC, self.retired + len(self.block.records))
 
     def drain(self):
         self.command(OP_WDRAIN)
@@ -151,6 +153,15 @@ class Case:
 
     def offset(self, dx, dy):
         self.regw(dca.REG_OFFSET, ((dy & 0xFF) << 16) | (dx & 0xFF))
+
+    # Only between scans, once every record has left.
+    def reset(self):
+        if self.entries or not self.block.idle:
+            raise dca.ModelError('reset while a scan is open')
+        self.wait_records()
+        self.retired += len(self.block.records)
+        self.block.reset()
+        self.command(OP_RESET)
 
     def end(self):
         self.records()
@@ -376,6 +387,343 @@ def paint_all(rng, scene, contacts, specs, defect_rate=0.15):
 def write_specs(case, specs, first=0):
     for number, spec in enumerate(specs):
         case.write_class(first + number, class_words(spec))
+
+
+# BRIGHTNESS OFFSET
+
+# The model's frame close with named faults, to show that a case would catch
+# them. With no fault it must give the model's own commands.
+class FaultyBlock(dca.Block):
+    faults = frozenset()
+
+    def reset(self):
+        kept = (getattr(self, 'brightness', 0), getattr(self, 'brightness_lag', (0, 0)))
+        super().reset()
+        if 'reset keeps' in self.faults:
+            self.brightness, self.brightness_lag = kept
+
+    def _end_scan(self):
+        super()._end_scan()
+        if 'flush clears' in self.faults:
+            self.brightness = 0
+            self.brightness_lag = (0, 0)
+
+    def _moved(self, se):
+        moved = []
+        for value in se:
+            top = (value >> 2) + self.brightness
+            if top > 255:
+                top = top & 255 if 'wrap high' in self.faults else 255
+            elif top < 0:
+                top = top & 255 if 'wrap low' in self.faults else 0
+            moved.append(top << 2)
+        return moved
+
+    def _close_frame(self):
+        frame = self.store[self.frame]
+        width, height = self.scan_width, self.scan_height
+        self.frames = (self.frames + 1) & dca.MASK32
+        fitted = height >= dca.FIT_HEIGHT_MIN and not frame.broken
+        counted = height >= dca.FIT_HEIGHT_MIN and frame.broken and bool(
+            self.faults & {'broken brightness', 'broken lag'})
+        if fitted or counted:
+            sums = dca.correlate(self._moved(frame.se), frame.bse, width, height, self.lags)
+            lag = dca.minimum_of(sums)
+            if 'no brightness' in self.faults:
+                brightness = 0
+            else:
+                source = lag if 'current lag' in self.faults else self.brightness_lag
+                brightness = dca.brightness_of(frame.se, frame.bse, width, height, self.lags, source)
+            if fitted:
+                exact = 'fraction on exact' not in self.faults
+                self.offset = dca.fit_sums(sums) if exact else fit_sums_any(sums)
+            if fitted or 'broken brightness' in self.faults:
+                self.brightness = brightness
+            if (fitted or 'broken lag' in self.faults) and 'lag held' not in self.faults:
+                self.brightness_lag = lag
+        self.fill = False
+        self.frame += 1
+
+
+# The fit as it was before an exact match was kept whole.
+def fit_line_any(line, centre):
+    reach = len(line) // 2
+    if abs(centre) == reach:
+        return 16 * centre
+    low = line[centre - 1 + reach]
+    middle = line[centre + reach]
+    high = line[centre + 1 + reach]
+    den = 2 * (low + high - 2 * middle)
+    if den == 0:
+        return 16 * centre
+    fraction = 16 * abs(low - high) // den
+    return 16 * centre + (fraction if low >= high else -fraction)
+
+
+def fit_sums_any(sums):
+    reach = len(sums[0]) // 2
+    k, j = dca.minimum_of(sums)
+    column = [row[k + reach] for row in sums]
+    return fit_line_any(sums[j + dca.VERTICAL_REACH], k), fit_line_any(column, j)
+
+
+def command_lines(lines):
+    return [line for line in lines if not line.startswith('//')]
+
+
+# Runs `part` on the case and then on copies whose model carries each fault.
+# Every fault must change some command, and the copy without one none.
+def catches(case, part, faults):
+    twins = []
+    for fault in [()] + list(faults):
+        twin = copy.deepcopy(case)
+        twin.block.__class__ = FaultyBlock
+        twin.block.faults = frozenset(fault)
+        twins.append((fault, twin))
+    start = len(case.lines)
+    part(case)
+    expected = command_lines(case.lines[start:])
+    for fault, twin in twins:
+        try:
+            part(twin)
+            same = command_lines(twin.lines[start:]) == expected
+        except dca.ModelError:
+            same = False
+        if same == bool(fault):
+            raise dca.ModelError('%s: %s' % (case.name, (
+                'the model with %s gives the same commands' % ' and '.join(fault)) if fault
+                else 'the model copy differs from the model'))
+
+
+def blurred(line, kernel):
+    reach = len(kernel) // 2
+    last = len(line) - 1
+    return [sum(weight * line[min(max(x + i - reach, 0), last)] for i, weight in enumerate(kernel))
+            for x in range(len(line))]
+
+
+# Gaussian-blurred noise scaled to `mean` +- `spread`, with a linear ramp in
+# codes per column and per row, defined up to `margin` pixels outside the frame.
+def smooth_texture(rng, width, height, ramp=(0, 0), mean=500, spread=100, sigma=1.5, margin=4):
+    columns = width + 2 * margin
+    rows = height + 2 * margin
+    kernel = [math.exp(-i * i / (2 * sigma * sigma)) for i in range(-3, 4)]
+    lines = [blurred([rng.gauss(0, 1) for _ in range(columns)], kernel) for _ in range(rows)]
+    down = [blurred([line[x] for line in lines], kernel) for x in range(columns)]
+    values = [value for column in down for value in column]
+    centre = sum(values) / len(values)
+    scale = spread / math.sqrt(sum((value - centre) ** 2 for value in values) / len(values))
+
+    def value(x, y):
+        noise = down[x + margin][y + margin] - centre
+        return mean + scale * noise + ramp[0] * (x - width / 2) + ramp[1] * (y - height / 2)
+    return value
+
+
+# BSE is the SE texture moved by a whole-pixel shift, at another gain and level.
+def texture_frame(rng, width, height, shift, gain, level, ramp=(0, 0), mean=500):
+    value = smooth_texture(rng, width, height, ramp, mean)
+    sx, sy = shift
+    se = [clip(value(x, y)) for y in range(height) for x in range(width)]
+    bse = [clip(gain * value(x - sx, y - sy) + level) for y in range(height) for x in range(width)]
+    return se, bse
+
+
+# Sends a scan frame by frame and reads OFFSET a row into the next frame,
+# long before that frame's fit. `frames` holds (se, bse, pairs) for each.
+# Returns for each frame the brightness offset that its sums took, the lag
+# pair that they found, the lag pair of the plain sums (no offset), and
+# OFFSET after the frame.
+Found = collections.namedtuple('Found', 'brightness corrected plain offset')
+
+
+def send_frames(case, frames, width):
+    found = []
+    for number, (se, bse, pairs) in enumerate(frames):
+        brightness = case.block.brightness
+        ahead = frames[number + 1][2][:width] if number + 1 < len(frames) else []
+        case.send(pairs[width if number else 0:] + ahead)
+        height = len(se) // width
+        corrected = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, brightness))
+        plain = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, 0))
+        found.append(Found(brightness, corrected, plain, case.block.offset))
+        if ahead:
+            case.drain()
+            case.wait(64)
+            case.regr(dca.REG_OFFSET)
+    case.finish()
+    case.regr(dca.REG_OFFSET)
+    return found
+
+
+def texture_layout(rng, width, height, frames, classes):
+    layout = Layout(width, height, frames)
+    layout.scatter(rng, 3 * (frames - 1), (2, 8), (1, 3), range(classes), frames=range(1, frames))
+    layout.assign_slots(rng)
+    return layout
+
+
+# A scan of texture frames, each with its own shift, with contacts on every
+# frame but the first. On the frames `checked` (all but the first unless
+# given) the corrected sums must find the shift and the plain sums miss it.
+def texture_scan(case, rng, width, height, shifts, gain, level, classes, ramp=(0, 0), mean=500,
+                 checked=None):
+    frames = []
+    for shift in shifts:
+        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp, mean)
+        frames.append((se, bse, raster(se, bse, width)))
+    case.note('%d texture frames of %d x %d at %d codes, BSE %.1f x SE %+d codes, shifts %s' % (
+        len(shifts), width, height, mean, gain, level, ' '.join('(%d, %d)' % s for s in shifts)))
+    case.scan(texture_layout(rng, width, height, len(shifts), classes).entries())
+    found = send_frames(case, frames, width)
+    checked = range(1, len(shifts)) if checked is None else checked
+    for shift, frame in [(shifts[number], found[number]) for number in checked]:
+        if frame.corrected != shift or frame.plain == shift:
+            raise dca.ModelError('%s: shift %s found as %s with o = %d and as %s without' % (
+                case.name, shift, frame.corrected, frame.brightness, frame.plain))
+    return found
+
+
+# Three scans at gains and levels whose mean differences the plain sums take
+# for edges, and two at half the gain whose offset moves the brightest SE
+# past full scale and the darkest below 0, where BSE is not clipped. There
+# the clamped terms change from lag to lag, so a sum that wrapped instead
+# would move the fit.
+def gain_scans(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    case.geometry(width, height)
+    for gain, level, shift in ((0.8, 0, (1, 0)), (1.0, -100, (-1, 1)), (1.0, 200, (1, 1))):
+        texture_scan(case, rng, width, height, [shift] * 4, gain, level, classes)
+
+
+def clamp_scans(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    case.geometry(width, height)
+    for mean, level, shift in ((700, 550, (-1, 0)), (250, 0, (1, -1))):
+        found = texture_scan(case, rng, width, height, [shift] * 5, 0.5, level, classes, mean=mean,
+                             checked=())
+        if any(frame.corrected != shift for frame in found[1:]):
+            raise dca.ModelError('%s: clamped shift %s found as %s' % (
+                case.name, shift, [frame.corrected for frame in found]))
+
+
+# The shift changes after frame 2. Frame 3's offset is taken at frame 2's
+# lag pair, and the ramps make the mean difference depend on the pair.
+def lag_change_scan(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shifts = [(1, 1)] * 3 + [(-1, -1)] * 3
+    case.geometry(width, height)
+    texture_scan(case, rng, width, height, shifts, 1.0, -100, classes, ramp=(10, 10), checked=(2, 3, 5))
+
+
+# Random frames of 16 columns, BSE the same frame moved by a whole pixel. A
+# frame whose sums take o = 0 matches at its shift exactly and must fit it
+# with no fraction. The frame after a new shift takes an offset found at the
+# old shift's lag pair, so it is left to the model.
+def exact_scans(case, seed):
+    rng = random.Random(seed)
+    width = dca.WIDTH_MIN
+    reach = dca.reach_of(case.lags)
+    shifts = [(1, 0), (-1, 1), (0, -1), (reach - 1, 1), (1 - reach, -1)]
+    exact = 0
+    fractions = 0
+    for height in range(dca.FIT_HEIGHT_MIN, 9):
+        size = width * height
+        frames = []
+        for shift in shifts:
+            for _ in range(3):
+                se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)]
+                bse = displaced(se, width, height, *shift)
+                frames.append((se, bse, raster(se, bse, width)))
+        case.note('%d random frames of %d x %d, three for each shift of %s' % (
+            len(frames), width, height, ' '.join('(%d, %d)' % shift for shift in shifts)))
+        case.geometry(width, height)
+        case.scan(Layout(width, height, len(frames)).entries())
+        found = send_frames(case, frames, width)
+        for number, frame in enumerate(found):
+            if frame.brightness:
+                continue
+            shift = shifts[number // 3]
+            if frame.offset != (16 * shift[0], 16 * shift[1]):
+                raise dca.ModelError('%s: exact shift %s fitted as %s' % (case.name, shift, frame.offset))
+            se, bse, _ = frames[number]
+            exact += 1
+            fractions += fit_sums_any(dca.correlate(se, bse, width, height, case.lags)) != frame.offset
+    if fractions < 3:
+        raise dca.ModelError('%s: %d of %d exact frames would fit a fraction' % (case.name, fractions, exact))
+    case.note('%d exact frames, %d of them with a fraction from the neighbour sums' % (exact, fractions))
+
+
+def shifted_frames(rng, width, height, shifts, gain, level, ramp):
+    frames = []
+    for shift in shifts:
+        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp)
+        frames.append((se, bse, raster(se, bse, width)))
+    return frames
+
+
+# Frame 2 of the first scan lies at another shift and is broken by start of
+# line in row H-2, after R, so its sums are complete. The steep ramp makes an
+# offset taken at the wrong lag pair 12 codes off, so neither the broken
+# frame's offset nor its lag pair may be taken. The second scan starts from
+# the first one's offset and is flushed 100 pairs into frame 3, which is
+# padded and broken. The third starts from frame 2 of the second.
+def broken_brightness_scans(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shift, ramp = (1, 0), (16, 0)
+    case.geometry(width, height)
+
+    frames = shifted_frames(rng, width, height, [shift] * 5, 1.0, -100, ramp)
+    se, bse = texture_frame(rng, width, height, (-2, 0), 1.0, -100, ramp)
+    pairs = raster(se, bse, width)
+    error = (height - 2) * width + 5
+    pairs[error] = (pairs[error][0], dca.TUSER_SOL)
+    frames[2] = (se, bse, pairs)
+    case.note('scan of 5 texture frames of %d x %d, BSE 100 codes darker, frame 2 at (-2, 0) '
+              'and broken in row %d' % (width, height, height - 2))
+    case.scan(texture_layout(rng, width, height, 5, classes).entries())
+    found = send_frames(case, frames, width)
+    case.regr(dca.REG_STATUS)
+    case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
+    if [frame.corrected for frame in found[3:]] != [shift] * 2:
+        raise dca.ModelError('%s: frames after the broken one found %s' % (case.name, found[3:]))
+
+    frames = shifted_frames(rng, width, height, [shift] * 4, 1.0, -100, ramp)
+    frames[3] = frames[3][:2] + (frames[3][2][:100],)
+    case.note('scan of 3 texture frames and 100 pairs, ended by a flush')
+    case.scan(texture_layout(rng, width, height, 4, classes).entries())
+    found = send_frames(case, frames, width)
+    if found[0].corrected != shift or found[0].plain == shift:
+        raise dca.ModelError('%s: first frame after a flush found %s' % (case.name, found[0]))
+
+    frames = shifted_frames(rng, width, height, [shift] * 2, 1.0, -100, ramp)
+    case.note('scan of 2 texture frames')
+    case.scan(texture_layout(rng, width, height, 2, classes).entries())
+    found = send_frames(case, frames, width)
+    if found[0].corrected != shift or found[0].plain == shift:
+        raise dca.ModelError('%s: first frame after a padded frame found %s' % (case.name, found[0]))
+
+
+# A reset between two scans of the same texture. The first frame after it
+# takes no offset and must miss the shift, as the plain sums do.
+def reset_brightness_scans(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shift, ramp = (-1, 1), (4, -4)
+    case.geometry(width, height)
+    texture_scan(case, rng, width, height, [shift] * 3, 1.0, 200, classes, ramp, checked=(2,))
+
+    case.note('reset')
+    case.reset()
+    case.regr(dca.REG_OFFSET)
+    case.geometry(width, height)
+    found = texture_scan(case, rng, width, height, [shift] * 3, 1.0, 200, classes, ramp, checked=(2,))
+    if found[0].brightness or found[0].corrected == shift:
+        raise dca.ModelError('%s: first frame after reset found %s' % (case.name, found[0]))
 
 
 # WORKLOAD
@@ -841,6 +1189,14 @@ def case_offsets(lags):
     sparse_scans(case, lags)
     narrow_scans(case, rng, len(specs), shifts)
     case.read_counters()
+
+    case.offset(0, 0)
+    catches(case, lambda run: gain_scans(run, 1313, len(specs)), [('no brightness',)])
+    catches(case, lambda run: clamp_scans(run, 1314, len(specs)), [('wrap high',), ('wrap low',)])
+    catches(case, lambda run: lag_change_scan(run, 1315, len(specs)), [('current lag',), ('lag held',)])
+    case.read_counters()
+    catches(case, lambda run: exact_scans(run, 1316), [('fraction on exact',)])
+    case.read_counters()
     case.end()
     return case
 
@@ -970,6 +1326,9 @@ def case_flush(lags):
         case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
 
     broken_tail_scans(case, rng, len(specs), lags)
+    case.read_counters()
+    catches(case, lambda run: broken_brightness_scans(run, 1317, len(specs)),
+            [('broken brightness',), ('broken lag',), ('flush clears',)])
     case.read_counters()
     case.end()
     return case
@@ -1413,6 +1772,11 @@ def case_resets(lags):
     case.regr(dca.REG_STATUS)
     case.regr(dca.REG_OFFSET)
     case.wait_records()
+    for class_id in range(2):
+        case.read_class(class_id)
+
+    catches(case, lambda run: reset_brightness_scans(run, 1318, len(specs)), [('reset keeps',)])
+    case.read_counters()
     for class_id in range(2):
         case.read_class(class_id)
     case.end()
