@@ -135,7 +135,7 @@ image. At the true whole-pixel offset of two equal images every term is 0.
 There the terms of D[k+1, j] are those of D[k-1, j] moved by one column,
 and those of D[k, j+1] are those of D[k, j-1] moved by one row, so the two
 neighbours of the minimum on either axis differ only by terms at the edges
-of R, and the fit gives no fraction (step 3 of the fit).
+of R, and the fit gives no fraction (step 4 of the fit).
 
 Absolute differences need no multiplier and keep each sum within 32 bits,
 so a step costs 5 ``LAGS`` subtractions and accumulations. Squared
@@ -150,24 +150,27 @@ Brightness offset. Absolute differences cannot tell a brightness difference
 between the detectors from an edge. Where BSE is darker or brighter than SE
 by about the contrast of the texture, every lag sums to nearly the same
 total, and a gain other than 1 does the same through the mean level. The
-correlator therefore takes out the mean difference that it found on the
-last fitted frame:
+correlator therefore takes out the mean difference of the frame's own first
+two rows, which have arrived before the first term of R:
 
-* S = sum over (x, y) in R of (bse8(x + k', y + j') - se8(x, y))
-* N = (W - 2h) (H - 4)
-* o = floor(S / N + 1/2)
+* S = sum over y = 0, 1 and x = 0 .. W-1 of (bse8(x, y) - se8(x, y))
+* o = floor(S / 2W + 1/2)
 
-(k', j') is the lag pair of the fit written before that frame, so that at a
-steady whole-pixel offset S compares matching pixels. After reset o = 0 and
-(k', j') = (0, 0). Both change only when a fit is written, so a broken frame
-or a frame with H < 5 leaves them, and flushes and geometry writes keep them.
-The first frame after reset is therefore correlated without the correction.
-On 64 x 64 frames of a smooth texture (500 +- 100 codes, correlated over
-about 2 pixels) with BSE at 0.5 to 1.3 times SE and up to 200 codes apart,
-the reference model's corrected sums found the true whole-pixel lag in all
-30 frames of each of ten cases, against 1 to 4 of 30 without the correction
-wherever the means differ. A texture whose contrast is reversed between the
-detectors is not registered.
+o is 0 after reset. A frame that is broken within its first two rows (by a
+marker error or by the padding of a flush) keeps the o of the frame before,
+and a frame broken later keeps its own. The rows are taken at lag (0, 0), so
+on a texture displaced by whole pixels S also holds the texture's own
+differences across the displacement. These are small against the
+differences at a wrong lag and do not move the minimum, but with o not 0 the
+true lag's sum is not 0 and the fraction of an exact match can differ from 0
+on a frame of few pixels. On 64 x 64 frames of a smooth texture (500 +- 100
+codes, correlated over about 2 pixels) with BSE at 0.5 to 1.3 times SE and
+up to 200 codes apart, the reference model's corrected sums found the true
+whole-pixel lag in every frame of each of ten cases, against 1 to 4 of 30
+without the correction wherever the means differ. Only the mean is taken
+out, so on small frames (under about 32 x 16) a gain far from 1 can still
+move the minimum, pixels clipped at 0 or 1023 bias o, and a texture whose
+contrast is reversed between the detectors is not registered.
 
 Each sum is an unsigned 32-bit integer. A term is at most 255 and a sum has
 at most 252 x 65,531 terms, so it stays below 4.212e9 < 2^32.
@@ -183,14 +186,16 @@ At the end of input frame f:
 2. The horizontal axis is fitted along row j*, with c[i] = D[i, j*], centre
    p = k* and reach e = h. The vertical axis is fitted along column k*, with
    c[i] = D[k*, i], p = j* and e = 2.
-3. If ``abs(p) = e`` or c[p] = 0 the fraction is 0. Otherwise
-   num = c[p-1] - c[p+1] and den = 2 (c[p-1] + c[p+1] - 2 c[p]). If den = 0
-   the fraction is 0, else it is sign(num) floor(16 abs(num) / den), which
-   lies in -8 .. 8 because c[p] is the smallest.
-4. The axis offset is 16 p + fraction, in 1/16 pixel.
+3. num = c[p-1] - c[p+1] and den = 2 (c[p-1] + c[p+1] - 2 c[p]), with a
+   neighbour outside the range taken as c[p]. If den = 0 the minimum is not
+   distinct on this axis (a frame with no detail along it), and the axis
+   keeps its value in ``OFFSET``.
+4. Otherwise the fraction is 0 if ``abs(p) = e`` or c[p] = 0, else
+   sign(num) floor(16 abs(num) / den), which lies in -8 .. 8 because c[p] is
+   the smallest. The axis offset is 16 p + fraction, in 1/16 pixel.
 
-The fitted (dx, dy) is written to ``OFFSET`` unless frame f is broken or R is
-empty (H < 5). The last term of frame f enters the sums two steps after the
+The fitted (dx, dy) is written to ``OFFSET``, each axis unless step 3 keeps
+it, unless frame f is broken or R is empty (H < 5). The last term of frame f enters the sums two steps after the
 frame's last input step, so whether frame f is broken is known when the fit
 starts. The search takes a column of five sums a cycle and the two fits
 follow it, and the offset is written ``LAGS`` + 22 cycles after the last
@@ -200,8 +205,8 @@ and at least two cycles after the write for every W >= 16 and ``LAGS`` <= 15
 (the narrowest case is W = 16 at ``LAGS`` 15). The offset found on frame f
 is therefore used for all of frame f+1. Frame 0 of the first scan after
 reset uses ``OFFSET`` as reset or as software wrote it. The brightness offset
-of frame f is ready nine cycles after its last term, long before the first
-term of frame f+1, which comes at least 4W steps later.
+of a frame is ready nine cycles after the last step of its row 1, at least
+2W + h steps before its first term of R.
 
 Moment bank
 ~~~~~~~~~~~

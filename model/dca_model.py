@@ -325,18 +325,11 @@ def correlate(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
     return sums
 
 
-# Mean of BSE less SE over R, BSE taken at the lag pair given, rounded to
-# the nearest integer with halves up.
-def brightness_of(se, bse, width, height, lags=LAGS_DEFAULT, lag=(0, 0)):
-    reach = reach_of(lags)
-    k, j = lag
-    total = 0
-    count = 0
-    for y in range(2, height - 2):
-        for x in range(reach, width - reach):
-            total += (bse[(y + j) * width + x + k] >> 2) - (se[y * width + x] >> 2)
-            count += 1
-    return (2 * total + count) // (2 * count)
+# Mean of BSE less SE over the first two rows of a frame, rounded to the
+# nearest integer with halves up.
+def brightness_of(se, bse, width):
+    total = sum((bse[index] >> 2) - (se[index] >> 2) for index in range(2 * width))
+    return (2 * total + 2 * width) // (4 * width)
 
 
 def minimum_of(sums):
@@ -347,30 +340,34 @@ def minimum_of(sums):
                                       abs(lag[0]), lag[0], abs(lag[1]), lag[1]))
 
 
+# None where the minimum is not distinct on the axis: both neighbours equal
+# it, a neighbour outside the range counting as equal.
 def fit_line(line, centre):
     reach = len(line) // 2
-    if abs(centre) == reach:
-        return 16 * centre
-    low = line[centre - 1 + reach]
     middle = line[centre + reach]
-    high = line[centre + 1 + reach]
+    low = line[centre - 1 + reach] if centre > -reach else middle
+    high = line[centre + 1 + reach] if centre < reach else middle
     num = low - high
     den = 2 * (low + high - 2 * middle)
-    if den == 0 or middle == 0:
+    if den == 0:
+        return None
+    if abs(centre) == reach or middle == 0:
         return 16 * centre
     fraction = 16 * abs(num) // den
     return 16 * centre + (fraction if num >= 0 else -fraction)
 
 
-def fit_sums(sums):
+# An axis whose minimum is not distinct keeps the previous offset.
+def fit_sums(sums, previous=(0, 0)):
     reach = len(sums[0]) // 2
     k, j = minimum_of(sums)
     column = [row[k + reach] for row in sums]
-    return fit_line(sums[j + VERTICAL_REACH], k), fit_line(column, j)
+    fitted = (fit_line(sums[j + VERTICAL_REACH], k), fit_line(column, j))
+    return tuple(old if new is None else new for new, old in zip(fitted, previous))
 
 
-def fit_offset(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
-    return fit_sums(correlate(se, bse, width, height, lags, brightness))
+def fit_offset(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0, previous=(0, 0)):
+    return fit_sums(correlate(se, bse, width, height, lags, brightness), previous)
 
 
 # BLOCK
@@ -403,7 +400,6 @@ class Block:
         self.height = 256
         self.offset = (0, 0)
         self.brightness = 0
-        self.brightness_lag = (0, 0)
         self.forget = FORGET_RESET
         self.min_count = MIN_COUNT_RESET
         self.class_index = 0
@@ -546,6 +542,11 @@ class Block:
         if self.tail is not None:
             self.tail -= 1
             return
+        # the brightness offset of the frame, from its first two rows
+        frame = self._input_frame()
+        if self.y == 1 and self.x == self.scan_width - 1 and not frame.broken:
+            self.brightness = brightness_of(frame.se, frame.bse, self.scan_width)
+
         self.x += 1
         if self.x == self.scan_width:
             self.x = 0
@@ -560,10 +561,7 @@ class Block:
         if self.scan_height >= FIT_HEIGHT_MIN and not frame.broken:
             sums = correlate(frame.se, frame.bse, self.scan_width, self.scan_height, self.lags,
                              self.brightness)
-            self.offset = fit_sums(sums)
-            self.brightness = brightness_of(frame.se, frame.bse, self.scan_width, self.scan_height,
-                                            self.lags, self.brightness_lag)
-            self.brightness_lag = minimum_of(sums)
+            self.offset = fit_sums(sums, self.offset)
         self.fill = False
         self.frame += 1
 

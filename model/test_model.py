@@ -181,7 +181,8 @@ def test_resample_rounds_half_up():
 
 
 def test_fit_line_rule():
-    assert dca.fit_line([5, 1, 1, 1, 5], 0) == 0
+    assert dca.fit_line([5, 1, 1, 1, 5], 0) is None
+    assert dca.fit_line([5, 1, 1, 2, 5], 0) == -(16 * 1 // 2)
     assert dca.fit_line([5, 1, 9, 1, 5], -1) == -16 - 64 // 24
     assert dca.fit_line([1, 9, 9, 9, 1], -2) == -32
     assert dca.fit_line([1, 9, 9, 9, 1], 2) == 32
@@ -387,27 +388,35 @@ def test_brightness_of():
     width, height = 16, 6
     se = [400] * (width * height)
     bse = [400 + 4 * 30] * (width * height)
-    assert dca.brightness_of(se, bse, width, height) == 30
-    bse[2 * width + 2] += 4 * 12
-    assert dca.brightness_of(se, bse, width, height) == 31
-    assert dca.brightness_of(bse, se, width, height) == -30
+    assert dca.brightness_of(se, bse, width) == 30
+    bse[width + 2] += 4 * 16
+    bse[2 * width + 2] += 4 * 100
+    assert dca.brightness_of(se, bse, width) == 31
+    assert dca.brightness_of(bse, se, width) == -30
 
 
-# BSE at another gain and level than SE: the brightness offset found on one
-# frame lets the next frame's sums find the true lag, which they miss
+# BSE at another gain and level than SE: the brightness offset of the
+# frame's first two rows lets its sums find the true lag, which they miss
 # without it.
 @pytest.mark.parametrize('gain, offset', [(1.0, -100), (1.0, 200), (0.5, 0), (0.8, -50), (1.3, 0)])
 def test_brightness_offset_taken_out(gain, offset):
     width, height = 48, 24
     rng = random.Random(int(100 * gain) + offset)
-    frames = []
-    for _ in range(2):
-        canvas = smooth_canvas(rng, width + 8, height + 8)
-        frames.append(detector_pair(canvas, width, height, 1, -1, gain, offset))
-    brightness = dca.brightness_of(*frames[0], width, height)
-    sums = dca.correlate(*frames[1], width, height, 5, brightness)
-    assert dca.minimum_of(sums) == (1, -1)
-    assert dca.minimum_of(dca.correlate(*frames[1], width, height, 5)) != (1, -1)
+    canvas = smooth_canvas(rng, width + 8, height + 8)
+    se, bse = detector_pair(canvas, width, height, 1, -1, gain, offset)
+    brightness = dca.brightness_of(se, bse, width)
+    assert dca.minimum_of(dca.correlate(se, bse, width, height, 5, brightness)) == (1, -1)
+    assert dca.minimum_of(dca.correlate(se, bse, width, height, 5)) != (1, -1)
+
+
+# A frame with no detail on an axis keeps that axis of the offset.
+def test_flat_axis_keeps_offset():
+    width, height = 32, 8
+    flat = [600] * (width * height)
+    assert dca.fit_offset(flat, flat, width, height, previous=(20, -12)) == (20, -12)
+    stripe = [800 if 10 <= index % width < 13 else 400 for index in range(width * height)]
+    moved = [800 if 11 <= index % width < 14 else 400 for index in range(width * height)]
+    assert dca.fit_offset(stripe, moved, width, height, previous=(20, -12)) == (16, -12)
 
 
 @pytest.mark.parametrize('lags', [5, 15])

@@ -9,12 +9,11 @@ module dca_correlator #(
   input  logic                    fresh,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [LAGS*50-1:0]      window,
-  input  logic [9:0]              center_se,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [7:0]              center_moved,   // SE[9:2] plus the brightness offset, clamped
   input  logic                    center_region,
-  input  logic                    center_first,
+  input  logic [4:0]              center_first,   // one copy for each row offset
   input  logic                    center_last,
-  input  logic signed [8:0]       brightness,     // added to SE before the differences
 
   input  logic [$clog2(LAGS)-1:0] read_position,  // window position SPAN - k of the sums to read
   output logic [5*32-1:0]         read_sums,      // a cycle after read_position, lag j at [(j+2)*32 +: 32]
@@ -25,15 +24,11 @@ module dca_correlator #(
   localparam int HIGH_BITS = 32 - LOW_BITS;
 
   logic       sample;
-  logic       clear;
   logic       carried;          // terms entered the low sums in the previous cycle
-  logic [9:0] se_moved;
   logic [7:0] se_top;
 
-  assign sample   = fresh & center_region;
-  assign clear    = sample & center_first;
-  assign se_moved = 10'({2'b00, center_se[9:2]} + 10'(brightness));
-  assign se_top   = se_moved[9] ? 8'd0 : (se_moved[8] ? 8'd255 : se_moved[7:0]);
+  assign sample = fresh & center_region;
+  assign se_top = center_moved;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,6 +50,11 @@ module dca_correlator #(
 
   for (genvar j = 0; j < 5; j++) begin : g_row
     logic term_clk;
+    logic first;
+    logic clear;
+
+    assign first = center_first[j];
+    assign clear = sample & first;
 
     dca_clock_gate u_term_gate (
       .clk     (clk),
@@ -79,7 +79,7 @@ module dca_correlator #(
       assign partner  = window[(5*p+j)*10+2 +: 8];
       assign excess   = {1'b0, se_top} + {1'b0, ~partner};
       assign distance = excess[7:0] ^ {8{~excess[8]}};
-      assign low_next = {1'b0, center_first ? LOW_BITS'(0) : low} + (LOW_BITS+1)'(distance)
+      assign low_next = {1'b0, first ? LOW_BITS'(0) : low} + (LOW_BITS+1)'(distance)
                         + (LOW_BITS+1)'(excess[8]);
 
       always_ff @(posedge term_clk or negedge rst_n) begin

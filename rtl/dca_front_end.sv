@@ -108,8 +108,15 @@ module dca_front_end #(
   logic        taint;
   logic        frame_broken;
   logic        fit_write;
+  logic        fit_keep_dx;
+  logic        fit_keep_dy;
   logic [7:0]  fit_dx;
   logic [7:0]  fit_dy;
+  logic        top_step;
+  logic        top_first;
+  logic        top_last;
+  logic        top_broken;
+  logic [8:0]  scan_width;
 
   dca_join #(
     .LAGS (LAGS)
@@ -139,9 +146,16 @@ module dca_front_end #(
     .cand_room    (cand_room),
     .sweep_busy   (sweep_busy),
     .fit_write    (fit_write),
+    .fit_keep_dx  (fit_keep_dx),
+    .fit_keep_dy  (fit_keep_dy),
     .fit_dx       (fit_dx),
     .fit_dy       (fit_dy),
     .frame_broken (frame_broken),
+    .top_step     (top_step),
+    .top_first    (top_first),
+    .top_last     (top_last),
+    .top_broken   (top_broken),
+    .scan_width   (scan_width),
     .step         (step),
     .column       (column),
     .step_se      (step_se),
@@ -159,12 +173,30 @@ module dca_front_end #(
     .taint        (taint)
   );
 
+  // BRIGHTNESS OFFSET
+  logic signed [8:0] brightness;
+
+  dca_brightness u_brightness (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .top_step   (top_step),
+    .top_first  (top_first),
+    .top_last   (top_last),
+    .top_broken (top_broken),
+    .step_se    (step_se),
+    .step_bse   (step_bse),
+    .width      (scan_width),
+    .brightness (brightness)
+  );
+
   // LINE BUFFER AND WINDOW
   logic               fresh;
   logic [LAGS*50-1:0] window;
   logic [9:0]         center_se;
+  logic [7:0]         center_moved;
   logic               center_region;
-  logic               center_first;
+  logic [4:0]         center_first;
   logic               center_last;
 
   dca_line_buffer #(
@@ -183,6 +215,8 @@ module dca_front_end #(
     .fresh         (fresh),
     .window        (window),
     .center_se     (center_se),
+    .brightness    (brightness),
+    .center_moved  (center_moved),
     .center_region (center_region),
     .center_first  (center_first),
     .center_last   (center_last)
@@ -192,27 +226,6 @@ module dca_front_end #(
   logic [$clog2(LAGS)-1:0] read_position;
   logic [5*32-1:0]         read_sums;
   logic                    sums_done;
-  logic [$clog2(LAGS)-1:0] fit_position;
-  logic [2:0]              fit_row;
-  logic signed [8:0]       brightness;
-
-  dca_brightness #(
-    .LAGS (LAGS)
-  ) u_brightness (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .fresh         (fresh),
-    .window        (window),
-    .center_se     (center_se),
-    .center_region (center_region),
-    .center_first  (center_first),
-    .center_last   (center_last),
-    .frame_broken  (frame_broken),
-    .lag_position  (fit_position),
-    .lag_row       (fit_row),
-    .brightness    (brightness)
-  );
 
   dca_correlator #(
     .LAGS (LAGS)
@@ -222,11 +235,10 @@ module dca_front_end #(
     .scan_en       (scan_en),
     .fresh         (fresh),
     .window        (window),
-    .center_se     (center_se),
+    .center_moved  (center_moved),
     .center_region (center_region),
     .center_first  (center_first),
     .center_last   (center_last),
-    .brightness    (brightness),
     .read_position (read_position),
     .read_sums     (read_sums),
     .done          (sums_done)
@@ -242,10 +254,10 @@ module dca_front_end #(
     .read_position (read_position),
     .read_sums     (read_sums),
     .fit_write     (fit_write),
+    .fit_keep_dx   (fit_keep_dx),
+    .fit_keep_dy   (fit_keep_dy),
     .fit_dx        (fit_dx),
-    .fit_dy        (fit_dy),
-    .fit_position  (fit_position),
-    .fit_row       (fit_row)
+    .fit_dy        (fit_dy)
   );
 
   // RESAMPLING

@@ -33,11 +33,18 @@ module dca_join #(
   input  logic        cand_room,
   input  logic        sweep_busy,
 
-  // subpixel fit
+  // subpixel fit and brightness offset
   input  logic        fit_write,
+  input  logic        fit_keep_dx,   // the fit's minimum is not distinct along x
+  input  logic        fit_keep_dy,
   input  logic [7:0]  fit_dx,
   input  logic [7:0]  fit_dy,
   output logic        frame_broken,  // the last completed input frame was broken
+  output logic        top_step,      // a step in rows 0 and 1 of a frame
+  output logic        top_first,
+  output logic        top_last,
+  output logic        top_broken,
+  output logic [8:0]  scan_width,
 
   // line buffer
   output logic        step,
@@ -155,6 +162,13 @@ module dca_join #(
   assign column_last = (column == last_column);
 
   assign region       = (column >= 8'(SPAN)) & (column <= region_end) & (row[15:2] != 14'd0);
+
+  // FIRST TWO ROWS
+  assign top_step   = step & ~tail & (row[15:1] == 15'd0);
+  assign top_first  = (column == 8'd0) & (row == 16'd0);
+  assign top_last   = top_step & row[0] & column_last;
+  assign top_broken = broken | error_now;
+  assign scan_width = {1'b0, last_column} + 9'd1;
   assign region_first = region & (column == 8'(SPAN)) & (row == 16'd4);
   assign region_last  = region & (column == region_end) & row_last;
 
@@ -394,8 +408,12 @@ module dca_join #(
       offset_dx <= offset_wr_dx;
       offset_dy <= offset_wr_dy;
     end else if (fit_write) begin
-      offset_dx <= fit_dx;
-      offset_dy <= fit_dy;
+      if (!fit_keep_dx) begin
+        offset_dx <= fit_dx;
+      end
+      if (!fit_keep_dy) begin
+        offset_dy <= fit_dy;
+      end
     end
   end
 

@@ -19,8 +19,10 @@ module dca_line_buffer #(
   output logic              fresh,         // a step was taken in the last cycle
   output logic [LAGS*50-1:0] window,       // position p, row i at [(5p+i)*10 +: 10]
   output logic [9:0]        center_se,
+  input  logic signed [8:0] brightness,    // added to the correlator's SE
+  output logic [7:0]        center_moved,  // SE[9:2] of the centre plus brightness, clamped
   output logic              center_region,
-  output logic              center_first,
+  output logic [4:0]        center_first,   // one copy for each of the correlator's row offsets
   output logic              center_last
 );
 
@@ -111,6 +113,12 @@ module dca_line_buffer #(
   logic       tag_last [SPAN+1];
   logic [7:0] head_column;
   logic       head_filled;
+  logic [9:0] moved_next;
+  logic [7:0] moved;
+
+  // The correlator's SE is moved a step ahead of the centre, so that its
+  // differences start from a register.
+  assign moved_next = 10'({2'b00, se_line[SPAN-1][9:2]} + 10'(brightness));
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,6 +131,7 @@ module dca_line_buffer #(
       se_above    <= 10'd0;
       head_column <= 8'd0;
       head_filled <= 1'b0;
+      moved       <= 8'd0;
       for (int p = 0; p <= SPAN; p++) begin
         se_line[p]    <= 10'd0;
         tag_region[p] <= 1'b0;
@@ -146,6 +155,7 @@ module dca_line_buffer #(
       se_line[0]    <= lb1_data[29:20];
       head_column   <= held_column;
       head_filled   <= held_filled;
+      moved         <= moved_next[9] ? 8'd0 : (moved_next[8] ? 8'd255 : moved_next[7:0]);
       tag_region[0] <= held_region;
       tag_first[0]  <= held_first;
       tag_last[0]   <= held_last;
@@ -167,6 +177,24 @@ module dca_line_buffer #(
   assign lb0_write    = {2'b00, grid[0][2], grid[0][3], grid[0][4]};
   assign lb1_write    = {2'b00, se_above, se_now, grid[0][1]};
 
+  // FIRST FLAG COPIES
+  // The correlator's rows of sums each take their own copy of the first
+  // flag, which clears about 800 sum bits. Kept apart so that synthesis does
+  // not merge them back into one net of that fanout.
+  for (genvar j = 0; j < 5; j++) begin : g_first
+    (* keep *) logic copy;
+
+    (* keep *) always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= tag_first[SPAN-1];
+      end
+    end
+
+    assign center_first[j] = copy;
+  end
+
   // OUTPUTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,8 +211,8 @@ module dca_line_buffer #(
   end
 
   assign center_se     = se_line[SPAN];
+  assign center_moved  = moved;
   assign center_region = tag_region[SPAN];
-  assign center_first  = tag_first[SPAN];
   assign center_last   = tag_last[SPAN];
 
 endmodule

@@ -11,10 +11,10 @@ module dca_subpixel #(
   input  logic [5*32-1:0]     read_sums,
 
   output logic                fit_write,
+  output logic                fit_keep_dx,    // the minimum is not distinct along x
+  output logic                fit_keep_dy,
   output logic [7:0]          fit_dx,
-  output logic [7:0]          fit_dy,
-  output logic [$clog2(LAGS)-1:0] fit_position,   // window position of the written fit's lag pair
-  output logic [2:0]          fit_row             // and its row offset j + 2
+  output logic [7:0]          fit_dy
 );
 
   localparam int SPAN     = (LAGS - 1) / 2;
@@ -83,45 +83,47 @@ module dca_subpixel #(
   end
 
   // COLUMN MINIMUM
-  // Rows 0, -1, 1 and -2 of a column are reduced to one, then row 2, then the
-  // column against the best, a register apart, because a 32-bit compare and
-  // the select that it drives take most of a cycle.
+  // Rows 0 and -1, and rows 1 and -2, of a column are reduced to one each as
+  // they are read, then the two and row 2 to one, then the column against
+  // the best, a register apart, because a 32-bit compare and the select that
+  // it drives take a good part of a cycle.
+  logic              pair_valid;
+  logic signed [3:0] pair_lag;
   logic [31:0]       near_sum;      // smaller of j = 0 and j = -1
   logic signed [2:0] near_row;
   logic [31:0]       far_sum;       // smaller of j = 1 and j = -2
   logic signed [2:0] far_row;
-
-  assign near_sum = (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
-  assign near_row = (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
-  assign far_sum  = (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
-  assign far_row  = (row_sum[0] < row_sum[3]) ? -3'sd2 : 3'sd1;
-
-  logic              pair_valid;
-  logic signed [3:0] pair_lag;
-  logic [31:0]       inner_sum;     // smallest of j = 0, -1, 1 and -2
-  logic signed [2:0] inner_row;
   logic [31:0]       edge_sum;      // j = 2
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_lag   <= 4'sd0;
-      inner_sum  <= 32'd0;
-      inner_row  <= 3'sd0;
+      near_sum   <= 32'd0;
+      near_row   <= 3'sd0;
+      far_sum    <= 32'd0;
+      far_row    <= 3'sd0;
       edge_sum   <= 32'd0;
     end else begin
       pair_valid <= read_valid;
       pair_lag   <= read_lag;
-      inner_sum  <= (far_sum < near_sum) ? far_sum : near_sum;
-      inner_row  <= (far_sum < near_sum) ? far_row : near_row;
+      near_sum   <= (row_sum[1] < row_sum[2]) ? row_sum[1] : row_sum[2];
+      near_row   <= (row_sum[1] < row_sum[2]) ? -3'sd1 : 3'sd0;
+      far_sum    <= (row_sum[0] < row_sum[3]) ? row_sum[0] : row_sum[3];
+      far_row    <= (row_sum[0] < row_sum[3]) ? -3'sd2 : 3'sd1;
       edge_sum   <= row_sum[4];
     end
   end
 
+  logic [31:0]       inner_sum;     // smallest of j = 0, -1, 1 and -2
+  logic signed [2:0] inner_row;
   logic              column_valid;
   logic signed [3:0] column_lag;
   logic [31:0]       column_sum;
   logic signed [2:0] column_row;
+
+  assign inner_sum = (far_sum < near_sum) ? far_sum : near_sum;
+  assign inner_row = (far_sum < near_sum) ? far_row : near_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,31 +284,26 @@ module dca_subpixel #(
 
   assign at_edge       = fit_vertical ? ((peak_lag == 4'sd2) | (peak_lag == -4'sd2))
                                       : ((peak_lag == 4'(SPAN)) | (peak_lag == -4'(SPAN)));
-  assign fraction_size = (at_edge | (curve == 35'd0) | (peak == 32'd0)) ? 4'd0 : quotient;
+  assign fraction_size = (at_edge | (peak == 32'd0)) ? 4'd0 : quotient;
   assign fraction      = negative ? -$signed({4'd0, fraction_size}) : $signed({4'd0, fraction_size});
   assign offset        = $signed({peak_lag, 4'b0000}) + fraction;
 
   // The horizontal result goes to OFFSET in its own cycle, which the
   // narrowest frames at LAGS 15 need to have it before the next frame.
+  // An axis whose den is 0 has its minimum equal to both neighbours (the
+  // peak stands in for a neighbour outside the range), and keeps OFFSET.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fit_dy <= 8'd0;
+      fit_dy      <= 8'd0;
+      fit_keep_dy <= 1'b0;
     end else if ((stage == RESULT) & fit_vertical) begin
-      fit_dy <= offset;
+      fit_dy      <= offset;
+      fit_keep_dy <= (curve == 35'd0);
     end
   end
 
-  assign fit_write = (stage == RESULT) & ~fit_vertical & ~broken;
-  assign fit_dx    = offset;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fit_position <= POS_BITS'(SPAN);
-      fit_row      <= 3'd2;
-    end else if (fit_write) begin
-      fit_position <= POS_BITS'($unsigned(4'(SPAN) - best_lag));
-      fit_row      <= 3'($unsigned(best_row + 3'sd2));
-    end
-  end
+  assign fit_write   = (stage == RESULT) & ~fit_vertical & ~broken;
+  assign fit_keep_dx = (curve == 35'd0);
+  assign fit_dx      = offset;
 
 endmodule
