@@ -150,11 +150,14 @@ Brightness offset. Absolute differences cannot tell a brightness difference
 between the detectors from an edge. Where BSE is darker or brighter than SE
 by about the contrast of the texture, every lag sums to nearly the same
 total, and a gain other than 1 does the same through the mean level. The
-correlator therefore takes out the mean difference of the frame's own first
-two rows, which have arrived before the first term of R:
+correlator therefore takes out the mean difference of the start of the
+frame's own first two rows, which have arrived before the first term of R:
 
-* S = sum over y = 0, 1 and x = 0 .. W-1 of (bse8(x, y) - se8(x, y))
-* o = floor(S / 2W + 1/2)
+* P = the largest power of two not above W (16 to 256)
+* S = sum over y = 0, 1 and x = 0 .. P-1 of (bse8(x, y) - se8(x, y))
+* o = floor(S / 2P + 1/2)
+
+P makes the mean a shift, and keeps at least half of each row.
 
 o is 0 after reset. A frame that is broken within its first two rows (by a
 marker error or by the padding of a flush) keeps the o of the frame before,
@@ -205,7 +208,7 @@ and at least two cycles after the write for every W >= 16 and ``LAGS`` <= 15
 (the narrowest case is W = 16 at ``LAGS`` 15). The offset found on frame f
 is therefore used for all of frame f+1. Frame 0 of the first scan after
 reset uses ``OFFSET`` as reset or as software wrote it. The brightness offset
-of a frame is ready nine cycles after the last step of its row 1, at least
+of a frame is ready two cycles after the last step of its row 1, at least
 2W + h steps before its first term of R.
 
 Moment bank

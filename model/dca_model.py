@@ -325,11 +325,14 @@ def correlate(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
     return sums
 
 
-# Mean of BSE less SE over the first two rows of a frame, rounded to the
-# nearest integer with halves up.
+# Mean of BSE less SE over the first P columns of a frame's first two rows,
+# P the largest power of two not above W, rounded to the nearest integer
+# with halves up.
 def brightness_of(se, bse, width):
-    total = sum((bse[index] >> 2) - (se[index] >> 2) for index in range(2 * width))
-    return (2 * total + 2 * width) // (4 * width)
+    span = 1 << (width.bit_length() - 1)
+    total = sum((bse[row * width + x] >> 2) - (se[row * width + x] >> 2)
+                for row in (0, 1) for x in range(span))
+    return (2 * total + 2 * span) // (4 * span)
 
 
 def minimum_of(sums):

@@ -394,6 +394,12 @@ def test_brightness_of():
     assert dca.brightness_of(se, bse, width) == 31
     assert dca.brightness_of(bse, se, width) == -30
 
+    # only the first 16 columns of a 31-wide frame count
+    width = 31
+    se = [400] * (width * height)
+    bse = [400 + 4 * 30 if index % width < 16 else 0 for index in range(width * height)]
+    assert dca.brightness_of(se, bse, width) == 30
+
 
 # BSE at another gain and level than SE: the brightness offset of the
 # frame's first two rows lets its sums find the true lag, which they miss

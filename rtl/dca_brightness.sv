@@ -1,4 +1,4 @@
-// Brightness offset of BSE over SE: the rounded mean difference over the first two rows of a frame.
+// Brightness offset of BSE over SE: the rounded mean difference over the start of a frame's first two rows.
 module dca_brightness (
   input  logic              clk,
   input  logic              rst_n,
@@ -8,73 +8,74 @@ module dca_brightness (
   input  logic              top_first,    // and it is the frame's first
   input  logic              top_last,     // or the last of row 1
   input  logic              top_broken,   // the frame is broken by this step or before
+  input  logic [7:0]        column,
   input  logic [9:0]        step_se,
   input  logic [9:0]        step_bse,
   input  logic [8:0]        width,        // W of the scan
   output logic signed [8:0] brightness
 );
 
-  // TERMS
-  // Each pair adds 2 (bse - se + 255) + 1, so that the quotient by 4W is the
-  // mean difference plus 255, rounded with halves up.
-  logic [8:0] difference;
-  logic [9:0] term;
+  // SPAN
+  // The first P columns of each row count, P the largest power of two not
+  // above W, so that the mean is a shift.
+  logic [2:0] span_log;       // log2 P - 4
+
+  always_comb begin
+    span_log = 3'd0;
+    for (int i = 1; i <= 4; i++) begin
+      if (width[4+i]) begin
+        span_log = 3'(i);
+      end
+    end
+  end
+
+  logic take;
+
+  assign take = top_step & ((column >> (4 + span_log)) == 8'd0);
+
+  // SUM
+  // Each pair adds 2 (bse - se + 255) + 1, so that the sum over 2P pairs
+  // shifted right by log2 P + 2 is the mean difference plus 255, rounded
+  // with halves up.
+  logic [8:0]  difference;
+  logic [9:0]  term;
+  logic        sum_clk;
+  logic [18:0] total;
 
   assign difference = {1'b0, step_bse[9:2]} + {1'b0, ~step_se[9:2]};
   assign term       = {difference, 1'b1};
 
-  // SUM AND DIVISION
-  // The divisor starts at 4W shifted left by eight and halves on each of
-  // the nine restoring steps.
-  logic        dividing;
-  logic [3:0]  steps_left;
-  logic        sum_clk;
-  logic [18:0] total;
-  logic [18:0] divisor;
-  logic [19:0] remainder;
-  logic [8:0]  quotient;
-
-  assign remainder = {1'b0, total} - {1'b0, divisor};
-
   dca_clock_gate u_sum_gate (
     .clk     (clk),
-    .enable  (top_step | dividing),
+    .enable  (take),
     .scan_en (scan_en),
     .gclk    (sum_clk)
   );
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      total    <= '0;
-      divisor  <= '0;
-      quotient <= '0;
-    end else if (dividing) begin
-      if (!remainder[19]) begin
-        total <= remainder[18:0];
-      end
-      divisor  <= divisor >> 1;
-      quotient <= {quotient[7:0], ~remainder[19]};
+      total <= '0;
     end else begin
-      total   <= (top_first ? 19'd0 : total) + 19'(term);
-      divisor <= {width, 10'd0};
+      total <= (top_first ? 19'd0 : total) + 19'(term);
     end
   end
 
-  // CONTROL
-  // A frame broken in its first two rows leaves the offset as it was.
+  // OFFSET
+  // Taken a cycle after the last step of row 1, which may itself add a term.
+  // A frame broken within its first two rows leaves the offset as it was.
+  logic       finish;
+  logic [9:0] mean;
+
+  assign mean = 10'(total >> (6 + span_log));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dividing   <= 1'b0;
-      steps_left <= 4'd0;
+      finish     <= 1'b0;
       brightness <= 9'sd0;
-    end else if (top_last & ~top_broken) begin
-      dividing   <= 1'b1;
-      steps_left <= 4'd8;
-    end else if (dividing) begin
-      steps_left <= steps_left - 4'd1;
-      if (steps_left == 4'd0) begin
-        dividing   <= 1'b0;
-        brightness <= $signed(9'({1'b0, quotient[7:0], ~remainder[19]} - 10'd255));
+    end else begin
+      finish <= top_last & ~top_broken;
+      if (finish) begin
+        brightness <= $signed(9'(mean - 10'd255));
       end
     end
   end

@@ -73,6 +73,7 @@ module dca_correlator #(
       logic                 high_enable;
       logic                 high_clk;
       logic [HIGH_BITS-1:0] high;
+      logic [HIGH_BITS:0]   ripple;       // carry into each high bit
 
       // The absolute difference is the inverted or plain excess, and the 1
       // that the plain one lacks goes in as the adder's carry.
@@ -101,13 +102,22 @@ module dca_correlator #(
         .gclk    (high_clk)
       );
 
+      // The high bits count carries with a ripple incrementer, which has the
+      // whole cycle, rather than the lookahead adder that synthesis maps a
+      // plus to.
+      assign ripple[0] = 1'b1;
+
+      for (genvar i = 0; i < HIGH_BITS; i++) begin : g_ripple
+        assign ripple[i+1] = ripple[i] & high[i];
+      end
+
       always_ff @(posedge high_clk or negedge rst_n) begin
         if (!rst_n) begin
           high <= '0;
         end else if (clear) begin
           high <= '0;
         end else begin
-          high <= high + HIGH_BITS'(1);
+          high <= high ^ ripple[HIGH_BITS-1:0];
         end
       end
 

@@ -184,6 +184,7 @@ module dca_front_end #(
     .top_first  (top_first),
     .top_last   (top_last),
     .top_broken (top_broken),
+    .column     (column),
     .step_se    (step_se),
     .step_bse   (step_bse),
     .width      (scan_width),
