@@ -349,7 +349,7 @@ no part in the range checks.
      - ``OFFSET``
      - RW
      - 0
-     - [7:0] dx, [23:16] dy, signed, in 1/16 pixel, the offset for the next frame to leave registration. dx is limited to +-16 x (LAGS-1)/2 and dy to +-32; a write out of range is ignored whole.
+     - [7:0] dx, [23:16] dy, signed, in 1/16 pixel, the offset for the next frame to leave registration. The fit of each unbroken frame with H >= 5 replaces it, axis by axis, except on an axis where the frame has no distinct minimum (the specification's Subpixel fit). dx is limited to +-16 x (LAGS-1)/2 and dy to +-32; a write out of range is ignored whole.
    * - 0x14
      - ``FORGET``
      - RW
