@@ -391,27 +391,52 @@ def write_specs(case, specs, first=0):
 
 # BRIGHTNESS OFFSET
 
-# The model's frame close with named faults, to show that a case would catch
-# them. With no fault it must give the model's own commands.
+# The model with named faults, to show that a part would catch them. With no
+# fault it must give the model's own commands.
 class FaultyBlock(dca.Block):
     faults = frozenset()
 
     def reset(self):
-        kept = (getattr(self, 'brightness', 0), getattr(self, 'brightness_lag', (0, 0)))
+        kept = getattr(self, 'brightness', 0)
         super().reset()
+        self.earlier = 0
         if 'reset keeps' in self.faults:
-            self.brightness, self.brightness_lag = kept
+            self.brightness = kept
 
     def _end_scan(self):
         super()._end_scan()
         if 'flush clears' in self.faults:
             self.brightness = 0
-            self.brightness_lag = (0, 0)
 
-    def _moved(self, se):
+    def _take_step(self, se, bse):
+        rows_end = self.tail is None and self.y == 1 and self.x == self.scan_width - 1
+        before = self.brightness
+        super()._take_step(se, bse)
+        if not rows_end:
+            return
+        frame = self._input_frame()
+        if frame.broken and 'broken rows' not in self.faults:
+            return
+        self.earlier = before
+        self.brightness = self._brightness(frame)
+
+    def _brightness(self, frame):
+        if 'no brightness' in self.faults:
+            return 0
+        width = self.scan_width
+        span = 1 << (width.bit_length() - 1)
+        if 'whole width' in self.faults:
+            span = width
+        if 'sixteen columns' in self.faults:
+            span = dca.WIDTH_MIN
+        total = sum((frame.bse[row * width + x] >> 2) - (frame.se[row * width + x] >> 2)
+                    for row in (0, 1) for x in range(span))
+        return (2 * total + 2 * span) // (4 * span)
+
+    def _moved(self, se, brightness):
         moved = []
         for value in se:
-            top = (value >> 2) + self.brightness
+            top = (value >> 2) + brightness
             if top > 255:
                 top = top & 255 if 'wrap high' in self.faults else 255
             elif top < 0:
@@ -423,48 +448,36 @@ class FaultyBlock(dca.Block):
         frame = self.store[self.frame]
         width, height = self.scan_width, self.scan_height
         self.frames = (self.frames + 1) & dca.MASK32
-        fitted = height >= dca.FIT_HEIGHT_MIN and not frame.broken
-        counted = height >= dca.FIT_HEIGHT_MIN and frame.broken and bool(
-            self.faults & {'broken brightness', 'broken lag'})
-        if fitted or counted:
-            sums = dca.correlate(self._moved(frame.se), frame.bse, width, height, self.lags)
-            lag = dca.minimum_of(sums)
-            if 'no brightness' in self.faults:
-                brightness = 0
-            else:
-                source = lag if 'current lag' in self.faults else self.brightness_lag
-                brightness = dca.brightness_of(frame.se, frame.bse, width, height, self.lags, source)
-            if fitted:
-                exact = 'fraction on exact' not in self.faults
-                self.offset = dca.fit_sums(sums) if exact else fit_sums_any(sums)
-            if fitted or 'broken brightness' in self.faults:
-                self.brightness = brightness
-            if (fitted or 'broken lag' in self.faults) and 'lag held' not in self.faults:
-                self.brightness_lag = lag
+        if height >= dca.FIT_HEIGHT_MIN and not frame.broken:
+            brightness = getattr(self, 'earlier', 0) if 'late' in self.faults else self.brightness
+            sums = dca.correlate(self._moved(frame.se, brightness), frame.bse, width, height,
+                                 self.lags)
+            self.offset = fit_sums_with(sums, self.offset, self.faults)
         self.fill = False
         self.frame += 1
 
 
-# The fit as it was before an exact match was kept whole.
-def fit_line_any(line, centre):
+def fit_line_with(line, centre, faults):
     reach = len(line) // 2
-    if abs(centre) == reach:
-        return 16 * centre
-    low = line[centre - 1 + reach]
     middle = line[centre + reach]
-    high = line[centre + 1 + reach]
+    low = line[centre - 1 + reach] if centre > -reach else middle
+    high = line[centre + 1 + reach] if centre < reach else middle
+    num = low - high
     den = 2 * (low + high - 2 * middle)
     if den == 0:
+        return 16 * centre if 'flat written' in faults else None
+    if abs(centre) == reach or (middle == 0 and 'fraction on exact' not in faults):
         return 16 * centre
-    fraction = 16 * abs(low - high) // den
-    return 16 * centre + (fraction if low >= high else -fraction)
+    fraction = 16 * abs(num) // den
+    return 16 * centre + (fraction if num >= 0 else -fraction)
 
 
-def fit_sums_any(sums):
+def fit_sums_with(sums, previous, faults):
     reach = len(sums[0]) // 2
     k, j = dca.minimum_of(sums)
     column = [row[k + reach] for row in sums]
-    return fit_line_any(sums[j + dca.VERTICAL_REACH], k), fit_line_any(column, j)
+    fitted = (fit_line_with(sums[j + dca.VERTICAL_REACH], k, faults), fit_line_with(column, j, faults))
+    return tuple(old if new is None else new for new, old in zip(fitted, previous))
 
 
 def command_lines(lines):
@@ -472,10 +485,12 @@ def command_lines(lines):
 
 
 # Runs `part` on the case and then on copies whose model carries each fault.
-# Every fault must change some command, and the copy without one none.
-def catches(case, part, faults):
+# Every fault in `faults` must change some command, and the copy without one
+# none. The faults in `unseen` act only on o of a frame that is not fitted,
+# so they must change nothing.
+def catches(case, part, faults, unseen=()):
     twins = []
-    for fault in [()] + list(faults):
+    for fault in [()] + list(faults) + list(unseen):
         twin = copy.deepcopy(case)
         twin.block.__class__ = FaultyBlock
         twin.block.faults = frozenset(fault)
@@ -489,10 +504,10 @@ def catches(case, part, faults):
             same = command_lines(twin.lines[start:]) == expected
         except dca.ModelError:
             same = False
-        if same == bool(fault):
-            raise dca.ModelError('%s: %s' % (case.name, (
-                'the model with %s gives the same commands' % ' and '.join(fault)) if fault
-                else 'the model copy differs from the model'))
+        if same == (fault in faults):
+            raise dca.ModelError('%s: the model %s %s the commands' % (
+                case.name, 'with ' + ' and '.join(fault) if fault else 'copy',
+                'keeps' if same else 'changes'))
 
 
 def blurred(line, kernel):
@@ -520,19 +535,27 @@ def smooth_texture(rng, width, height, ramp=(0, 0), mean=500, spread=100, sigma=
     return value
 
 
-# BSE is the SE texture moved by a whole-pixel shift, at another gain and level.
-def texture_frame(rng, width, height, shift, gain, level, ramp=(0, 0), mean=500):
+# BSE is the SE texture moved by a shift of whole pixels and `fraction` of a
+# pixel to the right, at another gain and level, and `step` codes brighter
+# from column `step_column` on.
+def texture_frame(rng, width, height, shift, gain, level, ramp=(0, 0), mean=500, step=0,
+                  step_column=None, fraction=0.0):
     value = smooth_texture(rng, width, height, ramp, mean)
     sx, sy = shift
     se = [clip(value(x, y)) for y in range(height) for x in range(width)]
-    bse = [clip(gain * value(x - sx, y - sy) + level) for y in range(height) for x in range(width)]
+    bse = []
+    for y in range(height):
+        for x in range(width):
+            moved = (1 - fraction) * value(x - sx, y - sy) + fraction * value(x - sx - 1, y - sy)
+            raised = step if step_column is not None and x >= step_column else 0
+            bse.append(clip(gain * moved + level + raised))
     return se, bse
 
 
 # Sends a scan frame by frame and reads OFFSET a row into the next frame,
 # long before that frame's fit. `frames` holds (se, bse, pairs) for each.
-# Returns for each frame the brightness offset that its sums took, the lag
-# pair that they found, the lag pair of the plain sums (no offset), and
+# Returns for each frame its own brightness offset, the lag pair that the
+# corrected sums found, the lag pair of the plain sums (no offset), and
 # OFFSET after the frame.
 Found = collections.namedtuple('Found', 'brightness corrected plain offset')
 
@@ -540,10 +563,10 @@ Found = collections.namedtuple('Found', 'brightness corrected plain offset')
 def send_frames(case, frames, width):
     found = []
     for number, (se, bse, pairs) in enumerate(frames):
-        brightness = case.block.brightness
         ahead = frames[number + 1][2][:width] if number + 1 < len(frames) else []
         case.send(pairs[width if number else 0:] + ahead)
         height = len(se) // width
+        brightness = dca.brightness_of(se, bse, width)
         corrected = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, brightness))
         plain = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, 0))
         found.append(Found(brightness, corrected, plain, case.block.offset))
@@ -563,24 +586,42 @@ def texture_layout(rng, width, height, frames, classes):
     return layout
 
 
-# A scan of texture frames, each with its own shift, with contacts on every
-# frame but the first. On the frames `checked` (all but the first unless
-# given) the corrected sums must find the shift and the plain sums miss it.
-def texture_scan(case, rng, width, height, shifts, gain, level, classes, ramp=(0, 0), mean=500,
-                 checked=None):
+def texture_frames(rng, width, height, shifts, gain, levels, ramp=(0, 0), mean=500, step=0,
+                   fraction=0.0):
     frames = []
-    for shift in shifts:
-        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp, mean)
+    span = 1 << (width.bit_length() - 1)
+    for shift, level in zip(shifts, levels):
+        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp, mean, step, span,
+                                fraction)
         frames.append((se, bse, raster(se, bse, width)))
-    case.note('%d texture frames of %d x %d at %d codes, BSE %.1f x SE %+d codes, shifts %s' % (
-        len(shifts), width, height, mean, gain, level, ' '.join('(%d, %d)' % s for s in shifts)))
+    return frames
+
+
+def check_shifts(case, found, shifts, checked, plain_misses=True):
+    for number in checked:
+        frame = found[number]
+        if frame.corrected != shifts[number] or (plain_misses and frame.plain == shifts[number]):
+            raise dca.ModelError('%s: shift %s of frame %d found as %s with o = %d and as %s '
+                                 'without' % (case.name, shifts[number], number, frame.corrected,
+                                              frame.brightness, frame.plain))
+
+
+# A scan of texture frames, each with its own shift and BSE level, with
+# contacts on every frame but the first. On the frames `checked` (all but
+# the first unless given) the corrected sums must find the shift, and unless
+# told otherwise the plain sums must miss it.
+def texture_scan(case, rng, width, height, shifts, gain, levels, classes, ramp=(0, 0), mean=500,
+                 checked=None, step=0, plain_misses=True, fraction=0.0):
+    levels = levels if isinstance(levels, (list, tuple)) else [levels] * len(shifts)
+    frames = texture_frames(rng, width, height, shifts, gain, levels, ramp, mean, step, fraction)
+    case.note('%d texture frames of %d x %d at %d codes, BSE %.1f x SE, levels %s%s, shifts %s%s' % (
+        len(shifts), width, height, mean, gain, ' '.join('%+d' % level for level in levels),
+        ', %+d codes from column %d' % (step, 1 << (width.bit_length() - 1)) if step else '',
+        ' '.join('(%d, %d)' % s for s in shifts), ' and %.2f pixel' % fraction if fraction else ''))
     case.scan(texture_layout(rng, width, height, len(shifts), classes).entries())
     found = send_frames(case, frames, width)
-    checked = range(1, len(shifts)) if checked is None else checked
-    for shift, frame in [(shifts[number], found[number]) for number in checked]:
-        if frame.corrected != shift or frame.plain == shift:
-            raise dca.ModelError('%s: shift %s found as %s with o = %d and as %s without' % (
-                case.name, shift, frame.corrected, frame.brightness, frame.plain))
+    check_shifts(case, found, shifts, range(1, len(shifts)) if checked is None else checked,
+                 plain_misses)
     return found
 
 
@@ -609,107 +650,155 @@ def clamp_scans(case, seed, classes):
                 case.name, shift, [frame.corrected for frame in found]))
 
 
-# The shift changes after frame 2. Frame 3's offset is taken at frame 2's
-# lag pair, and the ramps make the mean difference depend on the pair.
+# The shift changes after frame 2 and the level after frame 3. The ramps add
+# the shift to the difference of rows 0 and 1, so every change moves o and a
+# frame that took the o of the frame before would fit another offset.
 def lag_change_scan(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
     shifts = [(1, 1)] * 3 + [(-1, -1)] * 3
     case.geometry(width, height)
-    texture_scan(case, rng, width, height, shifts, 1.0, -100, classes, ramp=(10, 10), checked=(2, 3, 5))
+    texture_scan(case, rng, width, height, shifts, 1.0, [-100] * 4 + [100] * 2, classes,
+                 ramp=(4, 4), checked=(2, 3, 5))
 
 
-# Random frames of 16 columns, BSE the same frame moved by a whole pixel. A
-# frame whose sums take o = 0 matches at its shift exactly and must fit it
-# with no fraction. The frame after a new shift takes an offset found at the
-# old shift's lag pair, so it is left to the model.
+# Random frames of 16 columns, BSE the same frame moved by a whole pixel,
+# drawn again until o = 0. Each frame then matches at its shift exactly and
+# must fit it with no fraction.
 def exact_scans(case, seed):
     rng = random.Random(seed)
     width = dca.WIDTH_MIN
     reach = dca.reach_of(case.lags)
     shifts = [(1, 0), (-1, 1), (0, -1), (reach - 1, 1), (1 - reach, -1)]
-    exact = 0
     fractions = 0
     for height in range(dca.FIT_HEIGHT_MIN, 9):
         size = width * height
         frames = []
         for shift in shifts:
             for _ in range(3):
-                se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)]
-                bse = displaced(se, width, height, *shift)
+                while True:
+                    se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)]
+                    bse = displaced(se, width, height, *shift)
+                    if dca.brightness_of(se, bse, width) == 0:
+                        break
                 frames.append((se, bse, raster(se, bse, width)))
-        case.note('%d random frames of %d x %d, three for each shift of %s' % (
+        case.note('%d random frames of %d x %d with o = 0, three for each shift of %s' % (
             len(frames), width, height, ' '.join('(%d, %d)' % shift for shift in shifts)))
         case.geometry(width, height)
         case.scan(Layout(width, height, len(frames)).entries())
         found = send_frames(case, frames, width)
         for number, frame in enumerate(found):
-            if frame.brightness:
-                continue
             shift = shifts[number // 3]
             if frame.offset != (16 * shift[0], 16 * shift[1]):
                 raise dca.ModelError('%s: exact shift %s fitted as %s' % (case.name, shift, frame.offset))
             se, bse, _ = frames[number]
-            exact += 1
-            fractions += fit_sums_any(dca.correlate(se, bse, width, height, case.lags)) != frame.offset
+            sums = dca.correlate(se, bse, width, height, case.lags)
+            fractions += fit_sums_with(sums, frame.offset, {'fraction on exact'}) != frame.offset
     if fractions < 3:
-        raise dca.ModelError('%s: %d of %d exact frames would fit a fraction' % (case.name, fractions, exact))
-    case.note('%d exact frames, %d of them with a fraction from the neighbour sums' % (exact, fractions))
+        raise dca.ModelError('%s: %d exact frames would fit a fraction' % (case.name, fractions))
+    case.note('%d exact frames would fit a fraction from the neighbour sums' % fractions)
 
 
-def shifted_frames(rng, width, height, shifts, gain, level, ramp):
-    frames = []
-    for shift in shifts:
-        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp)
-        frames.append((se, bse, raster(se, bse, width)))
-    return frames
+# A flat frame between texture frames has no detail on either axis, so
+# OFFSET keeps the fit of the frame before it and registers the frame after.
+def flat_scan(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shift = (1, -1)
+    case.geometry(width, height)
+    frames = texture_frames(rng, width, height, [shift] * 4, 1.0, [-100] * 4)
+    se = [400] * (width * height)
+    bse = [300] * (width * height)
+    frames.insert(2, (se, bse, raster(se, bse, width)))
+    case.note('5 frames of %d x %d, frame 2 flat (SE 400, BSE 300), the rest texture at %s' % (
+        width, height, shift))
+    case.scan(texture_layout(rng, width, height, 5, classes).entries())
+    found = send_frames(case, frames, width)
+    if found[2].offset != found[1].offset or 0 in found[1].offset:
+        raise dca.ModelError('%s: OFFSET %s after the flat frame, %s before' % (
+            case.name, found[2].offset, found[1].offset))
+    check_shifts(case, found, [shift] * 5, (1, 3, 4), plain_misses=False)
 
 
-# Frame 2 of the first scan lies at another shift and is broken by start of
-# line in row H-2, after R, so its sums are complete. The steep ramp makes an
-# offset taken at the wrong lag pair 12 codes off, so neither the broken
-# frame's offset nor its lag pair may be taken. The second scan starts from
-# the first one's offset and is flushed 100 pairs into frame 3, which is
-# padded and broken. The third starts from frame 2 of the second.
+# SE and BSE vary along one axis only, so the other axis has no distinct
+# minimum and keeps OFFSET. Vertical stripes (frame 2) fit dx and keep dy,
+# horizontal stripes (frame 3) fit dy and keep dx.
+def striped_frame(rng, width, height, across, shift, level):
+    count = width if across else height
+    profile = [rng.randint(300, 700) for _ in range(count)]
+    se = [profile[x if across else y] for y in range(height) for x in range(width)]
+    bse = [clip(value + level) for value in displaced(se, width, height, *shift)]
+    return se, bse, raster(se, bse, width)
+
+
+def stripe_scan(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    case.geometry(width, height)
+    frames = texture_frames(rng, width, height, [(1, 1)] * 2, 1.0, [-60] * 2)
+    frames.append(striped_frame(rng, width, height, True, (-1, 0), -60))
+    frames.append(striped_frame(rng, width, height, False, (0, -1), -60))
+    frames += texture_frames(rng, width, height, [(1, 1)], 1.0, [-60])
+    case.note('5 frames of %d x %d, BSE 60 codes darker: texture at (1, 1), vertical stripes at '
+              '(-1, 0), horizontal stripes at (0, -1), texture at (1, 1)' % (width, height))
+    case.scan(texture_layout(rng, width, height, 5, classes).entries())
+    found = send_frames(case, frames, width)
+    kept = (found[2].offset[1] == found[1].offset[1], found[3].offset[0] == found[2].offset[0])
+    fitted = (round(found[2].offset[0] / 16), round(found[3].offset[1] / 16))
+    if kept != (True, True) or fitted != (-1, -1) or 0 in found[1].offset:
+        raise dca.ModelError('%s: stripes left OFFSET at %s' % (
+            case.name, [frame.offset for frame in found]))
+
+
+# At widths that are not powers of two, BSE is brighter in the columns past
+# P, which o must leave out. The level changes from frame to frame, and the
+# shift has a fraction that o moves.
+def width_scans(case, seed, classes):
+    rng = random.Random(seed)
+    height = 16
+    for width, shift in ((48, (1, 0)), (200, (-1, 1))):
+        case.geometry(width, height)
+        texture_scan(case, rng, width, height, [shift] * 4, 1.0, [-100, 100] * 2, classes, step=40,
+                     plain_misses=False, fraction=0.3)
+
+
+# Scan 1 has frame 2 broken by start of frame in its row 1 and frame 4 broken
+# by start of line in row H-2, and the level changes across each. The frame
+# after each takes its own o. Scan 2 is flushed in row 1 of frame 3, and
+# scan 3 starts at another level.
 def broken_brightness_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
-    shift, ramp = (1, 0), (16, 0)
+    shift, ramp = (1, 0), (4, 0)
     case.geometry(width, height)
 
-    frames = shifted_frames(rng, width, height, [shift] * 5, 1.0, -100, ramp)
-    se, bse = texture_frame(rng, width, height, (-2, 0), 1.0, -100, ramp)
-    pairs = raster(se, bse, width)
+    levels = [-100, -100, 100, 100, -40, -40]
+    frames = texture_frames(rng, width, height, [shift] * 6, 1.0, levels, ramp)
+    frames[2] = frames[2][:2] + (frames[2][2][:width + 5],)
+    pairs = list(frames[4][2])
     error = (height - 2) * width + 5
     pairs[error] = (pairs[error][0], dca.TUSER_SOL)
-    frames[2] = (se, bse, pairs)
-    case.note('scan of 5 texture frames of %d x %d, BSE 100 codes darker, frame 2 at (-2, 0) '
-              'and broken in row %d' % (width, height, height - 2))
-    case.scan(texture_layout(rng, width, height, 5, classes).entries())
+    frames[4] = frames[4][:2] + (pairs,)
+    case.note('scan of 6 texture frames of %d x %d, levels %s, frame 2 broken by start of frame '
+              'in row 1, frame 4 by start of line in row %d' % (
+                  width, height, ' '.join('%+d' % level for level in levels), height - 2))
+    case.scan(texture_layout(rng, width, height, 6, classes).entries())
     found = send_frames(case, frames, width)
     case.regr(dca.REG_STATUS)
     case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
-    if [frame.corrected for frame in found[3:]] != [shift] * 2:
-        raise dca.ModelError('%s: frames after the broken one found %s' % (case.name, found[3:]))
+    check_shifts(case, found, [shift] * 6, (1, 3, 5))
 
-    frames = shifted_frames(rng, width, height, [shift] * 4, 1.0, -100, ramp)
-    frames[3] = frames[3][:2] + (frames[3][2][:100],)
-    case.note('scan of 3 texture frames and 100 pairs, ended by a flush')
+    frames = texture_frames(rng, width, height, [shift] * 4, 1.0, [-100] * 4, ramp)
+    frames[3] = frames[3][:2] + (frames[3][2][:width + 8],)
+    case.note('scan of 3 texture frames, level -100, and %d pairs, ended by a flush' % (width + 8))
     case.scan(texture_layout(rng, width, height, 4, classes).entries())
-    found = send_frames(case, frames, width)
-    if found[0].corrected != shift or found[0].plain == shift:
-        raise dca.ModelError('%s: first frame after a flush found %s' % (case.name, found[0]))
+    send_frames(case, frames, width)
 
-    frames = shifted_frames(rng, width, height, [shift] * 2, 1.0, -100, ramp)
-    case.note('scan of 2 texture frames')
-    case.scan(texture_layout(rng, width, height, 2, classes).entries())
-    found = send_frames(case, frames, width)
-    if found[0].corrected != shift or found[0].plain == shift:
-        raise dca.ModelError('%s: first frame after a padded frame found %s' % (case.name, found[0]))
+    texture_scan(case, rng, width, height, [shift] * 2, 1.0, 100, classes, ramp, checked=(0, 1))
 
 
-# A reset between two scans of the same texture. The first frame after it
-# takes no offset and must miss the shift, as the plain sums do.
+# A reset between two scans at different levels. The first frame after it
+# takes its own o and must find the shift that the plain sums miss.
 def reset_brightness_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
@@ -721,9 +810,7 @@ def reset_brightness_scans(case, seed, classes):
     case.reset()
     case.regr(dca.REG_OFFSET)
     case.geometry(width, height)
-    found = texture_scan(case, rng, width, height, [shift] * 3, 1.0, 200, classes, ramp, checked=(2,))
-    if found[0].brightness or found[0].corrected == shift:
-        raise dca.ModelError('%s: first frame after reset found %s' % (case.name, found[0]))
+    texture_scan(case, rng, width, height, [shift] * 3, 1.0, -100, classes, ramp, checked=(0, 2))
 
 
 # WORKLOAD
@@ -1191,11 +1278,17 @@ def case_offsets(lags):
     case.read_counters()
 
     case.offset(0, 0)
-    catches(case, lambda run: gain_scans(run, 1313, len(specs)), [('no brightness',)])
+    catches(case, lambda run: gain_scans(run, 1313, len(specs)),
+            [('no brightness',), ('sixteen columns',)])
     catches(case, lambda run: clamp_scans(run, 1314, len(specs)), [('wrap high',), ('wrap low',)])
-    catches(case, lambda run: lag_change_scan(run, 1315, len(specs)), [('current lag',), ('lag held',)])
+    catches(case, lambda run: lag_change_scan(run, 1315, len(specs)), [('late',)])
     case.read_counters()
     catches(case, lambda run: exact_scans(run, 1316), [('fraction on exact',)])
+    case.read_counters()
+    catches(case, lambda run: flat_scan(run, 1319, len(specs)), [('flat written',)])
+    catches(case, lambda run: stripe_scan(run, 1320, len(specs)), [('flat written',)])
+    catches(case, lambda run: width_scans(run, 1321, len(specs)),
+            [('whole width',), ('sixteen columns',)])
     case.read_counters()
     case.end()
     return case
@@ -1328,7 +1421,7 @@ def case_flush(lags):
     broken_tail_scans(case, rng, len(specs), lags)
     case.read_counters()
     catches(case, lambda run: broken_brightness_scans(run, 1317, len(specs)),
-            [('broken brightness',), ('broken lag',), ('flush clears',)])
+            [('late',)], unseen=[('broken rows',), ('flush clears',)])
     case.read_counters()
     case.end()
     return case
@@ -1775,7 +1868,8 @@ def case_resets(lags):
     for class_id in range(2):
         case.read_class(class_id)
 
-    catches(case, lambda run: reset_brightness_scans(run, 1318, len(specs)), [('reset keeps',)])
+    catches(case, lambda run: reset_brightness_scans(run, 1318, len(specs)), [('late',)],
+            unseen=[('reset keeps',)])
     case.read_counters()
     for class_id in range(2):
         case.read_class(class_id)
