@@ -138,7 +138,9 @@ neighbours of the minimum on either axis differ only by terms at the edges
 of R, and the fit gives no fraction (step 4 of the fit).
 
 Absolute differences need no multiplier and keep each sum within 32 bits,
-so a step costs 5 ``LAGS`` subtractions and accumulations. Squared
+so a step costs 5 ``LAGS`` subtractions and accumulations. Each sum keeps
+its low 10 bits in registers clocked on every step of R and counts their
+carries into the high 22 bits, which are clocked only on a carry. Squared
 differences would cost about 6,700 um2 a lag pair against 3,500 um2 before
 scan (Yosys with the flow's ABC script, 40-bit against 32-bit sums), 79,000
 um2 more at ``LAGS`` 5, which the frozen outline does not have. Near the
@@ -150,30 +152,35 @@ Brightness offset. Absolute differences cannot tell a brightness difference
 between the detectors from an edge. Where BSE is darker or brighter than SE
 by about the contrast of the texture, every lag sums to nearly the same
 total, and a gain other than 1 does the same through the mean level. The
-correlator therefore takes out the mean difference of the start of the
-frame's own first two rows, which have arrived before the first term of R:
+correlator therefore takes out the mean difference that it measured on the
+frame before, over a block at its start:
 
-* P = the largest power of two not above W (16 to 256)
-* S = sum over y = 0, 1 and x = 0 .. P-1 of (bse8(x, y) - se8(x, y))
-* o = floor(S / 2P + 1/2)
+* P and Q = the largest powers of two not above W and min(H / 2, 64)
+* S = sum over y = 0 .. Q-1 and x = 0 .. P-1 of (bse8(x, y) - se8(x, y))
+* o = floor(S / PQ + 1/2), applied to the sums of the next frame
 
-P makes the mean a shift, and keeps at least half of each row.
+The block is taken at lag (0, 0). Over Q rows the content that a
+displacement moves in and out of the block is small against the block, so
+the measure hardly depends on the displacement (a frame of horizontal
+wires 4 rows wide, moved 2 rows, gives o = 0), and P and Q make the mean a
+shift that is made while the frame's later rows pass. o is 0 after reset,
+is kept over flushes and geometry writes, and a frame broken within its
+first Q rows leaves it as it was. A change of level between the detectors
+therefore registers one frame late, and the first frame after reset is
+correlated without the correction.
 
-o is 0 after reset. A frame that is broken within its first two rows (by a
-marker error or by the padding of a flush) keeps the o of the frame before,
-and a frame broken later keeps its own. The rows are taken at lag (0, 0), so
-on a texture displaced by whole pixels S also holds the texture's own
-differences across the displacement. These are small against the
-differences at a wrong lag and do not move the minimum, but with o not 0 the
-true lag's sum is not 0 and the fraction of an exact match can differ from 0
-on a frame of few pixels. On 64 x 64 frames of a smooth texture (500 +- 100
-codes, correlated over about 2 pixels) with BSE at 0.5 to 1.3 times SE and
-up to 200 codes apart, the reference model's corrected sums found the true
-whole-pixel lag in every frame of each of ten cases, against 1 to 4 of 30
-without the correction wherever the means differ. Only the mean is taken
-out, so on small frames (under about 32 x 16) a gain far from 1 can still
-move the minimum, pixels clipped at 0 or 1023 bias o, and a texture whose
-contrast is reversed between the detectors is not registered.
+On 64 x 64 frames of a smooth texture (500 +- 100 codes, correlated over
+about 2 pixels) with BSE at 0.5 to 1.3 times SE and up to 200 codes apart,
+the corrected sums found the true whole-pixel lag in every frame (reference
+model, 30 frames a case), against 1 to 4 of 30 without the correction
+wherever the means differ. With equal detectors o is the sampling noise of
+the block: on uniform random frames of W 16 to 28 and H 5 to 24 the fit
+found the nearest whole pixel in 300 of 300 frames at ``LAGS`` 5 and 297
+of 300 at ``LAGS`` 15, and 14 and 49 of them were not exact, where o = 0
+gives every one exact. Only the mean is taken out, so on small frames
+(under about 32 x 16) a gain far from 1 can still move the minimum, pixels
+clipped at 0 or 1023 bias o, and a texture whose contrast is reversed
+between the detectors is not registered.
 
 Each sum is an unsigned 32-bit integer. A term is at most 255 and a sum has
 at most 252 x 65,531 terms, so it stays below 4.212e9 < 2^32.
@@ -207,9 +214,11 @@ the last input step of frame f, which is 2W + h steps after the last term
 and at least two cycles after the write for every W >= 16 and ``LAGS`` <= 15
 (the narrowest case is W = 16 at ``LAGS`` 15). The offset found on frame f
 is therefore used for all of frame f+1. Frame 0 of the first scan after
-reset uses ``OFFSET`` as reset or as software wrote it. The brightness offset
-of a frame is ready two cycles after the last step of its row 1, at least
-2W + h steps before its first term of R.
+reset uses ``OFFSET`` as reset or as software wrote it. The brightness
+offset measured on a frame is ready at most 16 cycles after the last step of
+its row Q - 1, within the frame's remaining H - Q >= Q rows, and takes
+effect at the first step of row 1 of the next frame, after the frame's last
+term and before the next frame's first.
 
 Moment bank
 ~~~~~~~~~~~

@@ -325,14 +325,19 @@ def correlate(se, bse, width, height, lags=LAGS_DEFAULT, brightness=0):
     return sums
 
 
-# Mean of BSE less SE over the first P columns of a frame's first two rows,
-# P the largest power of two not above W, rounded to the nearest integer
-# with halves up.
-def brightness_of(se, bse, width):
-    span = 1 << (width.bit_length() - 1)
+# Mean of BSE less SE over the first P columns of the first Q rows of a
+# frame, P and Q the largest powers of two not above W and min(H / 2, 64),
+# rounded to the nearest integer with halves up.
+def brightness_span(width, height):
+    return 1 << (width.bit_length() - 1), 1 << (min(height // 2, 64).bit_length() - 1)
+
+
+def brightness_of(se, bse, width, height):
+    columns, rows = brightness_span(width, height)
     total = sum((bse[row * width + x] >> 2) - (se[row * width + x] >> 2)
-                for row in (0, 1) for x in range(span))
-    return (2 * total + 2 * span) // (4 * span)
+                for row in range(rows) for x in range(columns))
+    count = columns * rows
+    return (2 * total + count) // (2 * count)
 
 
 def minimum_of(sums):
@@ -403,6 +408,7 @@ class Block:
         self.height = 256
         self.offset = (0, 0)
         self.brightness = 0
+        self.next_brightness = 0
         self.forget = FORGET_RESET
         self.min_count = MIN_COUNT_RESET
         self.class_index = 0
@@ -545,10 +551,15 @@ class Block:
         if self.tail is not None:
             self.tail -= 1
             return
-        # the brightness offset of the frame, from its first two rows
+        # the brightness offset of the frame, from its first rows, for the
+        # frames after it
         frame = self._input_frame()
-        if self.y == 1 and self.x == self.scan_width - 1 and not frame.broken:
-            self.brightness = brightness_of(frame.se, frame.bse, self.scan_width)
+        _, rows = brightness_span(self.scan_width, self.scan_height)
+        if self.y == rows - 1 and self.x == self.scan_width - 1 and not frame.broken:
+            self.next_brightness = brightness_of(frame.se, frame.bse, self.scan_width,
+                                                 self.scan_height)
+        if self.y == 1 and self.x == 0:
+            self.brightness = self.next_brightness
 
         self.x += 1
         if self.x == self.scan_width:

@@ -388,31 +388,40 @@ def test_brightness_of():
     width, height = 16, 6
     se = [400] * (width * height)
     bse = [400 + 4 * 30] * (width * height)
-    assert dca.brightness_of(se, bse, width) == 30
+    assert dca.brightness_of(se, bse, width, height) == 30
     bse[width + 2] += 4 * 16
-    bse[2 * width + 2] += 4 * 100
-    assert dca.brightness_of(se, bse, width) == 31
-    assert dca.brightness_of(bse, se, width) == -30
+    bse[4 * width + 2] += 4 * 100
+    assert dca.brightness_of(se, bse, width, height) == 31
+    assert dca.brightness_of(bse, se, width, height) == -30
 
-    # only the first 16 columns of a 31-wide frame count
-    width = 31
+    # only the first 16 columns of a 31-wide frame and its first 64 rows count
+    width, height = 31, 140
     se = [400] * (width * height)
-    bse = [400 + 4 * 30 if index % width < 16 else 0 for index in range(width * height)]
-    assert dca.brightness_of(se, bse, width) == 30
+    bse = [400 + 4 * 30 if index % width < 16 and index < 64 * width else 0
+           for index in range(width * height)]
+    assert dca.brightness_of(se, bse, width, height) == 30
+
+    # and only the first 2 of 5 rows
+    width, height = 16, 5
+    se = [400] * (width * height)
+    bse = [400 + 4 * 30 if index < 2 * width else 0 for index in range(width * height)]
+    assert dca.brightness_of(se, bse, width, height) == 30
 
 
-# BSE at another gain and level than SE: the brightness offset of the
-# frame's first two rows lets its sums find the true lag, which they miss
+# BSE at another gain and level than SE: the brightness offset found on one
+# frame lets the next frame's sums find the true lag, which they miss
 # without it.
 @pytest.mark.parametrize('gain, offset', [(1.0, -100), (1.0, 200), (0.5, 0), (0.8, -50), (1.3, 0)])
 def test_brightness_offset_taken_out(gain, offset):
     width, height = 48, 24
     rng = random.Random(int(100 * gain) + offset)
-    canvas = smooth_canvas(rng, width + 8, height + 8)
-    se, bse = detector_pair(canvas, width, height, 1, -1, gain, offset)
-    brightness = dca.brightness_of(se, bse, width)
-    assert dca.minimum_of(dca.correlate(se, bse, width, height, 5, brightness)) == (1, -1)
-    assert dca.minimum_of(dca.correlate(se, bse, width, height, 5)) != (1, -1)
+    frames = []
+    for _ in range(2):
+        canvas = smooth_canvas(rng, width + 8, height + 8)
+        frames.append(detector_pair(canvas, width, height, 1, -1, gain, offset))
+    brightness = dca.brightness_of(*frames[0], width, height)
+    assert dca.minimum_of(dca.correlate(*frames[1], width, height, 5, brightness)) == (1, -1)
+    assert dca.minimum_of(dca.correlate(*frames[1], width, height, 5)) != (1, -1)
 
 
 # A frame with no detail on an axis keeps that axis of the offset.

@@ -65,9 +65,13 @@ module dca_correlator #(
 
     for (genvar p = 0; p < LAGS; p++) begin : g_position
       logic [7:0]           partner;
-      logic [8:0]           excess;       // se - partner - 1, plus 256
+      logic [7:0]           inverse;      // ~partner
+      logic [8:0]           excess_carry;
+      logic [7:0]           excess;       // se - partner - 1, modulo 256
       logic [7:0]           distance;     // |se - partner|, less 1 where se > partner
-      logic [LOW_BITS:0]    low_next;
+      logic [LOW_BITS-1:0]  base;         // low, or 0 at the first term
+      logic [LOW_BITS:0]    low_carry;
+      logic [LOW_BITS-1:0]  low_next;
       logic [LOW_BITS-1:0]  low;
       logic                 carry;
       logic                 high_enable;
@@ -75,21 +79,45 @@ module dca_correlator #(
       logic [HIGH_BITS-1:0] high;
       logic [HIGH_BITS:0]   ripple;       // carry into each high bit
 
-      // The absolute difference is the inverted or plain excess, and the 1
-      // that the plain one lacks goes in as the adder's carry.
-      assign partner  = window[(5*p+j)*10+2 +: 8];
-      assign excess   = {1'b0, se_top} + {1'b0, ~partner};
-      assign distance = excess[7:0] ^ {8{~excess[8]}};
-      assign low_next = {1'b0, first ? LOW_BITS'(0) : low} + (LOW_BITS+1)'(distance)
-                        + (LOW_BITS+1)'(excess[8]);
+      // DIFFERENCE AND LOW SUM
+      // Both adders are written out as ripple-carry chains, which have the
+      // cycle: the flow maps a plus to a Kogge-Stone adder, and for these
+      // short adders that took about 14,000 um2 more over all lag pairs. The
+      // absolute difference is the inverted or plain excess, and the 1 that
+      // the plain one lacks goes in as the low sum's carry.
+      assign partner         = window[(5*p+j)*10+2 +: 8];
+      assign inverse         = ~partner;
+      assign excess_carry[0] = 1'b0;
+
+      for (genvar i = 0; i < 8; i++) begin : g_excess
+        assign excess[i]         = se_top[i] ^ inverse[i] ^ excess_carry[i];
+        assign excess_carry[i+1] = (se_top[i] & inverse[i]) | (excess_carry[i] & (se_top[i] ^ inverse[i]));
+      end
+
+      assign distance     = excess ^ {8{~excess_carry[8]}};
+      assign base         = first ? LOW_BITS'(0) : low;
+      assign low_carry[0] = excess_carry[8];
+
+      for (genvar i = 0; i < LOW_BITS; i++) begin : g_low
+        logic addend;
+
+        if (i < 8) begin : g_term
+          assign addend = distance[i];
+        end else begin : g_pad
+          assign addend = 1'b0;
+        end
+
+        assign low_next[i]    = base[i] ^ addend ^ low_carry[i];
+        assign low_carry[i+1] = (base[i] & addend) | (low_carry[i] & (base[i] ^ addend));
+      end
 
       always_ff @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
           low   <= '0;
           carry <= 1'b0;
         end else begin
-          low   <= low_next[LOW_BITS-1:0];
-          carry <= low_next[LOW_BITS];
+          low   <= low_next;
+          carry <= low_carry[LOW_BITS];
         end
       end
 

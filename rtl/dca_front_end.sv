@@ -112,11 +112,12 @@ module dca_front_end #(
   logic        fit_keep_dy;
   logic [7:0]  fit_dx;
   logic [7:0]  fit_dy;
-  logic        top_step;
-  logic        top_first;
-  logic        top_last;
-  logic        top_broken;
+  logic        frame_step;
+  logic [15:0] frame_row;
+  logic        frame_column_last;
+  logic        frame_broken_now;
   logic [8:0]  scan_width;
+  logic [15:0] scan_height;
 
   dca_join #(
     .LAGS (LAGS)
@@ -151,11 +152,12 @@ module dca_front_end #(
     .fit_dx       (fit_dx),
     .fit_dy       (fit_dy),
     .frame_broken (frame_broken),
-    .top_step     (top_step),
-    .top_first    (top_first),
-    .top_last     (top_last),
-    .top_broken   (top_broken),
-    .scan_width   (scan_width),
+    .frame_step        (frame_step),
+    .frame_row         (frame_row),
+    .frame_column_last (frame_column_last),
+    .frame_broken_now  (frame_broken_now),
+    .scan_width        (scan_width),
+    .scan_height       (scan_height),
     .step         (step),
     .column       (column),
     .step_se      (step_se),
@@ -177,18 +179,19 @@ module dca_front_end #(
   logic signed [8:0] brightness;
 
   dca_brightness u_brightness (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .top_step   (top_step),
-    .top_first  (top_first),
-    .top_last   (top_last),
-    .top_broken (top_broken),
-    .column     (column),
-    .step_se    (step_se),
-    .step_bse   (step_bse),
-    .width      (scan_width),
-    .brightness (brightness)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .frame_step   (frame_step),
+    .column       (column),
+    .row          (frame_row),
+    .column_last  (frame_column_last),
+    .frame_broken (frame_broken_now),
+    .step_se      (step_se),
+    .step_bse     (step_bse),
+    .width        (scan_width),
+    .height       (scan_height),
+    .brightness   (brightness)
   );
 
   // LINE BUFFER AND WINDOW

@@ -40,11 +40,12 @@ module dca_join #(
   input  logic [7:0]  fit_dx,
   input  logic [7:0]  fit_dy,
   output logic        frame_broken,  // the last completed input frame was broken
-  output logic        top_step,      // a step in rows 0 and 1 of a frame
-  output logic        top_first,
-  output logic        top_last,
-  output logic        top_broken,
+  output logic        frame_step,    // a step of a frame, not of the flush's tail
+  output logic [15:0] frame_row,
+  output logic        frame_column_last,
+  output logic        frame_broken_now,
   output logic [8:0]  scan_width,
+  output logic [15:0] scan_height,
 
   // line buffer
   output logic        step,
@@ -163,12 +164,13 @@ module dca_join #(
 
   assign region       = (column >= 8'(SPAN)) & (column <= region_end) & (row[15:2] != 14'd0);
 
-  // FIRST TWO ROWS
-  assign top_step   = step & ~tail & (row[15:1] == 15'd0);
-  assign top_first  = (column == 8'd0) & (row == 16'd0);
-  assign top_last   = top_step & row[0] & column_last;
-  assign top_broken = broken | error_now;
-  assign scan_width = {1'b0, last_column} + 9'd1;
+  // FRAME POSITION
+  assign frame_step        = step & ~tail;
+  assign frame_row         = row;
+  assign frame_column_last = column_last;
+  assign frame_broken_now  = broken | error_now;
+  assign scan_width        = {1'b0, last_column} + 9'd1;
+  assign scan_height       = last_row + 16'd1;
   assign region_first = region & (column == 8'(SPAN)) & (row == 16'd4);
   assign region_last  = region & (column == region_end) & row_last;
 
