@@ -515,7 +515,8 @@ alone, with a model of the specification's text run on random frames and on
 smooth textures with an oriented grain. The first version summed products on
 the lattice that the specification now gives, and failed as rows M2 to M4 and
 M7 show. Squared differences on the same lattice replaced the products, and
-the rows give that version's figures from the same scripts.
+the rows give that version's figures from the same scripts. The lattice and
+the squares were replaced in turn by the change reviewed in rows N1 to N21.
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +590,176 @@ the rows give that version's figures from the same scripts.
        outline: 57.12% in run final 8, over the 56 +- 1% target. Tied SRAM
        pins now share tie cells by eight, which gives 56.61% in run final 9.
      - ``make utilization`` in ``make signoff``
+
+Review of the sums over every pixel
+-----------------------------------
+
+Tests at the ports showed two faults of the lattice (N1 to N3). The plan was
+changed to absolute differences over every lag pair and every pixel of R,
+and the new text was reviewed three times against the requirements and the
+specification alone, with a model of the text run on random, sparse,
+striped and smooth textures, other detector gains and levels, and the
+timing at W = 16. Each review's findings changed the plan before the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 24 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A 63 x 6 frame at ``LAGS`` 5 flushed after pair (59, 5): R ended at
+       column 56, its last term came before the frame's last step, and the
+       fit took the previous frame's broken flag and wrote the padded
+       frame's fit, (0, -16).
+     - serious
+     - R takes every column from h to W - h - 1, so the last term enters two
+       steps after the frame's last step.
+     - bench runs ``flush`` (63 x 6) and ``geometry`` (start of line on the
+       last pair of 56 x 6 and 58 x 6 frames), at ``LAGS`` 5 and 15
+   * - N2
+     - W = 256, one stripe four columns wide and 160 codes brighter, moved
+       two columns, H = 6, ``LAGS`` 5: pair (1, -1) took only columns that
+       miss the stripe's edges, tied the true pair at 0 and won; OFFSET
+       (24, -16).
+     - serious
+     - Every lag pair sums every pixel of R.
+     - bench run ``offsets`` (H = 6, 8 and 12 at ``LAGS`` 5 and 15)
+   * - N3
+     - At ``LAGS`` 15, W = 16 to 28 left R empty and wrote no fit.
+     - serious
+     - R has W - 2h columns, at least 2.
+     - bench run ``offsets`` (W = 16 to 28, four shifts, ``LAGS`` 5 and 15)
+   * - N4
+     - Smooth texture of 500 +- 100 codes, BSE 100 codes darker or at 0.8
+       times SE: absolute differences found the true lag in 0 to 4 of 30
+       frames.
+     - serious
+     - SE is moved by the brightness offset of the frame's first two rows:
+       30 of 30 from 0.5 to 1.3 times and 200 codes apart.
+     - model tests; bench run ``offsets`` (texture scans)
+   * - N5
+     - With the brightness offset taken from the last fitted frame, frame 0
+       after reset with BSE 200 codes darker fitted (32, -32) over a correct
+       preloaded OFFSET, a flush carried one scan's level into the next, and
+       a level alternating by 50 codes lost every frame.
+     - serious
+     - The offset came from the frame's own rows 0 and 1 (then as N17).
+     - bench runs ``offsets`` and ``resets``
+   * - N6
+     - A flat frame between textured frames tied every sum and the tie order
+       wrote (0, 0); a frame of vertical stripes wrote dy = 0.
+     - serious
+     - An axis whose minimum equals both neighbours keeps its OFFSET value.
+     - model test; bench run ``offsets``
+   * - N7
+     - Exact whole-pixel shifts of a random 16 x 5 frame fitted up to 3/16
+       off at ``LAGS`` 5 and 7/16 at ``LAGS`` 15.
+     - minor
+     - No fraction when the smallest sum is 0.
+     - bench run ``offsets`` (16-wide frames of heights 5 to 8)
+   * - N8
+     - Near the minimum a sum of absolute differences grows linearly, so the
+       parabola places a quarter pixel at 1/6, and the floor reports 2/16.
+     - serious
+     - None. Squares do not fit the frozen outline, and a fit other than a
+       parabola departs from the requirements. The specification states the
+       bias.
+     - review figures only
+   * - N9
+     - Grain at 45 degrees, true offset (0.25, 0.25) pixel: fits along the
+       row and the column give (7, 7)/16, 0.265 pixel off across the grain.
+     - serious
+     - None. A 2-D fit needs cycles that W = 16 at ``LAGS`` 15 does not have
+       (two to spare). Stated in the specification.
+     - review figures only
+   * - N10
+     - Contrast reversed between the detectors: the sum is largest at the
+       true lag and every frame fits a corner of the range, and software
+       cannot hold OFFSET during a scan.
+     - serious
+     - None. A hold control would be a new register function. The
+       specification states that such a texture is not registered.
+     - review figures only
+   * - N11
+     - 16 x 8 frames with BSE at 0.5 times SE: 30 of 60 frames fit the wrong
+       lag, since only the mean is taken out.
+     - serious
+     - None beyond the mean. Stated in the specification for frames under
+       about 32 x 16.
+     - review figures only
+   * - N12
+     - SE 250 +- 100 codes with BSE 300 codes darker, 69.5% of BSE at 0: the
+       clipped pixels bias the offset and 12 of 30 frames fit the wrong lag.
+     - minor
+     - None. Stated in the specification.
+     - review figures only
+   * - N13
+     - The fraction is floored, 1/16 lower than rounded for a true quarter
+       pixel.
+     - minor
+     - None. Rounding takes a cycle more on each axis.
+     - review figures only
+   * - N14
+     - The area given for squares and the Size table came from other
+       designs.
+     - minor
+     - Squares priced by synthesis (79,000 um2 more at ``LAGS`` 5), and the
+       Size table measured again on the new RTL.
+     - ``runs/trial-synthesis.rst``
+   * - N15
+     - The gap from the last term to the next frame's first output pixel is
+       2W + h steps, one more than the text gave.
+     - minor
+     - Corrected.
+     - bench run ``offsets`` (24 frames of 16 x 16 at ``LAGS`` 15)
+   * - N16
+     - The lag pair at which the earlier rule took the brightness sums, and
+       the width of that sum, could be read two ways.
+     - minor
+     - Both went with the rule of N5.
+     - none needed
+   * - N17
+     - Equal detectors, horizontal wires 4 rows wide every 8 rows on a
+       texture, moved 2 rows (128 x 32): rows 0 and 1 of BSE show other rows
+       of the scene than those of SE, o took the wires' contrast, and the
+       fit missed the lag in 14 to 30 of 40 trials.
+     - serious
+     - The offset is measured over the first P columns and Q rows (Q up to
+       64) of the frame before, at lag (0, 0): o = 0 on these frames and 0
+       of 40 missed.
+     - model test; bench run ``offsets``
+   * - N18
+     - Equal detectors, small frames: o from two rows is sampling noise
+       large enough to move the minimum (a 16 x 8 smooth texture missed the
+       lag in 26% of frames).
+     - serious
+     - Reduced by the larger block of N17, not removed. The specification
+       gives the remaining figures.
+     - review figures; bench run ``offsets`` (16-wide frames)
+   * - N19
+     - A blank frame with detector noise between textured frames: the sums
+       differ by noise, den is not 0, and the fit writes a random lag.
+     - serious
+     - None. A threshold on den against c[p] also stops the fit on smooth
+       textures at other gains, where the sums are flat near the minimum.
+       Stated in the specification.
+     - review figures only
+   * - N20
+     - A width that is not a power of two leaves columns P to W - 1 out of
+       the block, so a feature there moves o, and an exact match gets a
+       fraction.
+     - minor
+     - None beyond N17. Stated with the noise of o.
+     - review figures only
+   * - N21
+     - The widths of S and o were not given.
+     - minor
+     - Stated: S has at most 16,384 terms, and o lies in -255 .. 255.
+     - none needed
 
 Review of the reset structure
 -----------------------------

@@ -159,6 +159,8 @@ frame before, over a block at its start:
 * S = sum over y = 0 .. Q-1 and x = 0 .. P-1 of (bse8(x, y) - se8(x, y))
 * o = floor(S / PQ + 1/2), applied to the sums of the next frame
 
+S has at most 16,384 terms, and o lies in -255 .. 255.
+
 The block is taken at lag (0, 0). Over Q rows the content that a
 displacement moves in and out of the block is small against the block, so
 the measure hardly depends on the displacement (a frame of horizontal
@@ -199,7 +201,8 @@ At the end of input frame f:
 3. num = c[p-1] - c[p+1] and den = 2 (c[p-1] + c[p+1] - 2 c[p]), with a
    neighbour outside the range taken as c[p]. If den = 0 the minimum is not
    distinct on this axis (a frame with no detail along it), and the axis
-   keeps its value in ``OFFSET``.
+   keeps its value in ``OFFSET``. A frame without detail but with detector
+   noise has den > 0 and writes whatever lag the noise gives.
 4. Otherwise the fraction is 0 if ``abs(p) = e`` or c[p] = 0, else
    sign(num) floor(16 abs(num) / den), which lies in -8 .. 8 because c[p] is
    the smallest. The axis offset is 16 p + fraction, in 1/16 pixel.
