@@ -24,37 +24,24 @@ module dca_correlator #(
   localparam int HIGH_BITS = 32 - LOW_BITS;
 
   logic       sample;
-  logic       carried;          // terms entered the low sums in the previous cycle
   logic [7:0] se_top;
 
   assign sample = fresh & center_region;
   assign se_top = center_moved;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      carried <= 1'b0;
-    end else begin
-      carried <= sample;
-    end
-  end
-
-  assign done = sample & center_last;
+  assign done   = sample & center_last;
 
   // SUMS
   // Every term goes into the low bits of its sum, whose registers are
-  // clocked on every step of R. A carry out of them is registered and counted
-  // into the high bits in the next cycle, so the high registers are clocked
-  // only on a carry or at the first term of a frame. The last carry lands a
-  // cycle after the last term, before the fit reads its first column.
+  // clocked on every step of R. The high bits take the carry out of them on
+  // the same edge through a clock gate below the row's own, so they are
+  // clocked only on a carry or at the first term of a frame.
   logic [31:0] sum [LAGS][5];
 
   for (genvar j = 0; j < 5; j++) begin : g_row
     logic term_clk;
     logic first;
-    logic clear;
 
     assign first = center_first[j];
-    assign clear = sample & first;
 
     dca_clock_gate u_term_gate (
       .clk     (clk),
@@ -73,7 +60,6 @@ module dca_correlator #(
       logic [LOW_BITS:0]    low_carry;
       logic [LOW_BITS-1:0]  low_next;
       logic [LOW_BITS-1:0]  low;
-      logic                 carry;
       logic                 high_enable;
       logic                 high_clk;
       logic [HIGH_BITS-1:0] high;
@@ -113,18 +99,16 @@ module dca_correlator #(
 
       always_ff @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
-          low   <= '0;
-          carry <= 1'b0;
+          low <= '0;
         end else begin
-          low   <= low_next;
-          carry <= low_carry[LOW_BITS];
+          low <= low_next;
         end
       end
 
-      assign high_enable = clear | (carried & carry);
+      assign high_enable = first | low_carry[LOW_BITS];
 
       dca_clock_gate u_high_gate (
-        .clk     (clk),
+        .clk     (term_clk),
         .enable  (high_enable),
         .scan_en (scan_en),
         .gclk    (high_clk)
@@ -142,7 +126,7 @@ module dca_correlator #(
       always_ff @(posedge high_clk or negedge rst_n) begin
         if (!rst_n) begin
           high <= '0;
-        end else if (clear) begin
+        end else if (first) begin
           high <= '0;
         end else begin
           high <= high ^ ripple[HIGH_BITS-1:0];
