@@ -42,6 +42,11 @@ class Case:
         self.pairs = 0
         self.entries_sent = 0
         self.retired = 0                # records taken before the last reset
+        self.checking = True
+
+    def expect(self, condition, message):
+        if self.checking and not condition:
+            raise dca.ModelError('%s: %s' % (self.name, message))
 
     def note(self, text):
         self.lines.append('// ' + text)
@@ -391,47 +396,82 @@ def write_specs(case, specs, first=0):
 
 # BRIGHTNESS OFFSET
 
-# The model with named faults, to show that a part would catch them. With no
-# fault it must give the model's own commands.
+# The model with named faults of the brightness offset and the fit, to show
+# that a part would catch them. With no fault it must give the model's own
+# commands.
 class FaultyBlock(dca.Block):
     faults = frozenset()
 
     def reset(self):
-        kept = getattr(self, 'brightness', 0)
+        kept = getattr(self, 'brightness', 0), getattr(self, 'next_brightness', 0)
         super().reset()
-        self.earlier = 0
         if 'reset keeps' in self.faults:
-            self.brightness = kept
+            self.brightness, self.next_brightness = kept
 
     def _end_scan(self):
         super()._end_scan()
         if 'flush clears' in self.faults:
-            self.brightness = 0
+            self.brightness = self.next_brightness = 0
 
-    def _take_step(self, se, bse):
-        rows_end = self.tail is None and self.y == 1 and self.x == self.scan_width - 1
-        before = self.brightness
-        super()._take_step(se, bse)
-        if not rows_end:
-            return
-        frame = self._input_frame()
-        if frame.broken and 'broken rows' not in self.faults:
-            return
-        self.earlier = before
-        self.brightness = self._brightness(frame)
+    def reg_write(self, address, data):
+        super().reg_write(address, data)
+        if 'geometry clears' in self.faults and address & 0xFC == dca.REG_GEOMETRY:
+            self.brightness = self.next_brightness = 0
 
-    def _brightness(self, frame):
+    def _span(self):
+        width, height = self.scan_width, self.scan_height
+        columns, rows = dca.brightness_span(width, height)
+        if 'whole width' in self.faults:
+            columns = width
+        if 'sixteen columns' in self.faults:
+            columns = dca.WIDTH_MIN
+        if 'whole height' in self.faults:
+            rows = height
+        if 'two rows' in self.faults:
+            rows = 2
+        if 'uncapped rows' in self.faults:
+            rows = 1 << ((height // 2).bit_length() - 1)
+        return columns, rows
+
+    def _measure(self, frame):
         if 'no brightness' in self.faults:
             return 0
+        columns, rows = self._span()
         width = self.scan_width
-        span = 1 << (width.bit_length() - 1)
-        if 'whole width' in self.faults:
-            span = width
-        if 'sixteen columns' in self.faults:
-            span = dca.WIDTH_MIN
         total = sum((frame.bse[row * width + x] >> 2) - (frame.se[row * width + x] >> 2)
-                    for row in (0, 1) for x in range(span))
-        return (2 * total + 2 * span) // (4 * span)
+                    for row in range(rows) for x in range(columns))
+        count = columns * rows
+        return (2 * total + count) // (2 * count)
+
+    def _take_step(self, se, bse):
+        if self.tail is not None:
+            super()._take_step(se, bse)
+            return
+        frame = self._input_frame()
+        index = self.y * self.scan_width + self.x
+        frame.se[index] = se
+        frame.bse[index] = bse
+        output = self.step - self.delay
+        if output >= 0:
+            self._output(output)
+        self.step += 1
+
+        # measure at the end of row Q - 1, apply from row 1 of the next frame
+        _, rows = self._span()
+        measured = not frame.broken or 'broken measured' in self.faults
+        if (self.y == rows - 1 and self.x == self.scan_width - 1 and measured
+                and 'broken ignored' not in self.faults):
+            self.next_brightness = self._measure(frame)
+        if self.y == 1 and self.x == 0:
+            self.brightness = self.next_brightness
+
+        self.x += 1
+        if self.x == self.scan_width:
+            self.x = 0
+            self.y += 1
+            if self.y == self.scan_height:
+                self.y = 0
+                self._close_frame()
 
     def _moved(self, se, brightness):
         moved = []
@@ -449,10 +489,12 @@ class FaultyBlock(dca.Block):
         width, height = self.scan_width, self.scan_height
         self.frames = (self.frames + 1) & dca.MASK32
         if height >= dca.FIT_HEIGHT_MIN and not frame.broken:
-            brightness = getattr(self, 'earlier', 0) if 'late' in self.faults else self.brightness
+            brightness = self._measure(frame) if 'same frame' in self.faults else self.brightness
             sums = dca.correlate(self._moved(frame.se, brightness), frame.bse, width, height,
                                  self.lags)
             self.offset = fit_sums_with(sums, self.offset, self.faults)
+        if 'broken ignored' in self.faults and not frame.broken:
+            self.next_brightness = self._measure(frame)
         self.fill = False
         self.frame += 1
 
@@ -486,24 +528,22 @@ def command_lines(lines):
 
 # Runs `part` on the case and then on copies whose model carries each fault.
 # Every fault in `faults` must change some command, and the copy without one
-# none. The faults in `unseen` act only on o of a frame that is not fitted,
-# so they must change nothing.
-def catches(case, part, faults, unseen=()):
+# none. The copies skip the part's own checks, which read their model's
+# state, so that only the commands are compared.
+def catches(case, part, faults):
     twins = []
-    for fault in [()] + list(faults) + list(unseen):
+    for fault in [()] + list(faults):
         twin = copy.deepcopy(case)
         twin.block.__class__ = FaultyBlock
         twin.block.faults = frozenset(fault)
+        twin.checking = False
         twins.append((fault, twin))
     start = len(case.lines)
     part(case)
     expected = command_lines(case.lines[start:])
     for fault, twin in twins:
-        try:
-            part(twin)
-            same = command_lines(twin.lines[start:]) == expected
-        except dca.ModelError:
-            same = False
+        part(twin)
+        same = command_lines(twin.lines[start:]) == expected
         if same == (fault in faults):
             raise dca.ModelError('%s: the model %s %s the commands' % (
                 case.name, 'with ' + ' and '.join(fault) if fault else 'copy',
@@ -536,28 +576,33 @@ def smooth_texture(rng, width, height, ramp=(0, 0), mean=500, spread=100, sigma=
 
 
 # BSE is the SE texture moved by a shift of whole pixels and `fraction` of a
-# pixel to the right, at another gain and level, and `step` codes brighter
-# from column `step_column` on.
-def texture_frame(rng, width, height, shift, gain, level, ramp=(0, 0), mean=500, step=0,
-                  step_column=None, fraction=0.0):
+# pixel to the right, at another gain and level. Each of `steps` (codes,
+# column, row) makes BSE brighter from that column and row on, and `wires`
+# codes are added to both planes in rows 0 to 3 of every 8 of the scene.
+def texture_frame(rng, width, height, shift, gain, level, ramp=(0, 0), mean=500, steps=(),
+                  fraction=0.0, wires=0):
     value = smooth_texture(rng, width, height, ramp, mean)
     sx, sy = shift
-    se = [clip(value(x, y)) for y in range(height) for x in range(width)]
+
+    def scene(x, y):
+        return value(x, y) + (wires if y % 8 < 4 else 0)
+    se = [clip(scene(x, y)) for y in range(height) for x in range(width)]
     bse = []
     for y in range(height):
         for x in range(width):
-            moved = (1 - fraction) * value(x - sx, y - sy) + fraction * value(x - sx - 1, y - sy)
-            raised = step if step_column is not None and x >= step_column else 0
+            moved = (1 - fraction) * scene(x - sx, y - sy) + fraction * scene(x - sx - 1, y - sy)
+            raised = sum(codes for codes, column, row in steps if x >= column and y >= row)
             bse.append(clip(gain * moved + level + raised))
     return se, bse
 
 
 # Sends a scan frame by frame and reads OFFSET a row into the next frame,
 # long before that frame's fit. `frames` holds (se, bse, pairs) for each.
-# Returns for each frame its own brightness offset, the lag pair that the
-# corrected sums found, the lag pair of the plain sums (no offset), and
-# OFFSET after the frame.
-Found = collections.namedtuple('Found', 'brightness corrected plain offset')
+# Returns for each frame the brightness offset that the block applied to it
+# (measured on the frame before), the one measured on the frame itself, the
+# lag pair that the corrected sums found, the lag pair of the plain sums (no
+# offset), the lag pair with the frame's own o, and OFFSET after the frame.
+Found = collections.namedtuple('Found', 'brightness measured corrected plain own offset')
 
 
 def send_frames(case, frames, width):
@@ -566,10 +611,12 @@ def send_frames(case, frames, width):
         ahead = frames[number + 1][2][:width] if number + 1 < len(frames) else []
         case.send(pairs[width if number else 0:] + ahead)
         height = len(se) // width
-        brightness = dca.brightness_of(se, bse, width)
+        brightness = case.block.brightness
         corrected = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, brightness))
         plain = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, 0))
-        found.append(Found(brightness, corrected, plain, case.block.offset))
+        measured = dca.brightness_of(se, bse, width, height)
+        own = dca.minimum_of(dca.correlate(se, bse, width, height, case.lags, measured))
+        found.append(Found(brightness, measured, corrected, plain, own, case.block.offset))
         if ahead:
             case.drain()
             case.wait(64)
@@ -586,13 +633,12 @@ def texture_layout(rng, width, height, frames, classes):
     return layout
 
 
-def texture_frames(rng, width, height, shifts, gain, levels, ramp=(0, 0), mean=500, step=0,
-                   fraction=0.0):
+def texture_frames(rng, width, height, shifts, gain, levels, ramp=(0, 0), mean=500, steps=(),
+                   fraction=0.0, wires=0):
     frames = []
-    span = 1 << (width.bit_length() - 1)
     for shift, level in zip(shifts, levels):
-        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp, mean, step, span,
-                                fraction)
+        se, bse = texture_frame(rng, width, height, shift, gain, level, ramp, mean, steps, fraction,
+                                wires)
         frames.append((se, bse, raster(se, bse, width)))
     return frames
 
@@ -600,23 +646,26 @@ def texture_frames(rng, width, height, shifts, gain, levels, ramp=(0, 0), mean=5
 def check_shifts(case, found, shifts, checked, plain_misses=True):
     for number in checked:
         frame = found[number]
-        if frame.corrected != shifts[number] or (plain_misses and frame.plain == shifts[number]):
-            raise dca.ModelError('%s: shift %s of frame %d found as %s with o = %d and as %s '
-                                 'without' % (case.name, shifts[number], number, frame.corrected,
-                                              frame.brightness, frame.plain))
+        case.expect(frame.corrected == shifts[number]
+                    and not (plain_misses and frame.plain == shifts[number]),
+                    'shift %s of frame %d found as %s with o = %d and as %s without' % (
+                        shifts[number], number, frame.corrected, frame.brightness, frame.plain))
 
 
 # A scan of texture frames, each with its own shift and BSE level, with
 # contacts on every frame but the first. On the frames `checked` (all but
-# the first unless given) the corrected sums must find the shift, and unless
-# told otherwise the plain sums must miss it.
+# the first unless given, which takes o from the scan before) the corrected
+# sums must find the shift, and unless told otherwise the plain sums must
+# miss it.
 def texture_scan(case, rng, width, height, shifts, gain, levels, classes, ramp=(0, 0), mean=500,
-                 checked=None, step=0, plain_misses=True, fraction=0.0):
+                 checked=None, steps=(), plain_misses=True, fraction=0.0, wires=0):
     levels = levels if isinstance(levels, (list, tuple)) else [levels] * len(shifts)
-    frames = texture_frames(rng, width, height, shifts, gain, levels, ramp, mean, step, fraction)
-    case.note('%d texture frames of %d x %d at %d codes, BSE %.1f x SE, levels %s%s, shifts %s%s' % (
+    frames = texture_frames(rng, width, height, shifts, gain, levels, ramp, mean, steps, fraction,
+                            wires)
+    case.note('%d texture frames of %d x %d at %d codes, BSE %.1f x SE, levels %s%s%s, shifts %s%s' % (
         len(shifts), width, height, mean, gain, ' '.join('%+d' % level for level in levels),
-        ', %+d codes from column %d' % (step, 1 << (width.bit_length() - 1)) if step else '',
+        ''.join(', %+d codes from column %d and row %d' % step for step in steps),
+        ', wires %d codes brighter' % wires if wires else '',
         ' '.join('(%d, %d)' % s for s in shifts), ' and %.2f pixel' % fraction if fraction else ''))
     case.scan(texture_layout(rng, width, height, len(shifts), classes).entries())
     found = send_frames(case, frames, width)
@@ -629,7 +678,8 @@ def texture_scan(case, rng, width, height, shifts, gain, levels, classes, ramp=(
 # for edges, and two at half the gain whose offset moves the brightest SE
 # past full scale and the darkest below 0, where BSE is not clipped. There
 # the clamped terms change from lag to lag, so a sum that wrapped instead
-# would move the fit.
+# would move the fit. A shift with a fraction lets a small change of the
+# sums show in OFFSET.
 def gain_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
@@ -644,33 +694,38 @@ def clamp_scans(case, seed, classes):
     case.geometry(width, height)
     for mean, level, shift in ((700, 550, (-1, 0)), (250, 0, (1, -1))):
         found = texture_scan(case, rng, width, height, [shift] * 5, 0.5, level, classes, mean=mean,
-                             checked=())
-        if any(frame.corrected != shift for frame in found[1:]):
-            raise dca.ModelError('%s: clamped shift %s found as %s' % (
-                case.name, shift, [frame.corrected for frame in found]))
+                             checked=(), fraction=0.3)
+        case.expect(all(frame.corrected == shift for frame in found[1:]),
+                    'clamped shift %s found as %s' % (shift, [frame.corrected for frame in found]))
 
 
-# The shift changes after frame 2 and the level after frame 3. The ramps add
-# the shift to the difference of rows 0 and 1, so every change moves o and a
-# frame that took the o of the frame before would fit another offset.
+# The shift changes after frame 2 and the level after frame 3. Frame 4 takes
+# the o of frame 3, so the level change registers one frame late: frame 4
+# must miss the shift that its own o would find, and frame 5 must find it.
 def lag_change_scan(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
     shifts = [(1, 1)] * 3 + [(-1, -1)] * 3
     case.geometry(width, height)
-    texture_scan(case, rng, width, height, shifts, 1.0, [-100] * 4 + [100] * 2, classes,
-                 ramp=(4, 4), checked=(2, 3, 5))
+    found = texture_scan(case, rng, width, height, shifts, 1.0, [-100] * 4 + [100] * 2, classes,
+                         ramp=(4, 4), checked=(2, 3, 5))
+    case.expect(found[4].corrected != shifts[4] and found[4].own == shifts[4],
+                'frame 4 found %s with the o of frame 3 and %s with its own' % (
+                    found[4].corrected, found[4].own))
 
 
 # Random frames of 16 columns, BSE the same frame moved by a whole pixel,
-# drawn again until o = 0. Each frame then matches at its shift exactly and
-# must fit it with no fraction.
+# drawn again until o = 0. Each frame then takes o = 0 from the frame
+# before, matches at its shift exactly and must fit it with no fraction.
+# The first frame takes o from the part before and is checked only if that
+# is 0 too.
 def exact_scans(case, seed):
     rng = random.Random(seed)
     width = dca.WIDTH_MIN
     reach = dca.reach_of(case.lags)
     shifts = [(1, 0), (-1, 1), (0, -1), (reach - 1, 1), (1 - reach, -1)]
     fractions = 0
+    first = True
     for height in range(dca.FIT_HEIGHT_MIN, 9):
         size = width * height
         frames = []
@@ -679,7 +734,7 @@ def exact_scans(case, seed):
                 while True:
                     se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(size)]
                     bse = displaced(se, width, height, *shift)
-                    if dca.brightness_of(se, bse, width) == 0:
+                    if dca.brightness_of(se, bse, width, height) == 0:
                         break
                 frames.append((se, bse, raster(se, bse, width)))
         case.note('%d random frames of %d x %d with o = 0, three for each shift of %s' % (
@@ -688,19 +743,25 @@ def exact_scans(case, seed):
         case.scan(Layout(width, height, len(frames)).entries())
         found = send_frames(case, frames, width)
         for number, frame in enumerate(found):
+            if frame.brightness:
+                case.expect(first and number == 0, 'exact frame %d takes o = %d' % (
+                    number, frame.brightness))
+                continue
             shift = shifts[number // 3]
-            if frame.offset != (16 * shift[0], 16 * shift[1]):
-                raise dca.ModelError('%s: exact shift %s fitted as %s' % (case.name, shift, frame.offset))
+            case.expect(frame.offset == (16 * shift[0], 16 * shift[1]),
+                        'exact shift %s fitted as %s' % (shift, frame.offset))
             se, bse, _ = frames[number]
             sums = dca.correlate(se, bse, width, height, case.lags)
             fractions += fit_sums_with(sums, frame.offset, {'fraction on exact'}) != frame.offset
-    if fractions < 3:
-        raise dca.ModelError('%s: %d exact frames would fit a fraction' % (case.name, fractions))
+        first = False
+    case.expect(fractions >= 3, '%d exact frames would fit a fraction' % fractions)
     case.note('%d exact frames would fit a fraction from the neighbour sums' % fractions)
 
 
 # A flat frame between texture frames has no detail on either axis, so
 # OFFSET keeps the fit of the frame before it and registers the frame after.
+# The flat frame's o is the level of the texture, so the frame after it is
+# found too.
 def flat_scan(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
@@ -714,9 +775,8 @@ def flat_scan(case, seed, classes):
         width, height, shift))
     case.scan(texture_layout(rng, width, height, 5, classes).entries())
     found = send_frames(case, frames, width)
-    if found[2].offset != found[1].offset or 0 in found[1].offset:
-        raise dca.ModelError('%s: OFFSET %s after the flat frame, %s before' % (
-            case.name, found[2].offset, found[1].offset))
+    case.expect(found[2].offset == found[1].offset and 0 not in found[1].offset,
+                'OFFSET %s after the flat frame, %s before' % (found[2].offset, found[1].offset))
     check_shifts(case, found, [shift] * 5, (1, 3, 4), plain_misses=False)
 
 
@@ -745,72 +805,113 @@ def stripe_scan(case, seed, classes):
     found = send_frames(case, frames, width)
     kept = (found[2].offset[1] == found[1].offset[1], found[3].offset[0] == found[2].offset[0])
     fitted = (round(found[2].offset[0] / 16), round(found[3].offset[1] / 16))
-    if kept != (True, True) or fitted != (-1, -1) or 0 in found[1].offset:
-        raise dca.ModelError('%s: stripes left OFFSET at %s' % (
-            case.name, [frame.offset for frame in found]))
+    case.expect(kept == (True, True) and fitted == (-1, -1) and 0 not in found[1].offset,
+                'stripes left OFFSET at %s' % [frame.offset for frame in found])
 
 
 # At widths that are not powers of two, BSE is brighter in the columns past
-# P, which o must leave out. The level changes from frame to frame, and the
-# shift has a fraction that o moves.
+# P, which o must leave out. Both scans are at one level and the shift has a
+# fraction that o moves. The second scan's first frame takes o from the
+# last frame of the first, over a flush and a geometry write.
 def width_scans(case, seed, classes):
     rng = random.Random(seed)
     height = 16
     for width, shift in ((48, (1, 0)), (200, (-1, 1))):
+        span = 1 << (width.bit_length() - 1)
         case.geometry(width, height)
-        texture_scan(case, rng, width, height, [shift] * 4, 1.0, [-100, 100] * 2, classes, step=40,
-                     plain_misses=False, fraction=0.3)
+        texture_scan(case, rng, width, height, [shift] * 4, 1.0, -100, classes,
+                     steps=[(40, span, 0)], plain_misses=False, fraction=0.3)
 
 
-# Scan 1 has frame 2 broken by start of frame in its row 1 and frame 4 broken
-# by start of line in row H-2, and the level changes across each. The frame
-# after each takes its own o. Scan 2 is flushed in row 1 of frame 3, and
-# scan 3 starts at another level.
+# BSE is 160 codes brighter in rows Q to 2Q - 1, which o must leave out:
+# rows 8 to 15 of a 32 x 24 frame, where Q = 8 is not H / 2, and rows 64 to
+# 127 of a 32 x 256 frame, where Q = 64 is the cap. The shift has a fraction
+# that o moves.
+def height_scans(case, seed, classes):
+    rng = random.Random(seed)
+    for width, height, shift in ((32, 24, (1, -1)), (32, 256, (-1, 1))):
+        _, rows = dca.brightness_span(width, height)
+        case.geometry(width, height)
+        texture_scan(case, rng, width, height, [shift] * 3, 1.0, -100, classes,
+                     steps=[(160, 0, rows), (-160, 0, 2 * rows)], plain_misses=False, fraction=0.3)
+
+
+# Horizontal wires, 4 rows 200 codes brighter in every 8, on a texture, and
+# BSE moved 2 rows down and 60 codes darker. Over rows 0 and 1 the wires of
+# SE meet the gaps of BSE, but over Q = 8 rows each plane has 4 wire rows,
+# so o is the level and the texture's own noise. The wires alone find the
+# vertical lag, so the plain sums are not required to miss.
+def wire_scan(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shift = (1, 2)
+    case.geometry(width, height)
+    found = texture_scan(case, rng, width, height, [shift] * 4, 1.0, -60, classes, wires=200,
+                         plain_misses=False)
+    case.expect(all(abs(frame.measured + 15) <= 5 for frame in found),
+                'wire frames measure o = %s' % [frame.measured for frame in found])
+
+
+# Scan 1 has frame 2 broken by start of frame in its row 1, within its
+# first Q rows, and frame 4 broken by start of line in row H-2, after them.
+# Frame 3 takes o from frame 1 and frame 5 from frame 4, and each is at the
+# level of the frame it takes o from. Frame 5's fit registers frame 6.
 def broken_brightness_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
     shift, ramp = (1, 0), (4, 0)
     case.geometry(width, height)
 
-    levels = [-100, -100, 100, 100, -40, -40]
-    frames = texture_frames(rng, width, height, [shift] * 6, 1.0, levels, ramp)
+    levels = [-100, -100, 100, -100, 100, 100, 100]
+    frames = texture_frames(rng, width, height, [shift] * 7, 1.0, levels, ramp)
     frames[2] = frames[2][:2] + (frames[2][2][:width + 5],)
     pairs = list(frames[4][2])
     error = (height - 2) * width + 5
     pairs[error] = (pairs[error][0], dca.TUSER_SOL)
     frames[4] = frames[4][:2] + (pairs,)
-    case.note('scan of 6 texture frames of %d x %d, levels %s, frame 2 broken by start of frame '
+    case.note('scan of 7 texture frames of %d x %d, levels %s, frame 2 broken by start of frame '
               'in row 1, frame 4 by start of line in row %d' % (
                   width, height, ' '.join('%+d' % level for level in levels), height - 2))
-    case.scan(texture_layout(rng, width, height, 6, classes).entries())
+    case.scan(texture_layout(rng, width, height, 7, classes).entries())
     found = send_frames(case, frames, width)
     case.regr(dca.REG_STATUS)
     case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
-    check_shifts(case, found, [shift] * 6, (1, 3, 5))
+    check_shifts(case, found, [shift] * 7, (1, 3, 5, 6))
 
-    frames = texture_frames(rng, width, height, [shift] * 4, 1.0, [-100] * 4, ramp)
+
+# Scan 1 ends with a flush in row 1 of frame 3, at another level, and scan 2
+# is at the level of frames 0 to 2. Its first frame takes o from frame 2,
+# kept over the flush and the broken frame.
+def flush_brightness_scans(case, seed, classes):
+    rng = random.Random(seed)
+    width, height = 32, 16
+    shift, ramp = (1, 0), (4, 0)
+    case.geometry(width, height)
+    frames = texture_frames(rng, width, height, [shift] * 4, 1.0, [-100] * 3 + [100], ramp)
     frames[3] = frames[3][:2] + (frames[3][2][:width + 8],)
-    case.note('scan of 3 texture frames, level -100, and %d pairs, ended by a flush' % (width + 8))
+    case.note('scan of 3 texture frames, level -100, and %d pairs at +100, ended by a flush' % (
+        width + 8))
     case.scan(texture_layout(rng, width, height, 4, classes).entries())
     send_frames(case, frames, width)
+    texture_scan(case, rng, width, height, [shift] * 2, 1.0, -100, classes, ramp, checked=(0, 1))
 
-    texture_scan(case, rng, width, height, [shift] * 2, 1.0, 100, classes, ramp, checked=(0, 1))
 
-
-# A reset between two scans at different levels. The first frame after it
-# takes its own o and must find the shift that the plain sums miss.
+# A reset between a scan with BSE 200 codes brighter and one with equal
+# detectors. The first frame after the reset takes o = 0, with which the
+# plain sums find the shift.
 def reset_brightness_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
     shift, ramp = (-1, 1), (4, -4)
     case.geometry(width, height)
-    texture_scan(case, rng, width, height, [shift] * 3, 1.0, 200, classes, ramp, checked=(2,))
+    texture_scan(case, rng, width, height, [shift] * 3, 1.0, 200, classes, ramp, checked=(1, 2))
 
     case.note('reset')
     case.reset()
     case.regr(dca.REG_OFFSET)
     case.geometry(width, height)
-    texture_scan(case, rng, width, height, [shift] * 3, 1.0, -100, classes, ramp, checked=(0, 2))
+    texture_scan(case, rng, width, height, [shift] * 3, 1.0, 0, classes, ramp, checked=(0, 1, 2),
+                 plain_misses=False)
 
 
 # WORKLOAD
@@ -1185,6 +1286,7 @@ def case_offsets(lags):
     texture = blob_field(rng, 9)
     pairs = []
     fits = []
+    brightness = case.block.next_brightness
     for frame in range(frames):
         sx = rng.uniform(-1, 1) * (reach - 0.6)
         sy = rng.uniform(-1.6, 1.6)
@@ -1193,7 +1295,9 @@ def case_offsets(lags):
         se = [texture(x, y, 1.0) for y in range(height) for x in range(width)]
         bse = [texture(x - sx, y - sy, 0.8) for y in range(height) for x in range(width)]
         pairs += raster(se, bse, width)
-        fits.append(dca.fit_offset(se, bse, width, height, lags))
+        fits.append(dca.fit_offset(se, bse, width, height, lags, brightness,
+                                   fits[-1] if fits else case.block.offset))
+        brightness = dca.brightness_of(se, bse, width, height)
     changes = sum(1 for before, after in zip(fits, fits[1:]) if before != after)
     if changes < frames - 3:
         raise dca.ModelError('offsets: the offset changes on %d frames only' % changes)
@@ -1212,23 +1316,30 @@ def case_offsets(lags):
 
     # Each whole-pixel displacement is fitted on a uniform random frame, then
     # registers the next frame, whose one-pixel contacts must see b = a.
+    # Frames are drawn again until o = 0, so that each takes o = 0 from the
+    # frame before, and a leading frame sets o = 0 for the first.
     width, height = 128, 32
     shifts = ((1, 0), (0, 1), (-1, -1), (2, -2))
     case.geometry(width, height)
-    layout = Layout(width, height, 2 * len(shifts))
+    layout = Layout(width, height, 2 * len(shifts) + 1)
     for number in range(len(shifts)):
         for y in range(4, height - 4, 3):
             for x in (10, 50, 90):
-                layout.add(layout.rect(2 * number + 1, x, y, 1, 1), rng.randrange(len(specs)))
+                layout.add(layout.rect(2 * number + 2, x, y, 1, 1), rng.randrange(len(specs)))
     layout.assign_slots(rng)
     first = len(case.block.records)
-    case.note('%d frames of %d x %d, BSE displaced by %s, OFFSET read after each frame' % (
-        2 * len(shifts), width, height, ', '.join('(%d, %d)' % shift for shift in shifts)))
-    fitted = [shift for shift in shifts for _ in range(2)]
+    case.note('%d frames of %d x %d with o = 0, BSE displaced by %s after a leading frame, '
+              'OFFSET read after each frame' % (2 * len(shifts) + 1, width, height,
+                                                ', '.join('(%d, %d)' % shift for shift in shifts)))
+    fitted = [shifts[0]] + [shift for shift in shifts for _ in range(2)]
     pairs = []
     for sx, sy in fitted:
-        se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(width * height)]
-        pairs += raster(se, displaced(se, width, height, sx, sy), width)
+        while True:
+            se = [rng.randint(0, dca.SAMPLE_MAX) for _ in range(width * height)]
+            bse = displaced(se, width, height, sx, sy)
+            if dca.brightness_of(se, bse, width, height) == 0:
+                break
+        pairs += raster(se, bse, width)
 
     # Registration may wait for map entries a few steps beyond the model, so
     # OFFSET is read one row into the next frame, long before its fit.
@@ -1236,7 +1347,7 @@ def case_offsets(lags):
     size = width * height
     for number, (sx, sy) in enumerate(fitted):
         case.send(pairs[number * size + (width if number else 0):(number + 1) * size + width])
-        if case.block.offset != (16 * sx, 16 * sy):
+        if number and case.block.offset != (16 * sx, 16 * sy):
             raise dca.ModelError('offsets: (%d, %d) fitted as %s' % (sx, sy, case.block.offset))
         if number + 1 < len(fitted):
             case.drain()
@@ -1252,8 +1363,12 @@ def case_offsets(lags):
     # A ramp frame whose end lag (h, 0) sums to 0 and wins by 1 over (h - 1, 0),
     # which comes first in the tie order, so a sum that loads a term wrong by
     # as little as 1 moves dx by a whole pixel.
+    # The frame is sent twice, and the first sets o = 0 for the second.
     width, height = max(dca.WIDTH_MIN, 2 * (reach + lags)), dca.FIT_HEIGHT_MIN
     se, bse = ramp_frame(rng, width, height, lags, width // 2)
+    if dca.brightness_of(se, bse, width, height):
+        raise dca.ModelError('offsets: ramp frame measures o = %d' % dca.brightness_of(se, bse, width,
+                                                                                      height))
     sums = dca.correlate(se, bse, width, height, lags)
     raised = copy.deepcopy(sums)
     raised[dca.VERTICAL_REACH][2 * reach] += 8
@@ -1265,8 +1380,8 @@ def case_offsets(lags):
     case.note('ramp frame of %d x %d fits %s, %s with D[%d, 0] raised by 8' % (
         width, height, fit, dca.fit_sums(raised), reach))
     case.geometry(width, height)
-    case.scan(Layout(width, height, 1).entries(rng))
-    case.send(raster(se, bse, width, rng))
+    case.scan(Layout(width, height, 2).entries(rng))
+    case.send(raster(se, bse, width, rng) + raster(se, bse, width, rng))
     case.finish()
     if case.block.offset != fit:
         raise dca.ModelError('offsets: ramp frame left OFFSET at %s' % (case.block.offset,))
@@ -1281,14 +1396,17 @@ def case_offsets(lags):
     catches(case, lambda run: gain_scans(run, 1313, len(specs)),
             [('no brightness',), ('sixteen columns',)])
     catches(case, lambda run: clamp_scans(run, 1314, len(specs)), [('wrap high',), ('wrap low',)])
-    catches(case, lambda run: lag_change_scan(run, 1315, len(specs)), [('late',)])
+    catches(case, lambda run: lag_change_scan(run, 1315, len(specs)), [('same frame',)])
     case.read_counters()
     catches(case, lambda run: exact_scans(run, 1316), [('fraction on exact',)])
     case.read_counters()
     catches(case, lambda run: flat_scan(run, 1319, len(specs)), [('flat written',)])
     catches(case, lambda run: stripe_scan(run, 1320, len(specs)), [('flat written',)])
     catches(case, lambda run: width_scans(run, 1321, len(specs)),
-            [('whole width',), ('sixteen columns',)])
+            [('whole width',), ('sixteen columns',), ('geometry clears',)])
+    catches(case, lambda run: height_scans(run, 1322, len(specs)),
+            [('whole height',), ('uncapped rows',)])
+    catches(case, lambda run: wire_scan(run, 1323, len(specs)), [('two rows',)])
     case.read_counters()
     case.end()
     return case
@@ -1421,7 +1539,9 @@ def case_flush(lags):
     broken_tail_scans(case, rng, len(specs), lags)
     case.read_counters()
     catches(case, lambda run: broken_brightness_scans(run, 1317, len(specs)),
-            [('late',)], unseen=[('broken rows',), ('flush clears',)])
+            [('broken measured',), ('broken ignored',)])
+    catches(case, lambda run: flush_brightness_scans(run, 1324, len(specs)),
+            [('flush clears',), ('broken measured',)])
     case.read_counters()
     case.end()
     return case
@@ -1868,8 +1988,7 @@ def case_resets(lags):
     for class_id in range(2):
         case.read_class(class_id)
 
-    catches(case, lambda run: reset_brightness_scans(run, 1318, len(specs)), [('late',)],
-            unseen=[('reset keeps',)])
+    catches(case, lambda run: reset_brightness_scans(run, 1318, len(specs)), [('reset keeps',)])
     case.read_counters()
     for class_id in range(2):
         case.read_class(class_id)
