@@ -24,30 +24,53 @@ module dca_correlator #(
   localparam int HIGH_BITS = 32 - LOW_BITS;
 
   logic       sample;
+  logic       carried;          // terms entered the low sums in the previous cycle
   logic [7:0] se_top;
 
   assign sample = fresh & center_region;
   assign se_top = center_moved;
   assign done   = sample & center_last;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried <= 1'b0;
+    end else begin
+      carried <= sample;
+    end
+  end
+
   // SUMS
   // Every term goes into the low bits of its sum, whose registers are
-  // clocked on every step of R. The high bits take the carry out of them on
-  // the same edge through a clock gate below the row's own, so they are
-  // clocked only on a carry or at the first term of a frame.
+  // clocked on every step of R. A carry out of them is registered and added
+  // to the high bits in the next cycle through the ripple incrementer, whose
+  // chain starts from it. The high bits of a row share one clock gate, which
+  // opens only when a sum of the row carried or at the first term of a
+  // frame: a gate for each sum put 25 more gates on the root and a level
+  // more in the tree.
   logic [31:0] sum [LAGS][5];
 
   for (genvar j = 0; j < 5; j++) begin : g_row
-    logic term_clk;
-    logic first;
+    logic            term_clk;
+    logic            first;
+    logic [LAGS-1:0] carries;
+    logic            high_enable;
+    logic            high_clk;
 
-    assign first = center_first[j];
+    assign first       = center_first[j];
+    assign high_enable = (sample & first) | (carried & (|carries));
 
     dca_clock_gate u_term_gate (
       .clk     (clk),
       .enable  (sample),
       .scan_en (scan_en),
       .gclk    (term_clk)
+    );
+
+    dca_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  (high_enable),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
     );
 
     for (genvar p = 0; p < LAGS; p++) begin : g_position
@@ -60,8 +83,7 @@ module dca_correlator #(
       logic [LOW_BITS:0]    low_carry;
       logic [LOW_BITS-1:0]  low_next;
       logic [LOW_BITS-1:0]  low;
-      logic                 high_enable;
-      logic                 high_clk;
+      logic                 carry;
       logic [HIGH_BITS-1:0] high;
       logic [HIGH_BITS:0]   ripple;       // carry into each high bit
 
@@ -99,25 +121,16 @@ module dca_correlator #(
 
       always_ff @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
-          low <= '0;
+          low   <= '0;
+          carry <= 1'b0;
         end else begin
-          low <= low_next;
+          low   <= low_next;
+          carry <= low_carry[LOW_BITS];
         end
       end
 
-      assign high_enable = first | low_carry[LOW_BITS];
-
-      dca_clock_gate u_high_gate (
-        .clk     (term_clk),
-        .enable  (high_enable),
-        .scan_en (scan_en),
-        .gclk    (high_clk)
-      );
-
-      // The high bits count carries with a ripple incrementer, which has the
-      // whole cycle, rather than the lookahead adder that synthesis maps a
-      // plus to.
-      assign ripple[0] = 1'b1;
+      assign carries[p] = carry;
+      assign ripple[0]  = carry;
 
       for (genvar i = 0; i < HIGH_BITS; i++) begin : g_ripple
         assign ripple[i+1] = ripple[i] & high[i];
