@@ -852,31 +852,36 @@ def wire_scan(case, seed, classes):
                 'wire frames measure o = %s' % [frame.measured for frame in found])
 
 
-# Scan 1 has frame 2 broken by start of frame in its row 1, within its
-# first Q rows, and frame 4 broken by start of line in row H-2, after them.
-# Frame 3 takes o from frame 1 and frame 5 from frame 4, and each is at the
-# level of the frame it takes o from. Frame 5's fit registers frame 6.
+# Frame 2 is broken by start of frame in its row 1 and frame 7 by start of
+# line on the last pair of row Q - 1, both within their first Q rows. Frame
+# 4 is broken by start of line in row H-2 and frame 9 on the second pair of
+# row Q, just after them, while o is still being formed. Frames 3, 5, 8 and
+# 10 are each at the level of the frame that they take o from, and the last
+# fit of each pair registers the frame after it.
 def broken_brightness_scans(case, seed, classes):
     rng = random.Random(seed)
     width, height = 32, 16
     shift, ramp = (1, 0), (4, 0)
+    _, rows = dca.brightness_span(width, height)
     case.geometry(width, height)
 
-    levels = [-100, -100, 100, -100, 100, 100, 100]
-    frames = texture_frames(rng, width, height, [shift] * 7, 1.0, levels, ramp)
+    levels = [-100, -100, 100, -100, 100, 100, 100, -100, 100, -100, -100, -100]
+    count = len(levels)
+    frames = texture_frames(rng, width, height, [shift] * count, 1.0, levels, ramp)
     frames[2] = frames[2][:2] + (frames[2][2][:width + 5],)
-    pairs = list(frames[4][2])
-    error = (height - 2) * width + 5
-    pairs[error] = (pairs[error][0], dca.TUSER_SOL)
-    frames[4] = frames[4][:2] + (pairs,)
-    case.note('scan of 7 texture frames of %d x %d, levels %s, frame 2 broken by start of frame '
-              'in row 1, frame 4 by start of line in row %d' % (
-                  width, height, ' '.join('%+d' % level for level in levels), height - 2))
-    case.scan(texture_layout(rng, width, height, 7, classes).entries())
+    for number, error in ((4, (height - 2) * width + 5), (7, rows * width - 1), (9, rows * width + 1)):
+        pairs = list(frames[number][2])
+        pairs[error] = (pairs[error][0], dca.TUSER_SOL)
+        frames[number] = frames[number][:2] + (pairs,)
+    case.note('scan of %d texture frames of %d x %d, levels %s, frame 2 broken by start of frame '
+              'in row 1, frames 4, 7 and 9 by start of line on pairs (5, %d), (%d, %d) and (1, %d)'
+              % (count, width, height, ' '.join('%+d' % level for level in levels), height - 2,
+                 width - 1, rows - 1, rows))
+    case.scan(texture_layout(rng, width, height, count, classes).entries())
     found = send_frames(case, frames, width)
     case.regr(dca.REG_STATUS)
     case.regw(dca.REG_STATUS, dca.STATUS_MARKER)
-    check_shifts(case, found, [shift] * 7, (1, 3, 5, 6))
+    check_shifts(case, found, [shift] * count, (1, 3, 5, 6, 8, 10, 11))
 
 
 # Scan 1 ends with a flush in row 1 of frame 3, at another level, and scan 2
