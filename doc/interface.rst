@@ -227,6 +227,19 @@ with the pixels. Records of contacts that end in the broken frame after the
 error was seen carry the frame error bit. The offset found on a broken frame
 is not used.
 
+Registration state
+~~~~~~~~~~~~~~~~~~
+
+Besides ``OFFSET``, registration keeps one value from frame to frame: the
+brightness offset of BSE over SE, which the specification's Correlator
+measures on the first rows of a frame and applies to the sums of the next.
+It cannot be read. It is 0 after ``rst_n``, and it is kept over flushes and
+``GEOMETRY`` writes. A frame that is broken within its first Q rows (Q the
+largest power of two not above min(H / 2, 64)) leaves it as it was, and a
+frame broken later gives its own. A change of level between the detectors
+therefore shows in the fits one frame late, and the first frame after
+``rst_n`` is fitted without the correction.
+
 Flush
 ~~~~~
 
