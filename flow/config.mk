@@ -99,7 +99,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export DCA_BALANCE_WINDOW ?= 0.08
 # Leaf nets further than this from the register mean are moved or delayed,
 # and a late leaf moves to a net no further away than DCA_CLOCK_MOVE_REACH (um).
-export DCA_LEAF_WINDOW ?= 0.18
+export DCA_LEAF_WINDOW ?= 0.10
 export DCA_CLOCK_MOVE_REACH ?= 300
 # SRAM inputs driven from farther than this (um) get a buffer at the pin row.
 export DCA_SRAM_DRIVER_REACH ?= 100

@@ -301,19 +301,78 @@ puts [format "clock balance: %d late drivers moved, %d buffers ahead of early le
 # LONG REGISTER STUBS
 # A register that the moves above left on a net whose driver stands over
 # 250 um away sees its clock slew at the end of a long wire (0.21 ns at the
-# slow corner on two registers of run final 7's first build). It gets a
-# buffer of its own beside it.
+# slow corner on two registers of run final 7's first build). It moves to the
+# leaf of its own branch whose registers arrive nearest the mean, among those
+# with a driver within 250 um, room under the fanout limit and no macro in
+# between. A buffer beside it at the end of the long wire left the low-power
+# build's three latest registers 0.55 ns after the mean once routed (run
+# final 9), so only a register with no such leaf gets one.
 set stub_reach [expr {250 * $units}]
+set mean [::dca_mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]]
+set stub_leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  if {![string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} continue
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::dca_register_clocks $iterm]} {
+      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set leaf_mean [::dca_mean_arrival $registers]
+  if {$leaf_mean eq ""} continue
+  lassign [$output getAvgXY] - x y
+  dict lappend stub_leaves [::dca_branch $net] [list $net $x $y $leaf_mean [$net getName]]
+}
+
 set stubs 0
+set rehung 0
+set far {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set iterm [sta::sta_to_db_pin $pin]
   set register [$iterm getInst]
   if {[[$register getMaster] isBlock]} continue
-  set driver [[$iterm getNet] getFirstOutput]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [$driver getAvgXY] - driver_x driver_y
   lassign [$iterm getAvgXY] - x y
   if {abs($driver_x - $x) + abs($driver_y - $y) <= $stub_reach} continue
+
+  set best ""
+  set best_error ""
+  set branch [::dca_branch $net]
+  if {[dict exists $stub_leaves $branch]} {
+    foreach leaf [dict get $stub_leaves $branch] {
+      lassign $leaf other other_x other_y other_mean other_name
+      if {[dict exists $::dca_removed_nets $other_name]} continue
+      if {$other eq $net || [::dca_load_count $other] >= 8} continue
+      if {abs($other_x - $x) + abs($other_y - $y) > $stub_reach} continue
+      if {[::dca_macro_between $::dca_macro_boxes [expr {min($other_x, $x)}] [expr {max($other_x, $x) + 1}] \
+             [expr {min($other_y, $y)}] [expr {max($other_y, $y)}]]} continue
+      set error [expr {abs($other_mean - $mean)}]
+      if {$error <= $leaf_window && ($best_error eq "" || $error < $best_error)} {
+        set best $other
+        set best_error $error
+      }
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+    ::dca_drop_unloaded $net
+    incr rehung
+  } else {
+    lappend far [list $pin $x $y]
+  }
+}
+
+# The resizer refuses to insert while the moves above are not estimated.
+estimate_parasitics -placement
+foreach entry $far {
+  lassign $entry pin x y
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name clkbuf_stub_$stubs -net_name clknet_stub_$stubs]
@@ -321,4 +380,4 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   incr stubs
 }
 estimate_parasitics -placement
-puts "clock balance: $stubs registers buffered at the end of long clock wires"
+puts "clock balance: $rehung registers moved to a nearer leaf, $stubs buffered at the end of long clock wires"
