@@ -47,9 +47,9 @@ Size
 
 ``LAGS`` (odd, 5 to 15) sets the number of horizontal correlator lags, and
 h = (LAGS - 1) / 2 is the horizontal search range in pixels. The trial
-synthesis set it to come nearest the planned 32,000 cells. Counting logic
-cells without the buffers that synthesis inserts and the flow removes, it
-gave:
+synthesis set it to come nearest the planned 32,000 cells. On the current
+RTL, counting logic cells without the buffers that synthesis inserts and the
+flow removes and without the SRAMs, it gives (``runs/trial-synthesis.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -59,24 +59,31 @@ gave:
      - flops
      - logic area (um2)
    * - 5
-     - 40,856
-     - 4,942
-     - 568,000
+     - 40,619
+     - 5,580
+     - 594,000
    * - 9
-     - 45,370
-     - 5,395
-     - 638,000
+     - 47,363
+     - 6,473
+     - 737,000
    * - 15
-     - 51,412
-     - 6,070
-     - 714,000
+     - 57,335
+     - 7,808
+     - 877,000
 
-``LAGS`` is therefore 5 (h = 2), and even so the count is 28% over the
+``LAGS`` is therefore 5 (h = 2), and even so the count is 27% over the
 planned figure. The planned size is corrected to about 41,000 logic cells.
 The shared 56 x 33 multiplier and the scorer's wide compares (70 bits) are
 most of the difference, and neither can be cut without cutting function.
 The horizontal search range of +-2 pixels bounds the offset that
 registration can find, and ``OFFSET`` writes are limited to it.
+
+Synthesis maps with ABC against the slow library, whose wire-load model
+follows the mapped area. Above 317,520 um2 of mapped logic it takes the 100k
+model, and ABC's buffering and sizing then grow the netlist by about 35,000
+cells and 25,000 um2 of logic after the buffers are removed. At ``LAGS`` 5
+the mapped logic is 310,344 um2, under that bound; at 9 and 15 it is over it,
+which is part of their area.
 
 Data flow
 ---------

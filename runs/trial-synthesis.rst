@@ -65,3 +65,45 @@ Not checked
 These counts come from one synthesis script. ``ABC_AREA = 0`` (the speed
 script) gave 22,043 cells for the back end alone in a unit run, against 14,798
 with the area script, so the script moves the count by about a third.
+
+The registration mend
+---------------------
+
+The correlator now sums absolute differences over every lag pair and every
+pixel of R, with a brightness offset, so the counts were taken again on the
+same settings (commit ``6e4021c``, one core each; ``LAGS`` 5 is the main
+build's synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - cells in netlist
+     - buffers and ties
+     - logic cells (without SRAMs)
+     - flops
+     - logic area (um2)
+   * - 5
+     - 50,988
+     - 10,361
+     - 40,619
+     - 5,580
+     - 593,570
+   * - 9
+     - 98,525
+     - 51,154
+     - 47,363
+     - 6,473
+     - 736,715
+   * - 15
+     - 119,333
+     - 61,990
+     - 57,335
+     - 7,808
+     - 876,937
+
+Each pair of lags now adds about 3,400 logic cells and 450 flops (ten sums of
+32 bits with their carries, and two window columns). At ``LAGS`` 9 and 15 ABC's mapped logic is
+over the 317,520 um2 bound of the slow library's 100k wire-load model, and
+its buffering and sizing account for the buffer counts and part of the area.
+``LAGS`` 5 stays the choice.
