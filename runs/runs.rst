@@ -532,3 +532,47 @@ routing. Threads is the flow's thread count.
      - 800,785
      - 7
      - ``final-9.rst``
+   * - final 10, tree stages
+     - 144971d to 7abc84b
+     - CTS: stub-step crash (EST-0104), then register means of 2.134, 2.488 and 1.854 ns with the high-bit gates on the root, nested and one a row
+     - -0.068 to +0.010 (CTS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8
+     - ``final-10.rst``
+   * - final 10, base
+     - 6e4021c
+     - sign-off (``SIGNOFF PASS`` with its views and record), own clock report missed on skew
+     - +0.146 (sign-off)
+     - 0.00 (sign-off)
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 796,104
+     - 8
+     - ``final-10.rst``
+   * - final 10, low-power build 4
+     - 6e4021c
+     - sign-off (``SIGNOFF PASS`` with its views and record), every own check passes
+     - +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 783,777
+     - 7
+     - ``final-10.rst``
+   * - trial synthesis, registration mend
+     - 6e4021c
+     - synthesis, LAGS 5, 9, 15
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 593,570 / 736,715 / 876,937
+     - 1
+     - ``trial-synthesis.rst``

@@ -24,55 +24,55 @@ set_driving_cell -lib_cell sg13g2_buf_8 [get_ports {clk cfg_clk}]
 set_load 0.010 [all_outputs]
 
 # PIXEL STREAM
-# The clk budgets count from the clock pin u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK,
+# The clk budgets count from the clock pin u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK,
 # the register whose arrival is nearest the mean of the clk registers at both
-# corners (-1.646 ps at slow, +0.113 ps at fast). A reference pin follows the arrival
+# corners (+1.815 ps at slow, -1.842 ps at fast). A reference pin follows the arrival
 # of each corner, where a number would hold at one corner only.
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 2.9 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 2.9 [get_ports pix_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports pix_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 2.9 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 2.9 [get_ports pix_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports pix_tready]
 
 # CONTACT MAP STREAM
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.6 [get_ports {map_tvalid map_tdata[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {map_tvalid map_tdata[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.6 [get_ports map_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports map_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.6 [get_ports {map_tvalid map_tdata[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_tvalid map_tdata[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.6 [get_ports map_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports map_tready]
 
 # CANDIDATE STREAM
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.2 [get_ports cand_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports cand_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.2 [get_ports {cand_tvalid cand_tdata[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {cand_tvalid cand_tdata[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.2 [get_ports cand_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports cand_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.2 [get_ports {cand_tvalid cand_tdata[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {cand_tvalid cand_tdata[*]}]
 
 # REGISTER PORT
-# The cfg_clk budgets count from the clock pin u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK,
+# The cfg_clk budgets count from the clock pin u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK,
 # the register whose arrival is nearest the mean of the cfg_clk registers at both
-# corners (-0.095 ps at slow, +0.072 ps at fast). A reference pin follows the arrival
+# corners (-0.333 ps at slow, -0.492 ps at fast). A reference pin follows the arrival
 # of each corner, where a number would hold at one corner only.
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 9.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 9.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 9.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 9.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN PORTS
 # Chain 7 holds the cfg_clk flops. The budget is half of each clock's period.
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.571 [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 3.571 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_in[7]]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_in[7]]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_out[7]]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[7]]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.571 [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 3.571 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports scan_in[7]]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports scan_in[7]]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports scan_out[7]]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports scan_out[7]]
 
 # RESETS
 # Both resets are asserted asynchronously and enter only through reset
 # synchronizers. They are bounded to one compute period from the pin, and
 # hold is not checked, because the synchronizer absorbs a release near the
 # clock edge.
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] 0.0 [get_ports rst_n]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] 0.0 [get_ports cfg_rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] 0.0 [get_ports cfg_rst_n]
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

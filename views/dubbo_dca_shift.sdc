@@ -32,24 +32,24 @@ set_load 0.010 [all_outputs]
 
 # COMPUTE CLOCK PORTS
 # Every port has half of the 40 ns shift period outside the block.
-# The clk budgets count from the clock pin u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK,
+# The clk budgets count from the clock pin u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK,
 # the register whose arrival is nearest the mean of the clk registers at both
-# corners (-1.646 ps at slow, +0.113 ps at fast). A reference pin follows the arrival
+# corners (+1.815 ps at slow, -1.842 ps at fast). A reference pin follows the arrival
 # of each corner, where a number would hold at one corner only.
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 20.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*] map_tvalid map_tdata[*] cand_tready scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*] map_tvalid map_tdata[*] cand_tready scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -max 20.0 [get_ports {pix_tready map_tready cand_tvalid cand_tdata[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_front_end.u_line_buffer.center_se[9]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {pix_tready map_tready cand_tvalid cand_tdata[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*] map_tvalid map_tdata[*] cand_tready scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pix_tvalid pix_tdata[*] pix_tuser[*] map_tvalid map_tdata[*] cand_tready scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {pix_tready map_tready cand_tvalid cand_tdata[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_reg_cdc.held_rdata[18]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pix_tready map_tready cand_tvalid cand_tdata[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # CONFIGURATION CLOCK PORTS
-# The cfg_clk budgets count from the clock pin u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK,
+# The cfg_clk budgets count from the clock pin u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK,
 # the register whose arrival is nearest the mean of the cfg_clk registers at both
-# corners (-0.095 ps at slow, +0.072 ps at fast). A reference pin follows the arrival
+# corners (-0.333 ps at slow, -0.492 ps at fast). A reference pin follows the arrival
 # of each corner, where a number would hold at one corner only.
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
-set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -max 20.0 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
-set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.held_wdata[22]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set_input_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -max 20.0 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
+set_output_delay -clock cfg_clk -reference_pin [get_pins {u_reg_cdc.reg_rdata[10]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 
 # CLOCK CROSSINGS
 # The two clocks stay asynchronous while shifting, so the synchronizer first
