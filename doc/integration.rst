@@ -8,13 +8,13 @@ map on its west edge, sends one record per contact on its east edge and is
 configured through a register port on its north edge, as the Interface note
 specifies. This commit holds the RTL with the registration, geometry, flush
 and reset mends and two builds of it, the base and the low-power build, each
-implemented anew on release 1.1's floorplan (run final 9 and low-power
-build 3, ``runs/final-9.rst``). Neither is signed off yet: both miss the
-register skew of their clock trees, and the low-power build also misses, by
-0.064 ns, the setup of ``cand_tready`` (``signoff/pending``). The builds of release 1.3 do not carry the mends and
-are not offered. Unless a run is named, figures below are the low-power
-build's, which is the build that the chip should take once it is signed
-off. The last section lists what is not delivered or not checked.
+implemented anew on release 1.1's floorplan (run final 10 and low-power
+build 4, ``runs/final-10.rst``). The low-power build is signed off and is
+the build that the chip should take. The base misses the register skew of
+its clock tree (``signoff/pending``). The builds of release 1.3 do not carry
+the mends and are not offered. Unless a run is named, figures below are the
+low-power build's. The last section lists what is not delivered or not
+checked.
 
 Hand-off views
 --------------
@@ -90,14 +90,14 @@ floorplan files, with the leaves of its clock tree sized for their loads.
 equals release 1.1's ``views/dubbo_dca.lef``, which sign-off holds it to,
 and its timing models and SDCs are committed in ``lp/views``. The chip times
 it against those, not against the base's. The figures below are run final
-9's (``runs/final-9.rst``).
+10's (``runs/final-10.rst``).
 
 ==========================================  ==============  ================
 figure                                      base            low-power build
 ==========================================  ==============  ================
-setup slack, slow corner                    +0.034 ns       -0.064 ns
-hold slack, fast corner                     +0.039 ns       +0.029 ns
-register skew, slow corner                  0.483 ns        0.554 ns
+setup slack, slow corner                    +0.146 ns       +0.126 ns
+hold slack, fast corner                     +0.037 ns       +0.035 ns
+register skew, slow corner                  0.522 ns        0.420 ns
 mean register insertion (``clk``), slow     1.828 ns        1.841 ns
 mean register insertion (``clk``), fast     0.808 ns        0.811 ns
 SRAM clock lead, slow                       0.560-0.711 ns  0.528-0.746 ns
@@ -167,12 +167,12 @@ raises the block's drop.
 ===========================================  ===================  ==========================
 figure                                       value                run
 ===========================================  ===================  ==========================
-power at the sustained workload, typical     78.4 mW              final 9, low-power build
-static drop per rail, typical                0.11% (1.35 mV)      final 9, low-power build
-supply current per copy (78.4 mW at 1.2 V)   about 65 mA          final 9, low-power build
-supply current for four copies               261 mA               final 9, low-power build
+power at the sustained workload, typical     77.7 mW              final 10, low-power build
+static drop per rail, typical                0.10% (1.24 mV)      final 10, low-power build
+supply current per copy (77.7 mW at 1.2 V)   about 65 mA          final 10, low-power build
+supply current for four copies               259 mA               final 10, low-power build
 drop limit per rail                          3% (36 mV)           specification
-chip's share per rail (3% less 0.11%)        2.89% (about 35 mV)  final 9, low-power build
+chip's share per rail (3% less 0.10%)        2.90% (about 35 mV)  final 10, low-power build
 ===========================================  ===================  ==========================
 
 The drops add, so the chip's grid must keep within its share down to the
@@ -184,7 +184,7 @@ Clocks and resets
 ===========  ========  =====  ====================================
 clock        function  shift  mean register insertion, slow corner
 ===========  ========  =====  ====================================
-``clk``      7.142 ns  40 ns  1.84 ns (final 9, low-power build)
+``clk``      7.142 ns  40 ns  1.89 ns (final 10, low-power build)
 ``cfg_clk``  20 ns     40 ns  0.43 ns (release 1.1)
 ===========  ========  =====  ====================================
 
@@ -220,9 +220,9 @@ which comes to 40 ns for both.
 Scan
 ----
 
-Chains 0, 1, 2, 4 and 5 hold 824 ``clk`` flops, chains 3 and 6 hold 823
-each and chain 7 the 87 ``cfg_clk`` flops, 5,853 in all (final 9). At 40 ns
-the longest loads in 33.0 us. ``scan_mode`` takes the reset pins straight to the flops, so the
+Chains 0, 1, 2, 4 and 5 hold 785 ``clk`` flops, chains 3 and 6 hold 784
+each and chain 7 the 87 ``cfg_clk`` flops, 5,580 in all (final 10). At 40 ns
+the longest loads in 31.4 us. ``scan_mode`` takes the reset pins straight to the flops, so the
 tester holds both resets high, and ``scan_en`` opens every clock gate and
 disables every SRAM.
 
@@ -272,9 +272,10 @@ so no record is dropped.
 Every input but ``cand_tready`` lands in a flop. ``cand_tready`` selects the
 candidate FIFO's head register and drives its pop logic and the enables of
 its entry clock gates in the same cycle, so the path from the pin to those
-gates is the block's worst setup path: in run final 9 it ends at -0.064 ns
-in the low-power build against the 3.2 ns budget (``signoff/pending``). A
-chip that drives ``cand_tready`` later than the budget breaks it first.
+gates has little margin: in run final 9 it missed by 0.064 ns in the
+low-power build, and in run final 10 every setup path of both builds meets
+the 3.2 ns budget (worst slack +0.126 ns). A chip that drives
+``cand_tready`` later than the budget can break it.
 
 ================  ==========  =====  ===========  ======
 interface         ports       edge   clock        budget
@@ -305,9 +306,12 @@ Not delivered or not checked
 * Power and drop outside the typical corner, peak current, dynamic drop,
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
-* Neither build of this commit is signed off. The misses stand in
-  ``signoff/pending``: the register skew of both trees, and in the
-  low-power build the setup of ``cand_tready``.
+* The base of this commit is not signed off: its register skew (0.522 ns)
+  stands in ``signoff/pending``. The low-power build is signed off, but
+  its builds ran in a working build folder, and a release build in a fresh
+  clone has not been run on them.
+* The registration's brightness offset cannot be read, so software sees it
+  only through ``OFFSET`` and the records.
 * ``make reset-crossings`` reads the RTL. It was not run on a final netlist.
 
 Against release 1.0 the east pins of every build stand 1.26 um lower (the

@@ -599,12 +599,13 @@ from its arrivals (``lp/scripts/post_cts.tcl``).
 
 * Trees. The ungated ``clk`` tree and the trees below the gates that the
   workload enables in at least 10% of the cycles are sized: the window
-  (74%), the correlator's differences and squares (63%), the divider (21%),
-  the multiplier's three trees (16%) and the correlator's 25 sum trees (13%
-  each). The other gated trees are enabled in under 5% of the cycles and
-  keep their buffers, because sized down they would save nothing and arrive
-  late. The rates are those of the gates' outputs in the sign-off workload
-  run of run final 8.
+  (74%), the divider (21%) and the multiplier's three trees (16%). The
+  rates are those of the gates' outputs in the sign-off workload run of run
+  final 8. The list in ``lp/scripts/post_cts.tcl`` still names the gates of
+  the earlier correlator, which this RTL does not have, so the correlator's
+  five term gates (open on every step of R) and five high-bit gates keep the
+  builder's buffers, as the other gated trees do, which are enabled in
+  under 5% of the cycles and sized down would save nothing and arrive late.
 * Leaves. A buffer whose loads are registers, load cells and early gates is
   a leaf. It becomes the smallest of ``buf_4``, ``buf_8`` and ``buf_16``
   whose worst slew at its loads stays within 0.10 ns at the slow corner. A
@@ -681,16 +682,17 @@ level  cells                                               slew slow  slew typ
 As built
 --------
 
-Run final 9 (``runs/final-9.rst``) implemented this RTL as the base and the
-low-power build, on release 1.1's floorplan. Neither is signed off (see
-``signoff/pending``). The layout of the low-power build is below, with the
-west band of registration logic between ``lb0`` (south) and ``lb1``
-(north), the moment column and the class memory on the east edge, and the
-back end and register file in the centre band. The figures of the released
-builds of the earlier RTL are in their records (``runs/release-1.1.rst`` to
-``runs/release-1.3.rst``).
+Run final 10 (``runs/final-10.rst``) implemented this RTL as the base and
+the low-power build, on release 1.1's floorplan. The low-power build is
+signed off. The base misses the register skew of the clock report (see
+``signoff/pending``). The layout of the low-power build is below, with its
+clock tree drawn, the west band of registration logic between ``lb0``
+(south) and ``lb1`` (north), the moment column and the class memory on the
+east edge, and the back end and register file in the centre band. The
+figures of the released builds of the earlier RTL are in their records
+(``runs/release-1.1.rst`` to ``runs/release-1.3.rst``).
 
-.. image:: ../runs/final-9.png
+.. image:: ../runs/final-10.png
 
 .. list-table::
    :header-rows: 1
@@ -699,35 +701,35 @@ builds of the earlier RTL are in their records (``runs/release-1.1.rst`` to
      - base
      - low-power build
    * - logic cells, placed cells
-     - 40,828 and 49,563
-     - 40,828 and 49,570
+     - 40,603 and 48,792
+     - 40,603 and 48,871
    * - starting utilization, standard-cell area after repair
-     - 56.61%, 820,613 um2
-     - 56.61%, 800,785 um2
+     - 56.15%, 796,104 um2
+     - 56.15%, 783,777 um2
    * - signal wire
-     - 2,768 mm
-     - 2,768 mm
+     - 2,663 mm
+     - 2,660 mm
    * - worst setup slack, slow corner
-     - +0.034 ns
-     - -0.064 ns
+     - +0.146 ns
+     - +0.126 ns
    * - worst hold slack, fast corner
-     - +0.039 ns
-     - +0.029 ns
+     - +0.037 ns
+     - +0.035 ns
    * - accumulate loop slack, no exception
-     - +0.140 ns
-     - +0.238 ns
+     - +0.314 ns
+     - +0.251 ns
    * - mean register insertion of ``clk``, slow corner
-     - 1.828 ns
-     - 1.841 ns
+     - 1.856 ns
+     - 1.888 ns
    * - register skew of ``clk``, slow corner
-     - 0.483 ns
-     - 0.554 ns
+     - 0.522 ns
+     - 0.420 ns
    * - SRAM clock lead, slow corner
-     - 0.560 to 0.711 ns
-     - 0.528 to 0.746 ns
+     - 0.543 to 0.756 ns
+     - 0.507 to 0.679 ns
    * - static drop, typical corner
-     - 0.124%
-     - 0.113% (1.35 mV)
+     - 0.107% (1.28 mV)
+     - 0.103% (1.24 mV)
    * - power at the workload, typical corner
-     - 85.6 mW
-     - 78.4 mW
+     - 84.1 mW
+     - 77.7 mW

@@ -171,6 +171,9 @@ Not checked
 
 * The clock power script's per-tree figures were not made for these builds
   (the earlier workload's activity file lacks the new correlator's nets).
+* The low-power build's list of sized trees (``lp/scripts/post_cts.tcl``)
+  still names the earlier correlator's gates. The new term and high-bit
+  gates were not sized, and the build meets its power goal without them.
 * ``compare_liberty.py --budgets`` was not run on the new models.
 * No release build in a fresh clone was run.
 * The low-power build's mean insertion, 1.888 ns, is 12 ps inside the 1.9 ns

@@ -8,57 +8,59 @@ of its class, and sends one 64-bit record per contact. It is one flat hard
 macro, `dubbo_dca`, in IHP SG13G2 at 140 MHz, with eight SRAM macros and
 about 41,000 logic cells.
 
-![Layout of low-power build 3 (final 9), the mended RTL](runs/layout-small.png)
+![Layout of low-power build 4 (final 10), with its clock tree](runs/layout-small.png)
 
-This commit carries five mends of the RTL: registration searches all 25 lag
-pairs of a frame together (squared differences on a lattice of pixel pairs,
-fitted along the row and the column through the minimum), a scan keeps its
+This commit carries the mends of the RTL. Registration sums absolute
+differences over every lag pair and every pixel of a frame's region, with the
+detectors' brightness offset taken out, and fits along the row and the
+column through the minimum after the frame's last step. A scan keeps its
 geometry from its first accepted pair to its flush's end, a flush ends any
 drop of pairs, and each clock domain takes both resets in step with its
 clock, so that no register or SRAM input changes between edges when a reset
 falls. `MIN_COUNT`, which release 1.2 added as an ECO, is part of `rtl/`.
 Two builds of this RTL were implemented anew on release 1.1's floorplan in
-run final 9 (`runs/final-9.rst`): the base (`flow/`) and the low-power build
-(`lp/`), whose clock tree leaves are sized for their loads.
+run final 10 (`runs/final-10.rst`): the base (`flow/`) and the low-power
+build (`lp/`), whose clock tree leaves are sized for their loads.
 
-Neither build is signed off. `signoff run signoff/dubbo_dca.toml` ends in
-`SIGNOFF PASS` for the base (30 passed, with this commit's views and
-`runs/signoff.csv` rows), and every own check passes on it but the clock
-report, which fails it on register skew (0.483 ns against 0.45 ns). The
-low-power build's `signoff run` ends in `SIGNOFF OPEN`, open on the setup of
-`cand_tready` to four entry-gate enables of the candidate FIFO (-0.064 ns),
-and it misses the skew too (0.554 ns). It meets its power goal (78.4 mW
-against at most 80.0 mW). Each miss stands in `signoff/pending` with its
-figure. The builds of release 1.3 (`ec5afd5`) do not carry the mends and are
-no longer offered, and no build is offered to the chip until one of these
-signs off; the low-power build is meant to be the one. Release 1.0
-(`c89ee7d`) and release 1.1 (`2a7680f`) are described in their records.
+The low-power build is signed off and is the build that the chip should
+take: `signoff run signoff/dubbo_dca_lp.toml` ends in `SIGNOFF PASS` (30
+passed, with this commit's views and `runs/signoff.csv` rows), every own
+check passes on it, and it meets its power goal (77.7 mW against at most
+80.0 mW). The base also ends `signoff run` in `SIGNOFF PASS`, but its clock
+report misses the register skew (0.522 ns against 0.45 ns), as in the two
+builds before it, so it is not signed off and the miss stands in
+`signoff/pending` with its figure and cause. These builds come from the
+RTL and scripts of this commit in a build folder that was emptied first; a
+release build in a fresh clone (`make signoff SIGNOFF_ARGS=--release`) has
+not been run on them. The builds of release 1.3 (`ec5afd5`) do not carry the
+mends and are no longer offered. Release 1.0 (`c89ee7d`) and release 1.1
+(`2a7680f`) are described in their records.
 
 ## Targets
 
-Both columns are run final 9's builds, from sign-off and the project's own
+Both columns are run final 10's builds, from sign-off and the project's own
 checks.
 
 | target | specification | base | low-power build |
 |---|---|---|---|
-| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.034 ns | setup slack -0.064 ns (`cand_tready`, four entry-gate enables) |
-| hold, all corners | 0.05 ns uncertainty | +0.051 ns (slow corner), +0.039 ns (fast) | +0.029 ns (fast) |
+| compute clock, slow corner | 7.142 ns, 0.21 ns setup uncertainty, 5% OCV | setup slack +0.146 ns | setup slack +0.126 ns |
+| hold, all corners | 0.05 ns uncertainty | +0.132 ns (slow corner), +0.037 ns (fast) | +0.125 ns (slow corner), +0.035 ns (fast) |
 | configuration clock | 20 ns | met | met |
-| accumulate loop, no exception | slack >= 0 at the slow corner | +0.140 ns, no exception covers it (`make loop-slack`) | +0.238 ns, no exception |
+| accumulate loop, no exception | slack >= 0 at the slow corner | +0.314 ns, no exception covers it (`make loop-slack`) | +0.251 ns, no exception |
 | throughput | 1 pixel pair a cycle | 1000 pairs per 1000 cycles (bench `workload`) | the same RTL |
 | record latency | at most 64 cycles | 50 cycles (bench `workload`) | the same RTL |
 | directed run against the model | bit for bit, no dropped pixel | passes on the RTL and the final netlist (bench `directed`, gatesim 24 of 24) | passes on the final netlist (gatesim 24 of 24) |
-| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.61% | the base's floorplan files, 56.61% |
+| outline | 1.4 to 1, 56% starting utilization, die at most 2,567,043 um2 | 1,896.96 x 1,353.24 um, 2,567,042 um2, 56.15% | the base's floorplan files, 56.15% |
 | pin edges | pixels and map west, candidates east, register port and scan north | held by `scripts/check_floorplan.py` and the view check, LEF equal to release 1.1's | LEF equal to release 1.1's |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | routing check passes, no TopMetal2 shape | routing check passes, no TopMetal2 shape |
-| static IR drop | 3% per rail | 0.124% (1.48 mV), fed at assumed TopMetal2 crossings | 0.113% (1.35 mV) |
-| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.483 ns (missed), insertion 1.828 ns, lead 0.560 to 0.711 ns | skew 0.554 ns (missed), insertion 1.841 ns, lead 0.528 to 0.746 ns |
+| static IR drop | 3% per rail | 0.107% (1.28 mV), fed at assumed TopMetal2 crossings | 0.103% (1.24 mV) |
+| clock tree | skew at most 0.45 ns, insertion at most 1.9 ns, SRAM lead 0.5 to 0.8 ns | skew 0.522 ns (missed), insertion 1.856 ns, lead 0.543 to 0.756 ns | skew 0.420 ns, insertion 1.888 ns, lead 0.507 to 0.679 ns |
 | slew, capacitance, fanout | Liberty's limits | met (sign-off `electrical`) | met |
-| scan | full scan, eight chains | 5,853 flops, shift simulation (`make scan-check`) | 5,853 flops |
+| scan | full scan, eight chains | 5,580 flops, shift simulation (`make scan-check`) | 5,580 flops |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
 | hand-off views | GDS, LEF, netlist, SPEF, Liberty, SDC | built and checked by `make views`, LEF, Liberty and SDC committed | built and checked by `make lp-views`, Liberty and SDC in `lp/views` |
-| size | about 32,000 cells planned | 40,828 logic cells, 49,563 placed cells, 820,613 um2 | 40,828 logic cells, 49,570 placed cells, 800,785 um2 |
-| power at the workload | (reported) | 85.6 mW at the typical corner | 78.4 mW (goal at most 80.0 mW) |
+| size | about 32,000 cells planned | 40,603 logic cells, 48,792 placed cells, 796,104 um2 | 40,603 logic cells, 48,871 placed cells, 783,777 um2 |
+| power at the workload | (reported) | 84.1 mW at the typical corner (clock network 20.7 mW) | 77.7 mW (goal at most 80.0 mW), clock network 14.4 mW |
 | reset crossings | no register or SRAM input changed between edges by another reset | none (`make reset-crossings`) | the same RTL |
 
 ## RTL freeze and outline
@@ -78,10 +80,12 @@ facing SRAMs keep the logic areas of release 1.1's netlist, so the macro
 sites are release 1.1's too (`flow/flow.mk`).
 
 Later RTL changes are made in the frozen outline: `MIN_COUNT` (release 1.2,
-now part of `rtl/`), and the registration, geometry, flush and reset mends
-(final 8), which brought the starting utilization to 57.12%. Since run
-final 9, tied SRAM pins share tie cells by eight (`flow/scripts/macro_ties.tcl`),
-which takes it to 56.61%.
+now part of `rtl/`), the geometry, flush and reset mends (final 8), and the
+registration mend (final 10). Tied SRAM pins share tie cells by eight
+(`flow/scripts/macro_ties.tcl`), and the starting utilization is 56.15%.
+Synthesis must keep ABC's mapped logic under the slow library's 317,520 um2
+bound between its 50k and 100k wire-load models (310,344 um2 now): above it
+ABC buffers and upsizes the whole netlist (specification, Size).
 
 ## Tools
 
@@ -104,7 +108,8 @@ hand-off views against each other and against the block's timing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reciprocal
 proof and the model tests, `signoff run signoff/dubbo_dca.toml --only
-lock,design,bench,coverage,mutants`, the lock and design checks of the
+lock,design,bench,coverage,mutants`, the registration cases at `LAGS` 15
+(`make bench-lags`), the lock and design checks of the
 low-power build (`make lp-ci`), the reset-crossing check on the RTL
 (`make reset-crossings`), the flow through global placement, `signoff run
 --early` on the placed database, `scripts/check_floorplan.py` and the scan
@@ -115,6 +120,7 @@ shift simulation on the placed netlist.
 | `make model` | reciprocal proof and model tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | the testbench through `signoff` |
+| `make bench-lags` | the registration cases generated at `LAGS` 15 into `tests/cases/lags15` and run on a `LAGS` 15 build of the RTL |
 | `make reset-crossings` | every register, clock gate enable or SRAM input that a register cleared asynchronously by another reset can change between clock edges, listed from the RTL (or `RESET_CROSSINGS_NETLIST`) |
 | `make place` | synthesis, floorplan, scan flops, grid and global placement under `build/flow` |
 | `make final` | the full flow to GDS, with the routed ECO in a session of its own |
