@@ -307,9 +307,7 @@ Not delivered or not checked
   and the drop at any other TopMetal2 pitch or phase are not measured.
 
 * The base of this commit is not signed off: its register skew (0.522 ns)
-  stands in ``signoff/pending``. The low-power build is signed off, but
-  its builds ran in a working build folder, and a release build in a fresh
-  clone has not been run on them.
+  stands in ``signoff/pending``.
 * The registration's brightness offset cannot be read, so software sees it
   only through ``OFFSET`` and the records.
 * ``make reset-crossings`` reads the RTL. It was not run on a final netlist.

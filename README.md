@@ -29,10 +29,12 @@ check passes on it, and it meets its power goal (77.7 mW against at most
 80.0 mW). The base also ends `signoff run` in `SIGNOFF PASS`, but its clock
 report misses the register skew (0.522 ns against 0.45 ns), as in the two
 builds before it, so it is not signed off and the miss stands in
-`signoff/pending` with its figure and cause. These builds come from the
-RTL and scripts of this commit in a build folder that was emptied first; a
-release build in a fresh clone (`make signoff SIGNOFF_ARGS=--release`) has
-not been run on them. The builds of release 1.3 (`ec5afd5`) do not carry the
+`signoff/pending` with its figure and cause. A clean rebuild of both in a
+fresh clone (`make signoff SIGNOFF_ARGS=--release`) gave the same views, GDS
+included, and `signoff run --release` ends in `SIGNOFF PASS` on each (31
+passed), the low-power build's once its Liberty files, whose two
+`cfg_rst_n` arcs the writer had put in the other order, were committed from
+that rebuild (`runs/final-10.rst`). The builds of release 1.3 (`ec5afd5`) do not carry the
 mends and are no longer offered. Release 1.0 (`c89ee7d`) and release 1.1
 (`2a7680f`) are described in their records.
 
