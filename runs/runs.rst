@@ -576,3 +576,14 @@ routing. Threads is the flow's thread count.
      - 593,570 / 736,715 / 876,937
      - 1
      - ``trial-synthesis.rst``
+   * - final 10, clean rebuild
+     - 9557a8e
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone: both builds' views as in development, base ``SIGNOFF PASS``, low-power build ``SIGNOFF PASS`` at ``3425f3a``
+     - +0.146 / +0.126 (sign-off)
+     - 0.00 (sign-off)
+     - +0.037 / +0.035 (sign-off)
+     - 0
+     - 0
+     - 796,104 / 783,777
+     - 8 / 7
+     - ``final-10.rst``
