@@ -616,8 +616,8 @@ timing at W = 16. Each review's findings changed the plan before the next.
        fit took the previous frame's broken flag and wrote the padded
        frame's fit, (0, -16).
      - serious
-     - R takes every column from h to W - h - 1, so the last term enters two
-       steps after the frame's last step.
+     - R takes every column from h to W - h - 1, so the last term enters the
+       sums after the frame's last step.
      - bench runs ``flush`` (63 x 6) and ``geometry`` (start of line on the
        last pair of 56 x 6 and 58 x 6 frames), at ``LAGS`` 5 and 15
    * - N2

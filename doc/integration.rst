@@ -200,8 +200,8 @@ domain that they reach takes them through reset synchronizers on assertion
 and release, so neither edge needs timing at the chip, but both clocks must
 run while either reset is low. Only ``pix_tready``, ``map_tready``,
 ``cand_tvalid`` and ``reg_ack`` fall as soon as their reset falls. Each reset
-is held low for at least two cycles of its own clock and at least 40 ns,
-which comes to 40 ns for both.
+is held low for at least two cycles of each clock and at least 40 ns,
+which comes to 40 ns at the rated clocks.
 
 * ``rst_n`` alone resets the compute domain except the class memory. The
   streams stop at once and stay not ready for 256 ``clk`` cycles after

@@ -459,7 +459,7 @@ reset synchronizers on assertion as well as on release, so every register
 and every SRAM input of a domain changes only at that domain's clock edges.
 Only ``pix_tready``, ``map_tready`` and ``cand_tvalid`` follow ``rst_n`` at
 once, and only ``reg_ack`` follows ``cfg_rst_n`` at once. Each reset must be
-held low for at least two cycles of its own clock and at least 40 ns, and
+held low for at least two cycles of each clock and at least 40 ns, and
 both clocks must run while either reset is low. The resets may be asserted in
 any order, alone or together, and at any time.
 
@@ -483,9 +483,9 @@ any register that it wrote is reset anyway, but a ``CLASS_HI`` write may have
 reached the class memory. A request raised while the compute domain is in
 reset waits and is executed after the release. The configuration half sees
 ``rst_n`` four ``cfg_clk`` edges after it falls (two in its reset
-synchronizer and two in the request path's), so a request raised within four
-``cfg_clk`` cycles of ``rst_n`` falling is either ended with ``reg_rdata`` = 0
-or executed after the release.
+synchronizer and two in the request path's), so a request raised while
+``rst_n`` is low, within four ``cfg_clk`` cycles of its fall, is either ended
+with ``reg_rdata`` = 0 or executed after the release.
 
 ``cfg_rst_n`` alone resets the configuration half of the register port two
 ``cfg_clk`` edges after it falls, and the compute-side half that receives

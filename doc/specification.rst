@@ -215,12 +215,13 @@ At the end of input frame f:
    the smallest. The axis offset is 16 p + fraction, in 1/16 pixel.
 
 The fitted (dx, dy) is written to ``OFFSET``, each axis unless step 3 keeps
-it, unless frame f is broken or R is empty (H < 5). The last term of frame f enters the sums two steps after the
-frame's last input step, so whether frame f is broken is known when the fit
+it, unless frame f is broken or R is empty (H < 5). The last term of frame
+f enters the sums in the cycle after the first step that follows the frame's
+last input step, so whether frame f is broken is known when the fit
 starts. The search takes a column of five sums a cycle and the two fits
 follow it, and the offset is written ``LAGS`` + 22 cycles after the last
 term enters the sums. Output frame f+1 starts D + 1 = 2W + h + 2 steps after
-the last input step of frame f, which is 2W + h steps after the last term
+the last input step of frame f, 2W + h + 1 steps after that first step,
 and at least two cycles after the write for every W >= 16 and ``LAGS`` <= 15
 (the narrowest case is W = 16 at ``LAGS`` 15). The offset found on frame f
 is therefore used for all of frame f+1. Frame 0 of the first scan after
